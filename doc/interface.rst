@@ -1,0 +1,393 @@
+.. ==========================================================================
+.. interface.rst : ports, registers and transfer rules of sharda_rhe
+.. ==========================================================================
+
+==========================================
+Sharda-RHE block interface (``sharda_rhe``)
+==========================================
+
+1. Overview
+===========
+
+``sharda_rhe`` moves deduplicated 4 KB frames from an old DRAM frame to a new
+one and answers host redirect lookups while a frame moves. A line address is
+34 bits: a 28-bit frame number in bits 33:6 and a 6-bit line index in bits
+5:0. A frame holds 64 lines of 512 bits.
+
+Every port except the APB and test ports is sampled and driven on the rising
+edge of ``clk``. Every data and valid input is registered before it reaches
+logic, and every output comes from a flip-flop. A ready input drives only the
+load enable of the output register it answers. A cycle below is one ``clk`` period, and a
+transfer on a valid/ready port takes place in a cycle in which both are 1.
+
+2. Ports
+========
+
+The ports are listed by edge in the following table. Widths are in bits.
+
+.. table:: Ports
+
+   =====================  ===  =====  =====  ======================================
+   Port                   Dir  Width  Edge   Description
+   =====================  ===  =====  =====  ======================================
+   clk                    in   1      north  core clock, 1.0 GHz
+   rst_n                  in   1      north  core reset, active low
+   cmd_valid              in   1      north  command offered
+   cmd_ready              out  1      north  command accepted when valid is 1
+   cmd_data               in   96     north  command word (section 3)
+   lock_claim_valid       in   1      north  front-end claim offered
+   lock_claim_ready       out  1      north  claim accepted when valid is 1
+   lock_claim_bucket      in   24     north  bucket being claimed
+   lock_grant_valid       out  1      north  answer to one accepted claim
+   lock_grant_ok          out  1      north  1: granted, 0: refused
+   lock_release_valid     in   1      north  front-end release
+   lock_release_bucket    in   24     north  bucket being released
+   redir_req_valid        in   1      north  lookup offered
+   redir_req_ready        out  1      north  lookup accepted when valid is 1
+   redir_req_addr         in   34     north  line address looked up
+   redir_rsp_valid        out  1      north  answer to one accepted lookup
+   redir_rsp_addr         out  34     north  line address to use
+   redir_rsp_moved        out  1      north  1: the address is in the new frame
+   dram_rd_req_valid      out  1      south  read request offered
+   dram_rd_req_ready      in   1      south  read request accepted
+   dram_rd_req_addr       out  34     south  line address to read
+   dram_rd_req_tag        out  8      south  landing slot of the data
+   dram_rd_data_valid     in   1      south  read data beat (no back-pressure)
+   dram_rd_data_data      in   512    south  line data
+   dram_rd_data_tag       in   8      south  landing slot, as requested
+   dram_rd_credit         out  1      south  one read credit returned
+   dram_wr_valid          out  1      south  write offered
+   dram_wr_ready          in   1      south  write accepted when valid is 1
+   dram_wr_addr           out  34     south  line address to write
+   dram_wr_data           out  512    south  line data
+   pclk                   in   1      west   APB clock, 100 MHz, asynchronous
+   presetn                in   1      west   APB reset, active low
+   apb_psel               in   1      west   APB3 select
+   apb_penable            in   1      west   APB3 enable
+   apb_pwrite             in   1      west   APB3 write
+   apb_paddr              in   12     west   APB3 byte address
+   apb_pwdata             in   32     west   APB3 write data
+   apb_prdata             out  32     west   APB3 read data
+   apb_pready             out  1      west   APB3 ready
+   apb_pslverr            out  1      west   APB3 error
+   test_mode              in   1      west   1 in every test mode
+   scan_en                in   1      west   1 while scan chains shift
+   scan_in                in   8      west   scan chain inputs
+   scan_out               out  8      west   scan chain outputs
+   =====================  ===  =====  =====  ======================================
+
+The scan ports stand in the RTL with ``scan_out`` tied low. Chains are
+stitched after synthesis (``doc/plan.rst``, section 8). In functional use
+``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is don't-care.
+
+3. Commands
+===========
+
+3.1 Command word
+----------------
+
+A command is accepted on ``cmd_valid & cmd_ready``. ``cmd_ready`` is 1 when
+the four-entry command queue has a free entry, the core is out of reset and
+MBIST is not running. Commands are executed in the order accepted, except
+that consecutive MOVEs of one bucket share the bucket steps (section 3.3).
+
+.. table:: Command word fields
+
+   ========  =====  ==========================================================
+   Bits      Name   Meaning
+   ========  =====  ==========================================================
+   95:92     op     1 MOVE, 2 FLUSH, 3 INVALIDATE; other codes are refused
+   91:84     id     command id, returned in the completion
+   83:60     bucket fingerprint bucket number (MOVE, INVALIDATE)
+   59:32     tag    28-bit fingerprint tag (MOVE)
+   31:28     --     reserved, ignored
+   27:0      frame  new frame number (MOVE)
+   ========  =====  ==========================================================
+
+3.2 Buckets in DRAM and in the cache
+------------------------------------
+
+Bucket ``b`` is one DRAM line at line address ``{BKT_BASE[9:0], b[23:0]}``.
+It holds eight 64-bit entries, entry ``i`` in line bits ``64*i+63 : 64*i``.
+
+.. table:: Bucket entry
+
+   =====  =========  ====================================================
+   Bits   Name       Meaning
+   =====  =========  ====================================================
+   63:36  tag        fingerprint tag
+   35:8   frame      frame pointer
+   7:0    count      reference count; an entry with count 0 is empty
+   =====  =========  ====================================================
+
+The bucket cache holds 256 buckets, direct mapped by ``b[7:0]``. A line is
+filled from DRAM on a miss and every change the engine makes is written
+through to DRAM in the same bucket step, so DRAM always holds the engine's
+latest copy. A line is never written back later. The engine reads and
+changes bucket ``b`` only while it holds ``b``'s lock.
+
+3.3 MOVE
+--------
+
+A MOVE names a bucket, a tag and a new frame ``N``. It runs in five steps.
+
+1. Prepare. The engine claims the bucket's lock, reads the bucket (from the
+   cache, or from DRAM on a miss), and finds the entry whose count is nonzero
+   and whose tag equals the command's. That entry's frame is the old frame
+   ``A``. The MOVE is refused, with no copy and the bucket unchanged, when:
+   the tag is absent (status 1); ``A`` or ``N`` is the old frame of a live
+   tracker slot, or ``A`` equals ``N`` (status 2); the entry's count is 255
+   (status 3). Otherwise the count is raised by one, a tracker slot is
+   allocated, and the bucket is written through to DRAM. The lock is then
+   released. The engine's extra reference keeps the front end from freeing
+   ``A`` while it moves.
+2. Allocate. The slot records ``A`` and ``N`` and is fresh: every lookup of
+   ``A`` answers the old address until the slot's first line is written.
+3. Copy. The 64 lines of ``A`` are read and written to ``N``, one line per
+   cycle each way in steady state. Line ``i``'s bit in the slot's bitmap is set
+   when its write is accepted at the DRAM write port.
+4. Commit. Once all 64 lines are written, the engine claims the lock again and
+   reads the bucket. If an entry still has the tag and frame ``A``, its frame
+   becomes ``N`` and its count is lowered by one, and the bucket is written
+   through (status 0). If that leaves the count at 0, the entry is cleared to
+   all zeros and the status is 5: both ``A`` and ``N`` are then free for
+   reuse. If no entry has the tag and ``A``, the bucket is left unchanged and
+   the status is 4: ``N`` is returned for reuse and ``A`` keeps its referrers.
+   The lock is released.
+5. Drain. The slot keeps redirecting every line of ``A`` to ``N`` for the drain
+   time (``DRAIN_TIME``, section 6), is then freed, and the completion is
+   posted. A freed slot is not reused until every lookup that matched it has
+   left the redirect pipeline.
+
+Consecutive MOVEs in the command queue that name the same bucket form a group
+of up to four, in queue order. A group's prepare steps run under one lock claim
+with one bucket write, and its commit steps run under one claim with one write
+once every member has copied. Members are handled one after another within the
+step, so a later member sees the changes of an earlier one: two MOVEs of one
+tag in one group give one success and one refusal with status 2. A refused
+member takes no part in the commit. If no member of a group changes the
+bucket, no bucket write is made.
+
+3.4 FLUSH and INVALIDATE
+------------------------
+
+INVALIDATE clears the cache's valid bit of bucket ``b`` (whatever bucket the
+line holds) and posts its completion with status 0. FLUSH waits until no
+tracker slot is live and every earlier command has completed, clears every
+valid bit, and posts its completion with status 0. A command with another
+op code posts a completion with status 6 and does nothing else.
+
+3.5 Completions
+---------------
+
+Each command posts exactly one completion to the eight-entry completion
+queue, which is read through APB (section 6). A MOVE refused at step 1 posts
+at once. A MOVE that reaches step 2 posts when its slot is freed after the
+drain. When the queue is full, posting waits, and a slot waiting to post stays
+live. Completions of MOVEs of different groups may post in any order.
+
+.. table:: Completion status codes
+
+   ======  ===============  ====================================================
+   Status  Name             Meaning, and what the frames fields return
+   ======  ===============  ====================================================
+   0       OK               moved; ``A`` is free for reuse
+   1       TAG_ABSENT       refused at step 1; nothing changed
+   2       FRAME_BUSY       refused at step 1: ``A`` or ``N`` is moving, or equal
+   3       COUNT_FULL       refused at step 1: the count was 255
+   4       ENTRY_CHANGED    entry no longer holds tag and ``A``; ``N`` is free
+   5       LAST_REF         moved and the entry's count reached 0; ``A`` and
+                            ``N`` are both free
+   6       BAD_OP           unknown op code
+   ======  ===============  ====================================================
+
+The front end must not share a frame beyond a count of 254, so that the
+engine's reference fits. A MOVE that finds 255 is refused (status 3).
+
+4. Lock table
+=============
+
+The lock table holds 32 entries, each a bucket number and an owner. Entries
+30 and 31 serve only the engine, so front-end claims can fill at most 30.
+At most one entry names a given bucket.
+
+A front-end claim is accepted on ``lock_claim_valid & lock_claim_ready``.
+``lock_claim_ready`` is 1 whenever the core is out of reset, and 0 from the
+assertion of ``rst_n`` until the core's internal reset has ended. Each
+accepted claim gets exactly one answer, ``lock_grant_valid`` with
+``lock_grant_ok``, three cycles after it is accepted, and answers come in
+claim order. A claim is granted when no entry names the bucket, no claim
+granted in an earlier cycle names it, and a front-end entry is free;
+otherwise it is refused and the front end claims again later.
+
+When a front-end claim and an engine claim name the same free bucket in the
+same cycle, the front end is granted and the engine retries. Claims one cycle
+apart on one bucket never both win: the second is refused.
+
+``lock_release_valid`` releases the front end's lock on
+``lock_release_bucket``. There is no ready: a release is taken in every cycle
+out of reset, and one for a bucket that the front end does not hold changes
+no lock. In the same cycle the release clears the cache's valid bit of that
+bucket, so a bucket the front end changed is read again from DRAM. The front
+end's own write of the bucket must have been accepted by the DRAM controller
+before it releases the lock.
+
+The engine's claims do not use the ports. An engine claim is resolved by the
+same rules and its answer is not visible outside.
+
+5. Redirect lookups
+===================
+
+A lookup is accepted on ``redir_req_valid & redir_req_ready``.
+``redir_req_ready`` is 1 whenever the core is out of reset and MBIST is not
+running, so one lookup is accepted per cycle. The answer leaves on
+``redir_rsp_valid`` exactly five cycles after acceptance, in order, with no
+back-pressure.
+
+For a lookup of ``{F, i}``:
+
+* if ``F`` is not the old frame of a live slot, the answer is ``{F, i}`` with
+  ``moved`` 0;
+* if the slot is fresh, or line ``i``'s bit is clear, the answer is ``{F, i}``
+  with ``moved`` 0;
+* otherwise the answer is ``{N, i}`` with ``moved`` 1.
+
+The answer uses the tracker state of a cycle between acceptance and
+acceptance plus three. An answer is ``moved`` only for a line whose write
+had been accepted at the DRAM write port before the lookup was accepted, or in
+the two cycles after it. A lookup accepted at least four cycles after a line's
+write was accepted answers ``moved`` for that line while the slot is live. A
+lookup in the cycle of a slot's first bitmap write answers the old address.
+A lookup whose bitmap read meets a bitmap write of the same slot in the same
+cycle answers the old address. Both are safe, because frame ``A`` keeps its
+data until the slot is freed.
+
+A lookup that meets a slot's allocation answers the old address or, if the
+slot is already in the CAM, still the old address (the slot is fresh). A
+lookup that meets a slot's freeing answers from the slot or as unmatched; no
+answer ever names a frame of a slot's earlier use.
+
+A new slot's frame ``N`` waits in a two-entry staging register until a cycle
+with no CAM hit writes it into the new-frame memory. While both staging
+entries are full, allocation waits. An allocation can therefore be held back
+by a run of consecutive CAM hits, and at most 128 cycles of hits.
+
+6. DRAM controller ports
+========================
+
+Read requests are accepted on ``dram_rd_req_valid & dram_rd_req_ready``. The
+tag names the landing slot: 0 to 127 a line of the copy buffer, 128 the bucket
+fill register. The engine requests a line only into a free landing slot.
+
+Read data returns on ``dram_rd_data_valid`` with the request's tag, in any
+order, with no back-pressure. The controller sends a beat only while it holds
+a read credit. ``dram_rd_credit`` returns one credit in each cycle in which it
+is 1. The controller and the engine reset together, with no credit held and no
+read in flight. After reset the engine returns one credit for each of its 129
+landing slots, one per cycle, and afterwards one each time a landing slot
+is freed. The credits held by the controller are counted by the engine and
+read in ``RD_CREDITS``; 129 means that every landing slot is free and every
+credit is home.
+
+Writes are offered on ``dram_wr_valid`` and accepted on ``dram_wr_valid &
+dram_wr_ready``. The address and data hold while valid is 1 and ready is 0.
+The controller orders a write ahead of any later read of the same line.
+
+Bucket fills and bucket writes share these ports with the copy. Fills win
+over copy reads and bucket writes win over copy writes.
+
+7. APB registers
+================
+
+The registers live in the ``clk`` domain and are reached through a handshake
+across the clock domains. Every access takes a few ``pclk`` cycles with
+``apb_pready`` low. Accesses to an unmapped address, writes to a read-only
+register, and every access made while the core is in reset complete with
+``apb_pslverr`` 1 and no effect. The registers are listed in the following
+table. Offsets are byte addresses; bits not listed read 0.
+
+.. table:: Register map
+
+   ======  ==============  ====  ===========  ===========================================
+   Offset  Name            Type  Reset        Fields
+   ======  ==============  ====  ===========  ===========================================
+   0x000   ID              RO    0x5248_4501  block identifier and version
+   0x004   BKT_BASE        RW    0            [9:0] bucket table line-address bits 33:24
+   0x008   DRAIN_TIME      RW    4            [7:0] drain time in units of 16 cycles
+   0x00C   STATUS          RO    --           [0] idle, [1] MBIST running, [2] command
+                                              queue empty, [14:8] live slots
+   0x010   RD_CREDITS      RO    0            [7:0] read credits held by the controller
+   0x014   CPL_COUNT       RO    0            [3:0] completions waiting
+   0x018   CPL_ID          RO    0            [7:0] id and [11:8] status of the head
+   0x01C   CPL_OLD         RO    0            [27:0] old frame of the head
+   0x020   CPL_NEW         RO    0            [27:0] new frame of the head
+   0x024   CPL_POP         WO    --           any write removes the head
+   0x028   MBIST_CTRL      WO    --           [0] start
+   0x02C   MBIST_STATUS    RO    0            [0] running, [1] done, [2] start refused,
+                                              [26:16] fail flag of macros 10 to 0
+   0x030   MBIST_SEL       RW    0            [3:0] macro index for MBIST_FAIL
+   0x034   MBIST_FAIL      RO    0            [31] failed, [7:0] first failing address
+   ======  ==============  ====  ===========  ===========================================
+
+``idle`` in STATUS is 1 when no tracker slot is live, ``RD_CREDITS`` is 129,
+no lock is held by the engine and the command queue is empty. Reading the
+completion fields with the queue empty returns 0. A pop of an empty queue has
+no effect.
+
+A write to BKT_BASE or DRAIN_TIME while a command runs takes effect at a point
+of the software's choosing only if it waits for ``idle``: a bucket step or a
+drain that has started may use either value. Software changes them while idle.
+
+7.1 Memory BIST
+---------------
+
+A write of 1 to ``MBIST_CTRL.start`` starts March C- over all 11 macros, one
+after another, when the engine is idle (STATUS ``idle``). Otherwise the start
+is refused: ``start refused`` is set, nothing else changes, and the engine
+goes on. While MBIST runs, ``cmd_ready`` and ``redir_req_ready`` are 0 and
+the lock table still answers the front end. When it ends, ``done`` is set, each
+macro's fail flag and first failing address are held until the next start,
+and every bucket-cache valid bit is clear.
+
+.. table:: Macro indices
+
+   =====  ===================  ==================================
+   Index  Master               Use
+   =====  ===================  ==================================
+   0-3    fakeram_256x128      bucket entries 2k and 2k+1 in macro k
+   4      fakeram7_256x32      bucket tags
+   5      fakeram7_64x28       new frame of each slot
+   6      fakeregfile_64x64    line bitmaps (1R1W, bit mask)
+   7-10   fakeram7_64x256      copy buffer: bank 0 bits 255:0, bank 0
+                               bits 511:256, bank 1 bits 255:0, bank 1
+                               bits 511:256
+   =====  ===================  ==================================
+
+8. Resets
+=========
+
+``rst_n`` and ``presetn`` are asserted asynchronously and synchronised inside
+their own domains. Both clocks run while either reset is asserted.
+
+.. table:: Reset lengths and effects
+
+   =======  ===========================  ============================================
+   Reset    Minimum length               Effect
+   =======  ===========================  ============================================
+   rst_n    64 ``clk`` cycles and 4      every ``clk``-domain register, including the
+            ``pclk`` cycles              lock table, queues, slots, cache valid bits,
+                                         credits and the APB registers
+   presetn  4 ``pclk`` cycles            the APB side of the handshake only
+   =======  ===========================  ============================================
+
+While the core is in reset, ``cmd_ready``, ``lock_claim_ready`` and
+``redir_req_ready`` are 0, ``lock_grant_valid``, ``redir_rsp_valid``,
+``dram_rd_req_valid``, ``dram_wr_valid`` and ``dram_rd_credit`` are 0, releases
+are ignored, and APB accesses end with ``apb_pslverr``. An APB access that
+overlaps the assertion of ``rst_n`` ends with ``apb_pslverr``, and a write
+among them may or may not have taken effect. An access interrupted by
+``presetn`` may or may not take effect. The first cycle after the internal
+reset ends accepts transfers on every port.
+
+The DRAM controller and the front end must be reset together with the engine
+(``rst_n``): the engine forgets held locks, credits and reads in flight.

@@ -1,0 +1,261 @@
+.. ==========================================================================
+.. plan.rst : Sharda-RHE block specification and implementation plan
+.. ==========================================================================
+
+=======================================
+Sharda-RHE dedup rehoming engine: plan
+=======================================
+
+1. Design
+=========
+
+``sharda_rhe`` relocates deduplicated 4 KB frames inside one DDR5-8000 channel
+of a CXL memory expander, for compaction and wear levelling. Every referrer of
+a shared frame reaches it through its fingerprint index entry, so a move
+rewrites that entry's frame pointer once. While the 64 lines of a frame are
+copied, host reads of the frame are redirected line by line to the old or the
+new copy by a per-line valid bitmap. The block is hardened once on ASAP7 and
+placed four times, one copy per channel.
+
+The ports, commands, registers, transfer rules and resets are specified in
+``doc/interface.rst``. The unit boundaries and internal buses are in
+``doc/units.rst``. This document gives the implementation: clocking, pipeline,
+memories, floorplan, power grid, test and the budgets that follow from the
+requirements.
+
+2. Clocks, resets and modes
+===========================
+
+The clocks are listed in the following table.
+
+.. table:: Clocks
+
+   =====  ========  ============  ==================================================
+   Clock  Period    Domain        Source and use
+   =====  ========  ============  ==================================================
+   clk    1.0 ns    core          channel rate: 8,000 MT/s x 8 bytes = 64 GB/s, one
+                                  64-byte line per cycle
+   pclk   10.0 ns   APB           asynchronous to ``clk``
+   =====  ========  ============  ==================================================
+
+Both resets are asserted asynchronously outside the block and synchronised
+inside their own domain by ``rhe_rst_sync`` (two flip-flops). Every flip-flop
+uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
+one. In ``test_mode`` the synchroniser is bypassed, so the tester controls
+the reset directly.
+
+There are two modes. In ``func`` the clocks run as above, with ``test_mode``
+and ``scan_en`` at 0. In ``shift`` the tester drives ``clk`` and ``pclk`` at
+100 MHz (10.0 ns) with ``test_mode`` and ``scan_en`` at 1. No scan chain mixes
+the two clock domains, so no lock-up latch is needed.
+
+The block is one level. There is no hardened partition inside it, so flat
+timing of the block is the block's own timing, and no separate flat-timing
+script is needed at this level.
+
+3. Units and pipeline
+=====================
+
+The units are described in ``doc/units.rst``. The MOVE sequence is specified in
+``doc/interface.rst`` section 3.3. The cycle counts below are those of the RTL
+as written.
+
+3.1 Redirect pipeline
+---------------------
+
+A lookup passes five registered stages. The response leaves five cycles after
+the lookup is accepted, against a limit of six.
+
+.. table:: Redirect pipeline
+
+   =====  ==================================================================
+   Stage  Work
+   =====  ==================================================================
+   R0     port register of ``redir_req_addr``
+   R1     28-bit compare of the frame against every slot's old frame, the
+          match vector registered
+   R2     encode to a slot index; read the bitmap row and, on a hit, the new
+          frame; sample the slot's fresh flag
+   R3     macro data; select line ``i``'s bit; staging bypass; choose old or
+          new frame
+   R4     output register of ``redir_rsp_*``
+   =====  ==================================================================
+
+The CAM compare of R1 drives one 28-bit frame to 64 comparators, so the
+broadcast and the compare have the whole cycle, and the match vector is
+registered before the encoder.
+
+3.2 Copy path
+-------------
+
+The buffer holds 128 lines of 512 bits in four 64x256 macros. Lines with line
+index bit 0 equal to 0 go to bank 0 and the others to bank 1, and each bank is
+a pair of macros (bits 255:0 and 511:256). With in-order arrival, a beat
+writes one bank while the write-out reads the other, so a frame streams through
+at one line per cycle each way with two frames in the buffer. A beat always
+wins its bank, and the write-out picks a line of the other bank.
+
+3.3 Throughput
+--------------
+
+The DRAM write port carries one line per cycle. Each MOVE writes 64 copied
+lines, and each group step (prepare and commit) writes one bucket line. With
+groups of four MOVEs of one bucket the write direction carries 256 copied
+lines in 258 cycles, 99.2%, and the read direction, with at most one bucket
+fill per group step, 256 lines in at most 258 cycles. A MOVE alone would give
+64/66 = 97.0%, under the 99% goal, which is why MOVEs of one bucket are grouped.
+The sustained-copy workload of the bench is built of such groups.
+
+4. Memories
+===========
+
+The block holds 11 macros of the kit, each behind a wrapper (``rhe_sram_sp``
+or ``rhe_sram_2p``) whose multiplexer gives the macro to the BIST controller.
+The macros are listed in the following table.
+
+.. table:: Macros
+
+   =====  ==================  =====  ================  ===================================
+   Index  Master              Count  Size (um)         Use
+   =====  ==================  =====  ================  ===================================
+   0-3    fakeram_256x128     4      16.72 x 84.00     bucket entries 2k, 2k+1 in macro k
+   4      fakeram7_256x32     1      8.36 x 42.00      bucket tag (bucket bits 23:8), parity
+   5      fakeram7_64x28      1      14.63 x 6.00      new frame of each slot
+   6      fakeregfile_64x64   1      8.36 x 28.00      line bitmaps, 1R1W, bit mask
+   7-10   fakeram7_64x256     4      33.25 x 46.80     copy buffer, two banks of two
+   =====  ==================  =====  ================  ===================================
+
+The kit ships only Liberty at the typical corner for these masters, and its
+read data takes 218 ps after the clock. Every macro input comes from a
+flip-flop through at most the BIST multiplexer, and every macro output reaches
+a flip-flop through at most one level of selection. Their timing carries a 10%
+derate, and every figure that rests on these views is an estimate. The kit's
+models either are missing (64x28, 64x256), have other pins than the Liberty
+(the register file), or OR a write into the old word; the project's own models
+are in ``rtl/macros/``.
+
+The valid bits of the bucket cache are flip-flops, not bits of the tag macro,
+so a front-end release clears one in the same cycle, whatever the tag macro
+is doing.
+
+5. Timing budget
+================
+
+The port budgets are the specification's, counted from the mean clock
+arrival at the port registers. Every port of the ``clk`` domain is registered
+at the port, with no logic on the outside of the register except the load
+enable that a ready input drives, so each port path is one flip-flop and its
+wires. The registers on port paths are not clock gated, so their clock arrival
+stays near the mean.
+
+.. table:: Port budgets, mode func
+
+   ==================  =========  ========  ==============================================
+   Ports               Budget     Clock     Reason
+   ==================  =========  ========  ==============================================
+   dram_*              350 ps     clk       adjacent DRAM controller
+   cmd_*, lock_*,      500 ps     clk       front end, across the block
+   redir_*
+   apb_*               4.5 ns     pclk      APB fabric
+   ==================  =========  ========  ==============================================
+
+Uncertainty is 30 ps for setup and 10 ps for hold. Setup is met at SS (0.63 V,
+100 C) with 5% OCV derates, and hold at FF as well.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is a 1.6:1 rectangle with the long edge south, sized for 50%
+utilisation at RTL freeze. The area of the cells and macros is taken from the
+synthesised netlist, and the core side lengths follow from
+``width = 1.6 x height`` and ``width x height = area / 0.5``. The flow script
+prints the derivation; ``doc/flow.rst`` gives the figures of each run.
+
+6.2 Placement of macros and pins
+--------------------------------
+
+The DRAM controller is on the south edge; the command, lock and redirect ports
+are on the north edge, with ``clk`` and ``rst_n`` at its middle; APB and test
+ports are on the west edge.
+
+* South band: the copy buffer. Bits 255:0 of both banks face one datapath
+  channel, with the macros mirrored so their pin edges face it, and bits
+  511:256 face a second channel. The DRAM data pins of each half lie on the
+  south edge under their channel, in bit order.
+* Middle band: the four 256x128 bucket macros as two facing pairs above the
+  two channels, with the tag macro, the bitmap macro and the 64x28 between them.
+* North band: flip-flops and logic only: the CAM and the redirect pipeline at
+  the middle next to the redirect ports, the lock table and the command queue
+  beside their ports.
+* West: APB registers, MBIST controller, synchronisers and test ports.
+
+Every macro has its pins on one side edge (M4). Macros are never turned by 90
+degrees, and each pin edge faces its logic.
+
+7. Power grid and layers
+========================
+
+Signals use M1 to M7. One third of the M7 tracks is left to the top level's
+crossing buses: vertical routing blockages on M7, evenly spread, cover one
+third of the block's width. M8 (horizontal) and M9 (vertical) carry only VDD
+and VSS.
+
+VDD and VSS bumps alternate in a checkerboard on a 50 um pitch over the block,
+so each rail's nearest bumps are 71 um apart. The bump array is aligned to the
+block's origin, and each copy's origin must lie on the 100 um lattice of VDD
+bumps (section 11). Each bump feeds the M9 straps under its pad through several
+points across the pad, and those points are the power sources of the IR
+analysis.
+
+The grid script works out strap width and pitch from the peak current, in
+line with "Power Planning Commands" (Part II, Chapter 23.2, sections 2 to 8):
+the supply nets are declared, each layer pair is checked to form a mesh and
+each net to be connected right after the grid is built, and what was built is
+printed. The static drop limit is 3% at 1.25 times peak power, that is 2.4% at
+the peak workload, because static drop is linear in current.
+
+8. Test
+=======
+
+Every flip-flop is a scan flip-flop. Chains are stitched by location after
+placement, one clock domain per chain: seven ``clk`` chains and one ``pclk``
+chain on ``scan_in[7:0]`` and ``scan_out[7:0]``. No chain ends on a
+synchroniser's first stage. Clock gates (``rhe_icg``) take ``scan_en |
+test_mode`` on their test enable.
+
+The MBIST controller runs March C- over all 11 macros, one after another, and
+adds a bit-mask phase for the bitmap macro. It is started and read through APB
+(``doc/interface.rst`` section 7.1) and runs in the ``clk`` domain. A start is
+accepted only when the engine is idle.
+
+9. Vt plan
+==========
+
+Flip-flops and clock buffers are LVT. Logic is mapped to LVT, with SLVT
+available to the timing repair. The specification allows SLVT on at most 28%
+of the instances.
+
+10. Drivers and loads at the ports
+==================================
+
+The ports are driven and loaded as set in ``constraints/func.sdc``, with the
+reasons given in ``doc/flow.rst``.
+
+11. Integration notes
+=====================
+
+* Reset the DRAM controller and the front end together with the engine
+  (``rst_n``). The engine forgets held locks, read credits and reads in
+  flight.
+* The front end writes a bucket, and has that write accepted by the DRAM
+  controller, before it releases the bucket's lock.
+* The front end shares a frame up to a count of 254, so that the engine's
+  extra reference during a move fits in the 8-bit count.
+* The controller orders a write ahead of any later read of the same line.
+* Place each copy of the block with its origin on the 100 um lattice of VDD
+  bumps, so that every copy meets the same bump pattern.
+* The block leaves the reserved third of M7 open to the top level's crossing
+  buses; the other two thirds of M7 over the block are its own.

@@ -1,0 +1,34 @@
+// ============================================================================
+// fakeram7_64x256.v : behavioural model of the 64x256 single-port macro
+// ============================================================================
+// A write replaces the word; the kit's own model ORs it into the old word.
+// The read word appears after the clock edge and holds while the macro is
+// idle. +sram_fault=fakeram7_64x256 sticks bit 0 of word 5 at 1 in every instance.
+
+module fakeram7_64x256 (
+  output reg [255:0] rd_out,
+  input      [5:0] addr_in,
+  input             we_in,
+  input      [255:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [255:0] mem [0:63];
+  reg         fault;
+  reg [255:0] fault_name;
+
+  initial begin
+    fault = 1'b0;
+    if ($value$plusargs("sram_fault=%s", fault_name))
+      fault = (fault_name == "fakeram7_64x256");
+  end
+
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in | {{255{1'b0}}, fault && addr_in == 5};
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule

@@ -1,0 +1,19 @@
+// ============================================================================
+// rhe_icg.sv : clock gate wrapper for a register bank
+// ============================================================================
+
+module rhe_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
