@@ -330,7 +330,8 @@ table. Offsets are byte addresses; bits not listed read 0.
    ======  ==============  ====  ===========  ===========================================
 
 ``idle`` in STATUS is 1 when no tracker slot is live, ``RD_CREDITS`` is 129,
-no lock is held by the engine and the command queue is empty. Reading the
+no lock is held by the engine, the command queue is empty, no bucket step is
+in progress or waiting, and the copy engine has nothing queued or in flight. Reading the
 completion fields with the queue empty returns 0. A pop of an empty queue has
 no effect.
 
@@ -383,9 +384,12 @@ their own domains. Both clocks run while either reset is asserted.
 While the core is in reset, ``cmd_ready``, ``lock_claim_ready`` and
 ``redir_req_ready`` are 0, ``lock_grant_valid``, ``redir_rsp_valid``,
 ``dram_rd_req_valid``, ``dram_wr_valid`` and ``dram_rd_credit`` are 0, releases
-are ignored, and APB accesses end with ``apb_pslverr``. An APB access that
-overlaps the assertion of ``rst_n`` ends with ``apb_pslverr``, and a write
-among them may or may not have taken effect. An access interrupted by
+are ignored, and APB accesses end with ``apb_pslverr``. An APB access whose
+``apb_pready`` would rise three or more ``pclk`` cycles after ``rst_n`` is
+asserted ends with ``apb_pslverr`` and has no effect. One that completes
+sooner may end normally, and its register access then took place before the
+reset. An APB access takes five ``pclk`` cycles (``apb_pready`` low for three),
+or six when it follows another with no idle cycle. An access interrupted by
 ``presetn`` may or may not take effect. The first cycle after the internal
 reset ends accepts transfers on every port.
 

@@ -1,0 +1,83 @@
+# ============================================================================
+# Makefile : build flow of sharda_rhe, synthesis to placement
+# ============================================================================
+
+TOP          := sharda_rhe
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_DIR     := build/flow
+LOG_DIR      := $(FLOW_DIR)/logs
+THREADS      := 8
+
+# RTL list from design.json, the simulation models of the macros left out
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/macros/")))')
+
+# Slow-corner Liberty, unpacked at run time because ABC reads no gzip
+LIB_GROUPS   := AO_%_SS_nldm_211120 INVBUF_%_SS_nldm_220122 OA_%_SS_nldm_211120 SIMPLE_%_SS_nldm_211120
+LIB_LVT      := $(foreach group,$(LIB_GROUPS),$(FLOW_DIR)/lib/asap7sc7p5t_$(subst %,LVT,$(group)).lib) \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+LIB_SLVT     := $(foreach group,$(LIB_GROUPS),$(FLOW_DIR)/lib/asap7sc7p5t_$(subst %,SLVT,$(group)).lib) \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+MACROS       := fakeram_256x128 fakeram7_256x32 fakeram7_64x28 fakeram7_64x256 fakeregfile_64x64
+LIB_MACROS   := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+LEF_FILES    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+export TOP FLOW_DIR PLATFORM_DIR THREADS RTL_FILES LIB_LVT LIB_SLVT LIB_MACROS LEF_FILES
+export SDC_FUNC  := constraints/func.sdc
+export SDC_SHIFT := constraints/shift.sdc
+
+SHELL    := /bin/bash
+OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+
+.PHONY: synth floorplan pdn scan place ci-place check-floorplan clean
+.DELETE_ON_ERROR:
+
+synth:     $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn:       $(FLOW_DIR)/pdn.odb
+scan:      $(FLOW_DIR)/scan.odb
+place:     $(FLOW_DIR)/placed.odb check-floorplan
+
+# CI stops after global placement
+ci-place: export PLACE_STOP := global
+ci-place: $(FLOW_DIR)/scan.odb
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/ci_place.log; exit $${PIPESTATUS[0]}
+	$(OPENROAD) scripts/check_floorplan.tcl $(FLOW_DIR)/global_place.odb 2>&1 | tee $(LOG_DIR)/ci_check_floorplan.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(FLOW_DIR)/synth.v: flow/synth.tcl $(RTL_FILES) $(LIB_LVT) design.json
+	@mkdir -p $(LOG_DIR)
+	yosys -q -l $(LOG_DIR)/synth.log -c flow/synth.tcl
+	@grep -A3 "Number of cells" $(FLOW_DIR)/synth_stat.rpt | tail -4
+
+$(FLOW_DIR)/floorplan.odb: flow/floorplan.tcl flow/libraries.tcl $(FLOW_DIR)/synth.v $(LIB_SLVT) $(SDC_FUNC)
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/pdn.odb: flow/pdn.tcl flow/libraries.tcl $(FLOW_DIR)/floorplan.odb
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/pdn.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/scan.odb: flow/scan.tcl flow/libraries.tcl $(FLOW_DIR)/pdn.odb
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOG_DIR)/scan.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/placed.odb: flow/place.tcl flow/libraries.tcl $(FLOW_DIR)/scan.odb $(SDC_FUNC)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/place.log; exit $${PIPESTATUS[0]}
+
+check-floorplan: $(FLOW_DIR)/placed.odb scripts/check_floorplan.tcl
+	$(OPENROAD) scripts/check_floorplan.tcl $(FLOW_DIR)/placed.odb 2>&1 | tee $(LOG_DIR)/check_floorplan.log; exit $${PIPESTATUS[0]}
+
+# A stage is run again by removing its output and everything after it,
+# e.g. 'make clean-pdn place'.
+STAGES := synth.v floorplan.odb pdn.odb scan.odb placed.odb
+clean-%:
+	rm -f $(wordlist $(shell echo $(STAGES) | tr ' ' '\n' | grep -n "^$*\." | cut -d: -f1),99,$(addprefix $(FLOW_DIR)/,$(STAGES)))
+
+clean:
+	rm -rf $(FLOW_DIR)
