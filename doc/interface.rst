@@ -138,9 +138,11 @@ A MOVE names a bucket, a tag and a new frame ``N``. It runs in five steps.
    the tag is absent (status 1); ``A`` or ``N`` is the old frame of a live
    tracker slot, or ``A`` equals ``N`` (status 2); the entry's count is 255
    (status 3). Otherwise the count is raised by one, a tracker slot is
-   allocated, and the bucket is written through to DRAM. The lock is then
-   released. The engine's extra reference keeps the front end from freeing
-   ``A`` while it moves.
+   allocated, and the bucket is written through to DRAM. The lock is
+   released once that write has been accepted at the DRAM write port. The
+   engine's extra reference keeps the front end from freeing ``A`` while it
+   moves. Software names only a free frame as ``N``; the engine does not check
+   it beyond the CAM.
 2. Allocate. The slot records ``A`` and ``N`` and is fresh: every lookup of
    ``A`` answers the old address until the slot's first line is written.
 3. Copy. The 64 lines of ``A`` are read and written to ``N``, one line per
@@ -153,14 +155,18 @@ A MOVE names a bucket, a tag and a new frame ``N``. It runs in five steps.
    all zeros and the status is 5: both ``A`` and ``N`` are then free for
    reuse. If no entry has the tag and ``A``, the bucket is left unchanged and
    the status is 4: ``N`` is returned for reuse and ``A`` keeps its referrers.
-   The lock is released.
-5. Drain. The slot keeps redirecting every line of ``A`` to ``N`` for the drain
-   time (``DRAIN_TIME``, section 6), is then freed, and the completion is
-   posted. A freed slot is not reused until every lookup that matched it has
+   The lock is released once the bucket write has been accepted at the DRAM
+   write port.
+5. Drain. The drain starts when the commit's bucket write has been accepted
+   at the DRAM write port, or at the commit when no write was needed. The slot
+   keeps redirecting every line of ``A`` to ``N`` for the drain time
+   (``DRAIN_TIME``, section 7). Slots are then freed, and their completions
+   posted, in the order in which they were allocated. A freed slot is not reused until every lookup that matched it has
    left the redirect pipeline.
 
 Consecutive MOVEs in the command queue that name the same bucket form a group
-of up to four, in queue order. A group's prepare steps run under one lock claim
+of up to four, in queue order, taken from the queue head while the prepare step
+runs; a member waits for a free slot. A group's prepare steps run under one lock claim
 with one bucket write, and its commit steps run under one claim with one write
 once every member has copied. Members are handled one after another within the
 step, so a later member sees the changes of an earlier one: two MOVEs of one
@@ -181,10 +187,15 @@ op code posts a completion with status 6 and does nothing else.
 ---------------
 
 Each command posts exactly one completion to the eight-entry completion
-queue, which is read through APB (section 6). A MOVE refused at step 1 posts
+queue, which is read through APB (section 7). A MOVE refused at step 1 posts
 at once. A MOVE that reaches step 2 posts when its slot is freed after the
-drain. When the queue is full, posting waits, and a slot waiting to post stays
-live. Completions of MOVEs of different groups may post in any order.
+drain, and those completions post in allocation order. When the queue is full,
+posting waits, and a slot waiting to post stays live.
+
+Freeing in allocation order matters when one tag moves twice: MOVE 1 takes
+``A`` to ``N1`` and, once committed, MOVE 2 may take ``N1`` to ``N2``. If MOVE 2's
+slot were freed first, ``N1`` would be returned while MOVE 1's slot still
+redirects lookups of ``A`` to ``N1``.
 
 .. table:: Completion status codes
 
@@ -217,12 +228,21 @@ assertion of ``rst_n`` until the core's internal reset has ended. Each
 accepted claim gets exactly one answer, ``lock_grant_valid`` with
 ``lock_grant_ok``, three cycles after it is accepted, and answers come in
 claim order. A claim is granted when no entry names the bucket, no claim
-granted in an earlier cycle names it, and a front-end entry is free;
-otherwise it is refused and the front end claims again later.
+granted in the previous cycle names it, a front-end entry is free, and the
+bucket is not reserved for the engine (below); otherwise it is refused and the
+front end claims again later.
 
 When a front-end claim and an engine claim name the same free bucket in the
 same cycle, the front end is granted and the engine retries. Claims one cycle
-apart on one bucket never both win: the second is refused.
+apart on one bucket never both win: the second is refused, and two claims one
+cycle apart never take the same free entry.
+
+When an engine claim of bucket ``B`` is refused, ``B`` is reserved for the
+engine: front-end claims of ``B`` are refused, and the engine wins a tie on
+``B``, until the engine's claim of ``B`` is granted. The engine is then granted
+within two claims of the front end's release of ``B``, so the front end cannot
+hold off a commit for longer than it holds the lock. The front end must hold
+a lock for a bounded time.
 
 ``lock_release_valid`` releases the front end's lock on
 ``lock_release_bucket``. There is no ready: a release is taken in every cycle

@@ -136,7 +136,9 @@ is one cycle long. Widths are those of ``rtl/sharda_rhe.sv``.
    fill_valid          pulse with ``fill_data``: the fill beat, from the port
                        register; the slot is freed and its credit returned
    bwr_valid/ready     write the bucket line ``bwr_data`` to ``bwr_addr``; wins
-                       over a copy write in the same cycle
+                       over a copy write in the same cycle; ready means taken by
+                       rhe_dram, not yet accepted at the port
+   bwr_done            pulse one cycle after the port accepted a bucket write
    bkt_idle            no group is being prepared, copied or committed
    ==================  =========================================================
 

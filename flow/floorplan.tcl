@@ -92,7 +92,7 @@ proc macros_of {master_name} {
 proc dram_bit_of {inst pin_name} {
   set frontier [get_pins "[$inst getName]/$pin_name"]
   for {set stage 0} {$stage < 3} {incr stage} {
-    set starts [all_fanin -to $frontier -flat -startpoints_only]
+    set starts [get_fanin -to $frontier -flat -startpoints_only]
     set bits {}
     foreach pin $starts {
       if {[regexp {^dram_rd_data_data\[(\d+)\]$} [get_full_name $pin] -> bit]} {
@@ -105,10 +105,9 @@ proc dram_bit_of {inst pin_name} {
     }
     set frontier {}
     foreach pin $starts {
-      if {[get_property $pin is_port]} continue
-      set data [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"]
-      foreach candidate $data {
-        if {[get_property $candidate is_clock]} continue
+      if {[string first / [get_full_name $pin]] < 0} continue
+      foreach candidate [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+        if {[string match */CLK [get_full_name $candidate]]} continue
         lappend frontier $candidate
       }
     }
@@ -202,19 +201,21 @@ if {$north_band < 10.0} {
 # Keep-outs and rows
 # ============================================================================
 
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# The halo is stored on each macro as its margin on every side; tapcell cuts
+# the rows under macro and halo before it places taps and end caps.
+set halo_dbu [expr {round($halo * $dbu)}]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set margin [expr {round($halo * $dbu)}]
-  odb::dbBox_create $inst [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+  }
 }
 
 tapcell \
   -distance        25 \
   -tapcell_master  TAPCELL_ASAP7_75t_L \
-  -endcap_master   TAPCELL_ASAP7_75t_L
+  -endcap_master   TAPCELL_ASAP7_75t_L \
+  -halo_width_x    $halo \
+  -halo_width_y    $halo
 
 # ============================================================================
 # Pins
@@ -236,6 +237,8 @@ proc ports_of {patterns} {
 }
 
 # A row of pins on one edge, centred on a point, one every few tracks
+suppress_message PPL 70
+
 proc place_row {names edge layer centre spacing} {
   set count  [llength $names]
   set first  [expr {$centre - ($count - 1) * $spacing / 2.0}]

@@ -19,10 +19,19 @@ set max_signal_layer M7
 
 # Slow corner, LVT and SLVT, and the macros' typical-only views
 proc read_timing_views {} {
+  suppress_message STA 1212
   foreach lib [concat $::env(LIB_LVT) $::env(LIB_SLVT) $::env(LIB_MACROS)] {
     read_liberty $lib
   }
+}
+
+# Wire estimates of the platform, per layer
+# M8 and M9 get the extraction rules' resistance, which the platform leaves
+# out, so that the grid analysis can run.
+proc set_wire_estimates {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 proc read_physical_views {} {
@@ -34,4 +43,5 @@ proc read_physical_views {} {
 proc load_design {odb_file} {
   read_db $odb_file
   read_timing_views
+  set_wire_estimates
 }

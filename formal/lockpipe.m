@@ -246,7 +246,7 @@ begin
     end;
   end;
 
-  -- the engine's win on a same-cycle tie while it waits
+  -- mark set on an engine refusal, cleared on its grant
   if ENGINE_WAITING & waiting.valid & next_written[ENGINE].valid then
     clear_claim(next_waiting);
   end;
@@ -276,7 +276,7 @@ begin
   for e : entry_t do
     for f : entry_t do
       if e != f & next_table[e].valid & next_table[f].valid then
-        assert next_table[e].bucket != next_table[f].bucket "bucket granted twice";
+        assert next_table[e].bucket != next_table[f].bucket "ownership: bucket granted twice";
       end;
     end;
   end;

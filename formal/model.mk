@@ -11,14 +11,15 @@ MODEL_CC      := cc -O2 -mcx16
 
 # name : model file : constant=value : text the run must print
 MODEL_FAULTS := \
-  no_invalidate:protocol:RELEASE_INVALIDATES=false:stale \
-  early_release:protocol:ENGINE_WAITS_WRITE=false:failed \
+  no_invalidate:protocol:RELEASE_INVALIDATES=false:valid \
+  early_release:protocol:ENGINE_WAITS_WRITE=false:ownership \
   early_drain:protocol:DRAIN_AFTER_ACCEPT=false:handed \
   free_any_order:protocol:FREE_IN_ORDER=false:handed \
   no_bypass:lockpipe:BYPASS_WRITE=false:ownership \
   no_waiting:lockpipe:ENGINE_WAITING=false:progress
 
 .PHONY: model model-clean
+.SECONDARY:
 
 model: $(MODEL_DIR)/protocol.pass $(MODEL_DIR)/lockpipe.pass $(MODEL_DIR)/faults.pass
 

@@ -28,6 +28,7 @@ LOCK_ENTRIES         = 32
 FRONT_END_ENTRIES    = 30
 LOCK_ANSWER_CYCLES   = 3
 REDIRECT_CYCLES      = 5
+BITMAP_MEET_CYCLES   = 3
 LANDING_SLOTS        = 129
 FILL_TAG             = 128
 DRAIN_UNIT_CYCLES    = 16
@@ -282,6 +283,14 @@ class SlotUse:
             return True
         return cycle < last + self.drain
 
+    def writing_near(self, cycle):
+        """A line write of this slot close enough to the lookup that its
+        bitmap write can meet the lookup's bitmap read, which then answers
+        old: the read falls in acceptance + 0..3 and the bitmap write comes
+        one to three cycles after the port write."""
+        return any(cycle - BITMAP_MEET_CYCLES <= written <= cycle + BITMAP_MEET_CYCLES
+                   for written in self.writes.values())
+
     def freed_before(self, cycle):
         return self.freed_after is not None and self.freed_after <= cycle
 
@@ -301,7 +310,7 @@ def redirect_answers(uses, address, accepted):
             continue
         moved_answer = (line_address(use.new, line), 1)
         allowed.add(moved_answer)
-        if written + 4 <= accepted and use.surely_live(accepted + 3):
+        if written + 4 <= accepted and use.surely_live(accepted + 3) and not use.writing_near(accepted):
             required = moved_answer
     if required is not None:
         return {required}, True

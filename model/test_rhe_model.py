@@ -229,6 +229,18 @@ def test_reused_slot_first_write_answers_old():
         assert answers == {(model.line_address(OLD + 50, 9), 0)} and not required
 
 
+def test_write_of_same_slot_allows_old():
+    use = SlotUse(OLD, NEW, drain=64)
+    use.writes[9] = 200
+    use.writes[10] = 240
+    address = model.line_address(OLD, 9)
+    for cycle in range(237, 244):
+        answers, required = model.redirect_answers([use], address, cycle)
+        assert not required and len(answers) == 2
+    assert model.redirect_answers([use], address, 236)[1]
+    assert model.redirect_answers([use], address, 244)[1]
+
+
 def test_drain_and_freeing():
     use = copied_use(100, drain=64)
     last = 163

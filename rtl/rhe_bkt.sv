@@ -55,6 +55,7 @@ module rhe_bkt (
   input  logic         bwr_ready,
   output logic [33:0]  bwr_addr,
   output logic [511:0] bwr_data,
+  input  logic         bwr_done,
   output logic         bkt_idle,
 
   input  logic         mbist_active,
@@ -94,6 +95,7 @@ module rhe_bkt (
     CAPTURE,
     LOOKUP,
     FILL,
+    PREPARE_LOAD,
     PREPARE_MATCH,
     PREPARE_SELECT,
     PREPARE_SEARCH,
@@ -103,8 +105,10 @@ module rhe_bkt (
     PREPARE_REFUSE,
     COMMIT_LOAD,
     COMMIT_MATCH,
+    COMMIT_SELECT,
     COMMIT_UPDATE,
     FINISH,
+    COMMIT_REPORT,
     COMPLETE
   } state_t;
 
@@ -138,6 +142,7 @@ module rhe_bkt (
   logic [127:0] data_read [4];
   logic [31:0]  tag_read_word;
   logic [16:0]  tag_read;
+  logic         line_valid;
   logic [LINES-1:0] cache_valid;
   logic         memory_enable;
   logic         memory_write;
@@ -153,6 +158,8 @@ module rhe_bkt (
   logic [3:0]   commit_result;
   logic         fill_pending;
   logic         write_pending;
+  logic         write_outstanding;
+  logic [3:0]   member_result [MEMBERS];
 
   // group FIFO
   logic [23:0]  group_bucket [GROUPS];
@@ -187,6 +194,7 @@ module rhe_bkt (
   logic         commit_load;
   logic         finish_start;
   logic         finish_done;
+  logic         report_fire;
   logic         flush_clear;
   logic         invalidate_clear;
   logic         cache_hit;
@@ -200,7 +208,7 @@ module rhe_bkt (
   logic [3:0]   record_read_index;
   logic [3:0]   record_write_index;
 
-  assign cache_hit = cache_valid[step_bucket[7:0]]
+  assign cache_hit = line_valid
                      && tag_read[15:0] == step_bucket[23:8]
                      && tag_read[16] == tag_parity;
 
@@ -233,6 +241,7 @@ module rhe_bkt (
     commit_load      = 1'b0;
     finish_start     = 1'b0;
     finish_done      = 1'b0;
+    report_fire      = 1'b0;
     flush_clear      = 1'b0;
     invalidate_clear = 1'b0;
 
@@ -276,9 +285,11 @@ module rhe_bkt (
 
       // a refused claim goes back to IDLE, where a commit may now win
       CLAIM: begin
-        if (eng_grant_valid) begin
-          read_start = eng_grant_ok;
-          state_next = eng_grant_ok ? READ : IDLE;
+        if (eng_grant_valid && eng_grant_ok) begin
+          read_start = 1'b1;
+          state_next = READ;
+        end else if (eng_grant_valid) begin
+          state_next = IDLE;
         end
       end
 
@@ -291,8 +302,10 @@ module rhe_bkt (
       end
 
       LOOKUP: begin
-        if (cache_hit) begin
-          state_next = step_commit ? COMMIT_LOAD : PREPARE_MATCH;
+        if (cache_hit && step_commit) begin
+          state_next = COMMIT_LOAD;
+        end else if (cache_hit) begin
+          state_next = PREPARE_LOAD;
         end else begin
           fill_start = 1'b1;
           state_next = FILL;
@@ -300,19 +313,25 @@ module rhe_bkt (
       end
 
       FILL: begin
-        if (fill_valid) begin
-          state_next = step_commit ? COMMIT_LOAD : PREPARE_MATCH;
+        if (fill_valid && step_commit) begin
+          state_next = COMMIT_LOAD;
+        end else if (fill_valid) begin
+          state_next = PREPARE_LOAD;
         end
       end
 
-      PREPARE_MATCH: begin
+      PREPARE_LOAD: begin
         if (group_continues) begin
           member_load = 1'b1;
-          state_next  = PREPARE_SELECT;
+          state_next  = PREPARE_MATCH;
         end else begin
           finish_start = 1'b1;
           state_next   = FINISH;
         end
+      end
+
+      PREPARE_MATCH: begin
+        state_next = PREPARE_SELECT;
       end
 
       PREPARE_SELECT: begin
@@ -352,13 +371,13 @@ module rhe_bkt (
 
       PREPARE_ALLOCATE: begin
         if (alloc_ready) begin
-          state_next = PREPARE_MATCH;
+          state_next = PREPARE_LOAD;
         end
       end
 
       PREPARE_REFUSE: begin
         if (cpl_ready) begin
-          state_next = PREPARE_MATCH;
+          state_next = PREPARE_LOAD;
         end
       end
 
@@ -373,18 +392,39 @@ module rhe_bkt (
       end
 
       COMMIT_MATCH: begin
-        state_next = COMMIT_UPDATE;
+        state_next = COMMIT_SELECT;
+      end
+
+      COMMIT_SELECT: begin
+        select_load = 1'b1;
+        state_next  = COMMIT_UPDATE;
       end
 
       COMMIT_UPDATE: begin
         state_next = COMMIT_LOAD;
       end
 
-      // the lock is released only once the write-through is accepted
+      // The lock is released only once the write-through has been accepted
+      // at the DRAM port, so that a front-end read of the bucket after its
+      // next claim finds the new line. bwr_ready alone only says that the
+      // DRAM unit has taken the write into its port registers.
       FINISH: begin
-        if (!write_pending || bwr_ready) begin
+        if (!write_outstanding || bwr_done) begin
           finish_done = 1'b1;
-          state_next  = IDLE;
+          if (step_commit) begin
+            state_next = COMMIT_REPORT;
+          end else begin
+            state_next = IDLE;
+          end
+        end
+      end
+
+      // the drain of a slot starts only after the commit write is accepted
+      COMMIT_REPORT: begin
+        if (member_count != group_size[group_read_pointer]) begin
+          report_fire = 1'b1;
+        end else begin
+          state_next = IDLE;
         end
       end
 
@@ -434,13 +474,13 @@ module rhe_bkt (
       allocate_count <= '0;
       changed        <= 1'b0;
       filled         <= 1'b0;
-    end else if (claim_start) begin
+    end else if (claim_start || (finish_done && step_commit)) begin
       member_count   <= '0;
       allocate_count <= '0;
       changed        <= 1'b0;
       filled         <= 1'b0;
     end else begin
-      if (head_pop || state == COMMIT_UPDATE) begin
+      if (head_pop || state == COMMIT_UPDATE || report_fire) begin
         member_count <= member_count + 3'd1;
       end
 
@@ -464,29 +504,27 @@ module rhe_bkt (
 
   logic [ENTRIES-1:0] match_raw;
   logic [ENTRIES-1:0] match_next;
-  logic [27:0]        compare_tag;
   logic [63:0]        selected_entry;
   logic [7:0]         selected_count;
   logic [27:0]        selected_frame;
 
-  // tag compare, one cycle of its own
-  assign compare_tag = state == COMMIT_MATCH ? member_tag : head_tag;
-
+  // tag compare, one cycle of its own; a commit also needs the old frame
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      match_raw[e] = line[64*e+36 +: 28] == compare_tag
+      match_raw[e] = line[64*e+36 +: 28] == member_tag
                      && line[64*e +: 8] != '0
-                     && (state != COMMIT_MATCH || line[64*e+8 +: 28] == member_old);
+                     && (!step_commit || line[64*e+8 +: 28] == member_old);
     end
   end
 
   // lowest matching entry
+  logic match_below;
+
   always_comb begin
+    match_below = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      match_next[e] = match_raw[e];
-      for (int j = 0; j < e; j++) begin
-        match_next[e] = match_next[e] && !match_raw[j];
-      end
+      match_next[e] = match_raw[e] && !match_below;
+      match_below   = match_below || match_raw[e];
     end
   end
 
@@ -494,7 +532,7 @@ module rhe_bkt (
 
   rhe_icg u_match_icg (
     .clk         (clk),
-    .enable      (member_load || state == COMMIT_MATCH),
+    .enable      (state == PREPARE_MATCH || state == COMMIT_MATCH),
     .test_enable (test_en),
     .gated_clk   (match_clk)
   );
@@ -513,11 +551,17 @@ module rhe_bkt (
   assign selected_count = selected_entry[7:0];
   assign selected_frame = selected_entry[35:8];
 
-  // command fields, from the queue head or from the group FIFO
+  // Command fields, from the queue head or from the group FIFO. The data
+  // selects use the state alone; the longer load conditions only drive the
+  // clock gate enables.
   logic member_clk;
   logic member_enable;
+  logic load_from_record;
+  logic load_for_completion;
 
-  assign member_enable = member_load || commit_load || complete_start;
+  assign load_from_record    = state == COMMIT_LOAD || state == COMMIT_REPORT;
+  assign load_for_completion = state == IDLE;
+  assign member_enable       = member_load || commit_load || complete_start || report_fire;
 
   rhe_icg u_member_icg (
     .clk         (clk),
@@ -529,10 +573,10 @@ module rhe_bkt (
   always_ff @(posedge member_clk) begin
     member_id   <= head_id;
     member_slot <= record_slot[record_read_index];
-    if (commit_load) begin
+    if (load_from_record) begin
       member_tag <= record_tag[record_read_index];
       member_new <= record_new[record_read_index];
-    end else if (complete_start) begin
+    end else if (load_for_completion) begin
       member_tag <= head_tag;
       member_new <= '0;
     end else begin
@@ -556,9 +600,9 @@ module rhe_bkt (
 
   always_ff @(posedge old_clk) begin
     entry_count <= selected_count;
-    if (commit_load) begin
+    if (load_from_record) begin
       member_old <= record_old[record_read_index];
-    end else if (complete_start) begin
+    end else if (load_for_completion) begin
       member_old <= '0;
     end else begin
       member_old <= selected_frame;
@@ -578,7 +622,7 @@ module rhe_bkt (
 
   logic last_reference;
 
-  assign last_reference = selected_count == 8'd1;
+  assign last_reference = entry_count == 8'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -591,13 +635,14 @@ module rhe_bkt (
       commit_pulse       <= 1'b0;
       fill_pending       <= 1'b0;
       write_pending      <= 1'b0;
+      write_outstanding  <= 1'b0;
       memory_enable      <= 1'b0;
       memory_write       <= 1'b0;
     end else begin
       claim_pulse   <= claim_start;
       release_pulse <= finish_done;
       search_pulse  <= search_start;
-      commit_pulse  <= state == COMMIT_UPDATE;
+      commit_pulse  <= report_fire;
       memory_enable <= read_start || (finish_start && write_needed);
       memory_write  <= finish_start && write_needed;
 
@@ -625,18 +670,33 @@ module rhe_bkt (
       end else if (bwr_ready) begin
         write_pending <= 1'b0;
       end
+
+      if (finish_start) begin
+        write_outstanding <= changed;
+      end else if (bwr_done) begin
+        write_outstanding <= 1'b0;
+      end
+    end
+  end
+
+  // result of each member's commit, reported after the write
+  for (genvar m = 0; m < MEMBERS; m++) begin : g_result
+    always_ff @(posedge clk) begin
+      if (state == COMMIT_UPDATE && member_count[1:0] == 2'(m)) begin
+        if (!(|match)) begin
+          member_result[m] <= STATUS_ENTRY_CHANGED;
+        end else if (last_reference) begin
+          member_result[m] <= STATUS_LAST_REF;
+        end else begin
+          member_result[m] <= STATUS_OK;
+        end
+      end
     end
   end
 
   // commit status is only read with its pulse
   always_ff @(posedge clk) begin
-    if (!(|match)) begin
-      commit_result <= STATUS_ENTRY_CHANGED;
-    end else if (last_reference) begin
-      commit_result <= STATUS_LAST_REF;
-    end else begin
-      commit_result <= STATUS_OK;
-    end
+    commit_result <= member_result[member_count[1:0]];
   end
 
   assign eng_claim_valid    = claim_pulse;
@@ -685,7 +745,7 @@ module rhe_bkt (
     end else if (last_reference) begin
       update_value = '0;
     end else begin
-      update_value = {member_tag, member_new, selected_count - 8'd1};
+      update_value = {member_tag, member_new, entry_count - 8'd1};
     end
   end
 
@@ -761,9 +821,12 @@ module rhe_bkt (
     .rdata      (tag_read_word)
   );
 
-  // tag word, compared in the next cycle
+  // Tag word and valid bit are both registered in the capture cycle and
+  // compared in the next. A release of this index in the capture cycle
+  // clears the valid bit at its end, so it is masked here as well.
   always_ff @(posedge clk) begin
-    tag_read <= tag_read_word[16:0];
+    tag_read   <= tag_read_word[16:0];
+    line_valid <= cache_valid[step_bucket[7:0]] && !(inval_valid && inval_index == step_bucket[7:0]);
   end
 
   assign bist_rdata_bkt0 = data_read[0];
@@ -826,7 +889,7 @@ module rhe_bkt (
   // ==========================================================================
 
   assign group_push = finish_done && !step_commit && allocate_count != '0;
-  assign group_pop  = finish_done && step_commit;
+  assign group_pop  = state == COMMIT_REPORT && member_count == group_size[group_read_pointer];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -970,6 +1033,9 @@ module rhe_bkt (
 
   one_write_through_per_step: assert property (@(posedge clk) disable iff (rst)
     !(bwr_valid && bwr_ready && write_through_done));
+
+  write_done_after_accept: assert property (@(posedge clk) disable iff (rst)
+    !bwr_done || (write_outstanding && !write_pending));
 
   fill_only_on_request: assert property (@(posedge clk) disable iff (rst)
     !fill_valid || (state == FILL && !fill_pending));

@@ -280,18 +280,18 @@ module rhe_copy (
   // Read-out selection
   // ==========================================================================
 
-  // The buffer write of a beat wins its bank, and the beat of the next cycle
-  // is not known in time. In a streaming frame it goes to the other bank
-  // than the current beat, so reads of that bank wait; a wrong guess costs
-  // one killed read, which is simply picked again.
+  // A beat's buffer write wins its bank, and the next cycle's beat is not
+  // known in time. Beats of a frame returned in order alternate banks, so a
+  // read is picked only in the bank of the current beat. A wrong guess kills
+  // the read, and the line is picked again.
   logic [1:0]  bank_allowed;
-  logic [63:0] cand [2];
-  logic [1:0]  cand_any;
+  logic [63:0] candidate      [2];
+  logic [5:0]  candidate_line [2];
+  logic [1:0]  candidate_any;
   logic [1:0]  ready_any;
-  logic [5:0]  cand_line [2];
-  logic        current_ctx;
+  logic        current_context;
   logic        pick_valid;
-  logic        pick_ctx;
+  logic        pick_context;
   logic [5:0]  pick_line;
   logic [6:0]  pick_tag;
 
@@ -302,27 +302,29 @@ module rhe_copy (
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       for (int i = 0; i < 64; i++) begin
-        cand[c][i] = slot_ready[(i % 2) * 64 + c * 32 + i / 2] & ~read_hit[(i % 2) * 64 + c * 32 + i / 2] & bank_allowed[i % 2];
+        candidate[c][i] = slot_ready[(i % 2) * 64 + c * 32 + i / 2]
+                        & ~read_hit[(i % 2) * 64 + c * 32 + i / 2]
+                        & bank_allowed[i % 2];
       end
-      cand_any[c]  = |cand[c];
-      cand_line[c] = lowest_of_64(cand[c]);
-      ready_any[c] = |{slot_ready[c * 32 +: 32], slot_ready[64 + c * 32 +: 32]};
+      candidate_any[c]  = |candidate[c];
+      candidate_line[c] = lowest_of_64(candidate[c]);
+      ready_any[c]      = |{slot_ready[c * 32 +: 32], slot_ready[64 + c * 32 +: 32]};
     end
   end
 
   // stay with one context while it has landed lines
   always_comb begin
-    pick_ctx   = cand_any[current_ctx] ? current_ctx : ~current_ctx;
-    pick_valid = |cand_any;
-    pick_line  = pick_ctx ? cand_line[1] : cand_line[0];
-    pick_tag   = {pick_line[0], pick_ctx, pick_line[5:1]};
+    pick_context = candidate_any[current_context] ? current_context : ~current_context;
+    pick_valid   = |candidate_any;
+    pick_line    = pick_context ? candidate_line[1] : candidate_line[0];
+    pick_tag     = {pick_line[0], pick_context, pick_line[5:1]};
   end
 
   always_ff @(posedge clk) begin
     if (rst)
-      current_ctx <= 1'b0;
-    else if (!ready_any[current_ctx] && ready_any[~current_ctx])
-      current_ctx <= ~current_ctx;
+      current_context <= 1'b0;
+    else if (!ready_any[current_context] && ready_any[~current_context])
+      current_context <= ~current_context;
   end
 
   // ==========================================================================

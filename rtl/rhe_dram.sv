@@ -45,6 +45,7 @@ module rhe_dram (
   output logic         bwr_ready,
   input  logic [33:0]  bwr_addr,
   input  logic [511:0] bwr_data,
+  output logic         bwr_done,
 
   output logic [7:0]   rd_credits
 );
@@ -220,12 +221,15 @@ module rhe_dram (
     wr_skid_data <= wr_in_data;
   end
 
-  // copy write accepted at the port
+  // write accepted at the port
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       wr_done_valid <= 1'b0;
-    else
+      bwr_done      <= 1'b0;
+    end else begin
       wr_done_valid <= dram_wr_valid & dram_wr_ready & wr_out_copy;
+      bwr_done      <= dram_wr_valid & dram_wr_ready & ~wr_out_copy;
+    end
   end
 
   always_ff @(posedge clk) begin

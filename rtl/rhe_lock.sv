@@ -85,6 +85,11 @@ module rhe_lock (
   logic engine_after_front;
   logic engine_after_engine;
   logic same_cycle;
+  logic front_marked;
+
+  // engine waiting mark
+  logic        mark_valid;
+  logic [23:0] mark_bucket;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -113,6 +118,7 @@ module rhe_lock (
     engine_after_front    <= engine_claim_bucket == front_resolve_bucket;
     engine_after_engine   <= engine_claim_bucket == engine_resolve_bucket;
     same_cycle            <= front_claim_bucket == engine_claim_bucket;
+    front_marked          <= mark_valid && mark_bucket == front_claim_bucket;
   end
 
   // ==========================================================================
@@ -125,6 +131,7 @@ module rhe_lock (
   logic                     engine_held;
   logic                     front_earlier;
   logic                     engine_earlier;
+  logic                     front_waited;
   logic                     front_full;
   logic                     engine_full;
   logic                     front_grant;
@@ -142,19 +149,32 @@ module rhe_lock (
   assign front_full  = &entry_valid[FRONT_ENTRIES-1:0];
   assign engine_full = &entry_valid[ENTRIES-1:FRONT_ENTRIES];
 
-  assign front_grant = front_resolve_valid && !front_held && !front_earlier && !front_full;
+  // The mark compared one cycle ago may have been replaced by the engine
+  // claim resolved in that cycle: a refusal marks its bucket, a grant clears.
+  always_comb begin
+    if (eng_grant_valid && eng_grant_ok) begin
+      front_waited = 1'b0;
+    end else if (eng_grant_valid) begin
+      front_waited = front_after_engine;
+    end else begin
+      front_waited = front_marked;
+    end
+  end
+
+  assign front_grant = front_resolve_valid && !front_held && !front_earlier && !front_full && !front_waited;
 
   // the front end wins a claim of the same bucket in the same cycle
   assign engine_grant = engine_resolve_valid && !engine_held && !engine_earlier && !engine_full
-                        && !(same_cycle && front_resolve_valid);
+                        && !(same_cycle && front_grant);
 
   // lowest free front-end entry
+  logic free_below;
+
   always_comb begin
+    free_below = 1'b0;
     for (int i = 0; i < FRONT_ENTRIES; i++) begin
-      front_free[i] = !entry_valid[i];
-      for (int j = 0; j < i; j++) begin
-        front_free[i] = front_free[i] && entry_valid[j];
-      end
+      front_free[i] = !entry_valid[i] && !free_below;
+      free_below    = free_below || !entry_valid[i];
     end
   end
 
@@ -164,6 +184,30 @@ module rhe_lock (
     end
     entry_set[FRONT_ENTRIES]     = engine_grant && !entry_valid[FRONT_ENTRIES];
     entry_set[FRONT_ENTRIES + 1] = engine_grant && entry_valid[FRONT_ENTRIES];
+  end
+
+  // A refused engine claim marks its bucket, and front-end claims of a
+  // marked bucket are refused until an engine claim is granted, so the front
+  // end cannot keep a bucket from the engine by claiming it again and again.
+  logic mark_clk;
+
+  rhe_icg u_mark_icg (
+    .clk         (clk),
+    .enable      (engine_resolve_valid && !engine_grant),
+    .test_enable (test_en),
+    .gated_clk   (mark_clk)
+  );
+
+  always_ff @(posedge mark_clk) begin
+    mark_bucket <= engine_resolve_bucket;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_valid <= 1'b0;
+    end else if (engine_resolve_valid) begin
+      mark_valid <= !engine_grant;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -348,14 +348,14 @@ module rhe_trk #(
   // Allocation
   // ==========================================================================
 
-  // Ready and slot are registered from the free set of the next cycle. After
-  // an allocation ready drops for one cycle, so the registered conditions
-  // never miss the slot, staging entry or copy request just taken.
-  logic [63:0] free_next;
+  // Ready and slot are registered from this cycle's free set. After an
+  // allocation ready drops for one cycle, so the registered conditions never
+  // miss the slot, staging entry or copy request just taken.
+  logic [63:0] free_now;
   logic        stage_room;
   logic        copy_room;
 
-  assign free_next  = 64'(slot_free | release_hit);
+  assign free_now   = 64'(slot_free);
   assign stage_room = !stage_valid[1] || stage_pop;
   assign copy_room  = !copy_req_valid || copy_req_ready;
 
@@ -363,12 +363,12 @@ module rhe_trk #(
     if (rst) begin
       alloc_ready_q <= 1'b0;
     end else begin
-      alloc_ready_q <= !mbist_active && !alloc_fire && |free_next && stage_room && copy_room;
+      alloc_ready_q <= !mbist_active && !alloc_fire && |free_now && stage_room && copy_room;
     end
   end
 
   always_ff @(posedge clk) begin
-    alloc_slot_q <= lowest_set(free_next);
+    alloc_slot_q <= lowest_set(free_now);
   end
 
   assign alloc_ready = alloc_ready_q;

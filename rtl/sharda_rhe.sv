@@ -168,6 +168,7 @@ module sharda_rhe #(
   logic         bwr_ready;
   logic [33:0]  bwr_addr;
   logic [511:0] bwr_data;
+  logic         bwr_done;
   logic         bkt_idle;
 
   // registers
@@ -308,6 +309,7 @@ module sharda_rhe #(
     .bwr_ready          (bwr_ready),
     .bwr_addr           (bwr_addr),
     .bwr_data           (bwr_data),
+    .bwr_done           (bwr_done),
     .bkt_idle           (bkt_idle),
     .mbist_active       (mbist_active),
     .bist_ce            (bist_ce[4:0]),
@@ -462,6 +464,7 @@ module sharda_rhe #(
     .bwr_ready          (bwr_ready),
     .bwr_addr           (bwr_addr),
     .bwr_data           (bwr_data),
+    .bwr_done           (bwr_done),
     .rd_credits         (rd_credits)
   );
 

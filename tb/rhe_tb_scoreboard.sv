@@ -17,7 +17,9 @@
 // of the command order. The stimulus keeps those outcomes unambiguous: the
 // front end leaves a bucket alone while a command of it waits, and a MOVE
 // names a frame of another move only while that move is surely live. A slot
-// counts as live until its completion has been read through APB.
+// counts as live until its completion has been read through APB. A group's
+// copy may start before its one bucket write, so a move is taken as
+// allocated from its first copy read, and its prepare is checked at the write.
 
 module rhe_tb_scoreboard
   import rhe_tb_pkg::*;
@@ -75,6 +77,7 @@ module rhe_tb_scoreboard
   logic [9:0] bkt_base          = '0;
   int         drain_time        = 4;
   bit         expect_redir_ready = 1'b1;
+  bit         verbose            = 1'b0;
 
   // ==========================================================================
   // Tables
@@ -87,6 +90,7 @@ module rhe_tb_scoreboard
   int           state         [MAX_COMMANDS];
   int           status        [MAX_COMMANDS];
   bit           prepared      [MAX_COMMANDS];
+  bit           early         [MAX_COMMANDS];
   logic [27:0]  old_frame     [MAX_COMMANDS];
   int           group_head    [MAX_COMMANDS];
   int           group_size    [MAX_COMMANDS];
@@ -164,6 +168,7 @@ module rhe_tb_scoreboard
   int status_seen [8];
 
   initial begin
+    verbose = $test$plusargs("verbose");
     for (int index = 0; index < 256; index++)
       by_id[index] = -1;
     for (int index = 0; index < 8; index++)
@@ -289,6 +294,17 @@ module rhe_tb_scoreboard
   // Bucket steps (rhe_model.prepare_group and commit_group)
   // ==========================================================================
 
+  // live slots of a frame apart from members of this prepare that copy early
+  function automatic bit live_outside(input logic [27:0] frame, input int first, input int count);
+    int live;
+    live = live_old_count.exists(frame) ? live_old_count[frame] : 0;
+    for (int index = first; index < first + count; index++) begin
+      if (early[index] && old_frame[index] == frame)
+        live--;
+    end
+    return live > 0;
+  endfunction
+
   function automatic logic [511:0] fold_prepare(input logic [511:0] line, input int first, input int count,
                                                 output int outcome [GROUP_LIMIT],
                                                 output logic [27:0] old [GROUP_LIMIT]);
@@ -309,7 +325,7 @@ module rhe_tb_scoreboard
       frame       = entry_frame(entry_of(line, entry));
       references  = entry_count(entry_of(line, entry));
       old[member] = frame;
-      busy = frame == new_of(index) || old_is_live(frame) || old_is_live(new_of(index));
+      busy = frame == new_of(index) || live_outside(frame, first, count) || live_outside(new_of(index), first, count);
       foreach (tentative[other])
         busy |= tentative[other] == frame || tentative[other] == new_of(index);
       if (busy) begin
@@ -357,12 +373,26 @@ module rhe_tb_scoreboard
   // ==========================================================================
 
   function automatic void resolve(input int index, input int outcome, input logic [27:0] old);
+    if (early[index]) begin
+      fail($sformatf("id %0d was copied, but its prepare gives status %0d", id_of(index), outcome));
+      early[index] = 1'b0;
+      live_old_count[old_frame[index]]--;
+      prepared[index] = 1'b0;
+    end
     state[index]     = RESOLVED;
     status[index]    = outcome;
     old_frame[index] = old;
   endfunction
 
   function automatic void allocate(input int index, input logic [27:0] old, input int head);
+    if (early[index]) begin
+      if (old != old_frame[index])
+        fail($sformatf("id %0d copied frame %07h, but its prepare found frame %07h", id_of(index), old_frame[index], old));
+      group_head[index] = head;
+      early[index]      = 1'b0;
+      moves_prepared++;
+      return;
+    end
     state[index]      = LIVE;
     status[index]     = -1;
     prepared[index]   = 1'b1;
@@ -396,6 +426,8 @@ module rhe_tb_scoreboard
         resolve(index, ST_OK, '0);
       end else if (op_of(index) != OP_MOVE) begin
         resolve(index, ST_BAD_OP, '0);
+      end else if (early[index]) begin
+        return;
       end else begin
         ignored = fold_prepare(line_of(bucket_line_address(bucket_of(index))), index, 1, outcome, old);
         if (outcome[0] == ST_OK)
@@ -431,6 +463,14 @@ module rhe_tb_scoreboard
   // Engine bucket writes
   // ==========================================================================
 
+  function automatic string head_text();
+    if (next_prepare >= command_count)
+      return "no command waits";
+    return $sformatf("next in order is id %0d (op %0d, bucket %06h, tag %07h, state %0d%s)", id_of(next_prepare),
+                     op_of(next_prepare), bucket_of(next_prepare), tag_of(next_prepare), state[next_prepare],
+                     early[next_prepare] ? ", copying" : "");
+  endfunction
+
   function automatic void engine_bucket_write(input logic [33:0] address, input logic [511:0] data);
     logic [23:0]  bucket;
     logic [511:0] line_before;
@@ -455,7 +495,7 @@ module rhe_tb_scoreboard
       expected = fold_commit(line_before, head, outcome);
       if (expected != line_before && expected == data) begin
         for (int member = 0; member < group_size[head]; member++) begin
-          if (outcome[member] >= 0) begin
+          if (outcome[member] >= 0 && state[head + member] != DONE) begin
             state[head + member]  = COMMITTED;
             status[head + member] = outcome[member];
           end
@@ -500,11 +540,14 @@ module rhe_tb_scoreboard
                          bucket, bucket_text(line_before), bucket_text(data), id_of(next_prepare), bucket_text(expected)));
         end
       end else begin
-        fail($sformatf("bucket %06h written with no prepare or commit of it due; before:%s; written:%s",
-                       bucket, bucket_text(line_before), bucket_text(data)));
+        fail($sformatf("bucket %06h written with no prepare or commit of it due; before:%s; written:%s; %s",
+                       bucket, bucket_text(line_before), bucket_text(data), head_text()));
       end
     end
 
+    if (verbose)
+      $display("scoreboard cycle %0d: bucket %06h written:%s (%s)", cycle, bucket, bucket_text(data),
+               matched ? "matched" : "unmatched");
     mirror[address] = data;
     last_engine_write[bucket] = cycle;
     bucket_changed(bucket);
@@ -514,6 +557,13 @@ module rhe_tb_scoreboard
   // ==========================================================================
   // Copy traffic
   // ==========================================================================
+
+  // a move whose copy starts before its group's bucket write
+  function automatic void allocate_early(input int index, input logic [27:0] old);
+    allocate(index, old, index);
+    early[index] = 1'b1;
+    moves_prepared--;
+  endfunction
 
   function automatic void copy_write(input logic [33:0] address, input logic [511:0] data);
     logic [27:0] frame;
@@ -578,6 +628,8 @@ module rhe_tb_scoreboard
         entry = find_tag(line_of(bucket_line_address(bucket_of(waiting))), tag_of(waiting));
         if (entry >= 0 && entry_frame(entry_of(line_of(bucket_line_address(bucket_of(waiting))), entry)) == frame) begin
           index = waiting;
+          if (!prepared[waiting])
+            allocate_early(waiting, frame);
           break;
         end
       end
@@ -603,6 +655,17 @@ module rhe_tb_scoreboard
     return at < last_write[index] + drain_cycles[index];
   endfunction
 
+  // a bitmap write of the slot may meet the lookup's bitmap read, which
+  // then answers old (rhe_model.SlotUse.writing_near)
+  function automatic bit writing_near(input int index, input longint accepted);
+    for (int line = 0; line < LINES; line++) begin
+      if (written_mask[index][line] && write_cycle[index*LINES + line] >= accepted - BITMAP_MEET &&
+          write_cycle[index*LINES + line] <= accepted + BITMAP_MEET)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void check_answer(input longint accepted, input logic [33:0] request,
                                        input logic [33:0] answer, input logic moved);
     logic [27:0] frame;
@@ -624,7 +687,7 @@ module rhe_tb_scoreboard
         if (written <= accepted + 2) begin
           if (moved && answer == {new_of(index), request[5:0]})
             allowed = 1'b1;
-          if (written + 4 <= accepted && surely_live(index, accepted + 3))
+          if (written + 4 <= accepted && surely_live(index, accepted + 3) && !writing_near(index, accepted))
             required = index;
         end
       end
@@ -742,10 +805,17 @@ module rhe_tb_scoreboard
   function automatic void check_completion(input int index, input int outcome, input logic [27:0] old,
                                            input logic [27:0] new_frame, input bit frames_read);
     int expected;
+    if (verbose)
+      $display("scoreboard cycle %0d: completion id %0d status %0d (state %0d)", cycle, id_of(index), outcome,
+               state[index]);
     completions++;
     if (outcome >= 0 && outcome < 8)
       status_seen[outcome]++;
-    if (state[index] == LIVE) begin
+    if (state[index] == LIVE && outcome != ST_ENTRY_CHANGED) begin
+      fail($sformatf("id %0d completed with status %0d before its commit write was accepted (%0d lines copied)",
+                     id_of(index), outcome, lines_written[index]));
+      status[index] = outcome;
+    end else if (state[index] == LIVE) begin
       // no commit write matched, so every member must have found its entry gone
       int head;
       head = group_head[index];
@@ -976,6 +1046,7 @@ module rhe_tb_scoreboard
           state[index]         = QUEUED;
           status[index]        = -1;
           prepared[index]      = 1'b0;
+          early[index]         = 1'b0;
           lines_written[index] = 0;
           written_mask[index]  = '0;
           first_write[index]   = 0;
@@ -991,6 +1062,9 @@ module rhe_tb_scoreboard
               state[by_id[cmd_data[91:84]]] != ABORTED)
             fail($sformatf("bench: id %0d reused while in flight", cmd_data[91:84]));
           by_id[cmd_data[91:84]] = index;
+          if (verbose)
+            $display("scoreboard cycle %0d: command id %0d op %0d bucket %06h tag %07h new %07h", cycle,
+                     cmd_data[91:84], cmd_data[95:92], cmd_data[83:60], cmd_data[59:32], cmd_data[27:0]);
           active_by_bucket[cmd_data[83:60]] = active_by_bucket.exists(cmd_data[83:60]) ?
                                               active_by_bucket[cmd_data[83:60]] + 1 : 1;
           advance();

@@ -1,0 +1,416 @@
+# ============================================================================
+# pdn.tcl : supply grid sized from the peak current
+# ============================================================================
+
+source flow/libraries.tcl
+load_design $flow_dir/floorplan.odb
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# ============================================================================
+# Declared supply nets
+# ============================================================================
+
+set supply_nets {VDD VSS}
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Peak current
+# ============================================================================
+
+# Macro power is the specification's estimate: 3 mW for each single-port
+# macro, 4 mW for the two-clock bitmap macro, at 1 GHz.
+set macro_power_mw [dict create \
+  fakeram_256x128   3.0 \
+  fakeram7_256x32   3.0 \
+  fakeram7_64x28    3.0 \
+  fakeram7_64x256   3.0 \
+  fakeregfile_64x64 4.0]
+
+# Logic estimate: 0.6 uW per standard cell at 1 GHz, that is 1.2 fF switched
+# per cell and cycle at 0.7 V, a first figure until the throughput run gives
+# the workload's power.
+set cell_power_uw 0.6
+set peak_scale    1.25
+set supply_volts  0.70
+set drop_limit    0.03
+
+set macro_mw    0.0
+set macro_area  0.0
+set densest_macro_density 0.0
+set cell_count  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set power [dict get $macro_power_mw [$master getName]]
+    set area  [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set macro_mw   [expr {$macro_mw + $power}]
+    set macro_area [expr {$macro_area + $area}]
+    set density [expr {$peak_scale * $power * 1e-3 / $supply_volts / $area}]
+    set densest_macro_density [expr {max($densest_macro_density, $density)}]
+  } elseif {[$master getType] eq "CORE"} {
+    incr cell_count
+  }
+}
+set logic_mw [expr {$cell_count * $cell_power_uw * 1e-3}]
+
+set core         [$block getCoreArea]
+set core_width   [um [$core dx]]
+set core_height  [um [$core dy]]
+set core_area    [expr {$core_width * $core_height}]
+set logic_area   [expr {$core_area - $macro_area}]
+
+set total_amps   [expr {$peak_scale * ($macro_mw + $logic_mw) * 1e-3 / $supply_volts}]
+set logic_amps   [expr {$peak_scale * $logic_mw * 1e-3 / $supply_volts}]
+set block_density [expr {$total_amps / $core_area}]
+set logic_density [expr {$logic_amps / $logic_area}]
+set large_macro_density [expr {$peak_scale * 3.0e-3 / $supply_volts / (16.72 * 84.0)}]
+set lower_density [expr {max($logic_density, $large_macro_density)}]
+set drop_volts    [expr {$drop_limit * $supply_volts}]
+
+puts "peak current (estimate)"
+puts [format "  macros            %6.1f mW  (specification's estimate)" $macro_mw]
+puts [format "  logic             %6.1f mW  (%d cells at %.1f uW)" $logic_mw $cell_count $cell_power_uw]
+puts [format "  at %.2f x peak    %6.1f mA  at %.2f V" $peak_scale [expr {1e3 * $total_amps}] $supply_volts]
+puts [format "  density           %.3g A/um2 over the core, %.3g over the logic, %.3g in the densest macro" \
+  $block_density $logic_density $densest_macro_density]
+puts [format "  drop allowed      %.1f mV (%.0f%% at %.2f x peak, the same as 2.4%% at peak)" \
+  [expr {1e3 * $drop_volts}] [expr {100 * $drop_limit}] $peak_scale]
+
+# ============================================================================
+# Strap sizes
+# ============================================================================
+
+# Sheet resistance, ohm per square: the platform's per-micron figures at
+# minimum width; M8 and M9 from the extraction rules
+set sheet [dict create M1 [expr {70.4175 * 0.018}] M2 [expr {46.2311 * 0.018}] M5 [expr {19.3005 * 0.024}] \
+  M6 [expr {11.8619 * 0.032}] M7 [expr {12.5311 * 0.032}] M8 [expr {8.4 * 0.04}] M9 [expr {8.9 * 0.04}]]
+
+# Share of the drop for each level of the grid
+set share [dict create rails 0.20 M5 0.20 M6 0.15 M7 0.10 upper 0.35]
+proc budget {level} {
+  return [expr {[dict get $::share $level] * $::drop_volts}]
+}
+
+# A strap fed at both ends, L apart, loaded evenly over a width W:
+#   drop = J W L^2 R_sheet / (8 w), so w = J W L^2 R_sheet / (8 drop).
+proc strap_width {density served length layer level} {
+  return [expr {$density * $served * $length * $length * [dict get $::sheet $layer] / (8.0 * [budget $level])}]
+}
+
+proc table_width {layer needed table} {
+  foreach width $table {
+    if {$width >= $needed} {
+      return $width
+    }
+  }
+  error "$layer needs a strap of $needed um, wider than its width table allows"
+}
+
+# Rails: M1 and M2 in parallel, each carrying one row height of cells, fed
+# by the M5 straps, so M5's pitch is the widest that the rails allow.
+set row_height 0.27
+set rail_ohm_per_um [expr {1.0 / (1.0 / 70.4175 + 1.0 / 46.2311)}]
+set m5_pitch [expr {sqrt(8.0 * [budget rails] / ($logic_density * $row_height * $rail_ohm_per_um))}]
+set m5_pitch [expr {floor($m5_pitch / 0.54) * 0.54}]
+
+# M5 carries the channels' vertical buses: it gets at most 2% of its tracks,
+# which sets its width, and M6 is pitched close enough for that width.
+set m5_table {0.024 0.12 0.216 0.312 0.408 0.504 0.6}
+set m5_width 0.024
+foreach width $m5_table {
+  if {2.0 * ($width + 0.024) / $m5_pitch <= 0.02} {
+    set m5_width $width
+  }
+}
+set m6_pitch [expr {sqrt(8.0 * [budget M5] * $m5_width / ($lower_density * $m5_pitch * [dict get $sheet M5]))}]
+set m6_pitch [expr {floor($m6_pitch / 0.54) * 0.54}]
+
+# M7 straps stand two pairs to a reservation pitch, between the strips.
+set strips {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend strips [list [um [$box xMin]] [um [$box xMax]]]
+  }
+}
+set strips [lsort -real -index 0 $strips]
+set strip_pitch [expr {[lindex $strips 1 0] - [lindex $strips 0 0]}]
+set strip_width [expr {[lindex $strips 0 1] - [lindex $strips 0 0]}]
+set m7_spacing  [expr {$strip_pitch / 2.0}]
+
+# Upper mesh from the bumps: a rail's bumps sit on a checkerboard of 50 um,
+# one for every 5000 um2, fed across a pad of 16 um. A sheet fed at points
+# drops I R_sheet (ln(r_e / r_0) - 1/2) / (2 pi), with r_e the radius of the
+# area that one bump serves.
+set bump_pitch   50.0
+set bump_area    [expr {2.0 * $bump_pitch * $bump_pitch}]
+set bump_amps    [expr {$block_density * $bump_area}]
+set reach        [expr {sqrt($bump_area / acos(-1))}]
+set pad_radius   8.0
+set spread       [expr {(log($reach / $pad_radius) - 0.5) / (2.0 * acos(-1))}]
+set upper_sheet  [expr {[budget upper] / ($bump_amps * $spread)}]
+set upper_pitch  [expr {$bump_pitch / 4.0}]
+set m8_width [expr {ceil($upper_pitch * [dict get $sheet M8] / $upper_sheet / 0.04) * 0.04}]
+set m9_width [expr {ceil($upper_pitch * [dict get $sheet M9] / $upper_sheet / 0.04) * 0.04}]
+if {$m8_width > 2.0} {
+  error "M8 would need $m8_width um straps, above its maximum width of 2 um"
+}
+
+set m6_table {0.032 0.16 0.288 0.416 0.544}
+set m7_table {0.032 0.16 0.288 0.416 0.544}
+set m6_width [table_width M6 [strap_width $lower_density $m6_pitch $m7_spacing M6 M6] $m6_table]
+set m7_width [table_width M7 [strap_width $lower_density $m7_spacing $upper_pitch M7 M7] $m7_table]
+
+# Over the macros M5 stands as close as the densest macro needs.
+set macro_m5_pitch [expr {8.0 * [budget M5] * $m5_width / ($densest_macro_density * $m6_pitch * $m6_pitch * [dict get $sheet M5])}]
+set macro_m5_pitch [expr {max(floor($macro_m5_pitch / 0.048) * 0.048, 2 * ($m5_width + 0.072) + 0.048)}]
+
+puts "strap sizes"
+puts [format "  rails M1 M2  0.018 um, every row; %.1f ohm/um in parallel" $rail_ohm_per_um]
+puts [format "  M5  %5.3f um every %6.2f um (rails' drop; 2%% of M5 tracks); over macros every %.2f um" $m5_width $m5_pitch $macro_m5_pitch]
+puts [format "  M6  %5.3f um every %6.2f um" $m6_width $m6_pitch]
+puts [format "  M7  %5.3f um, two pairs every %.3f um between the reservation strips" $m7_width $strip_pitch]
+puts [format "  M8  %5.3f um every %6.2f um  (upper sheet %.2f ohm/sq, %.1f mA a bump)" $m8_width $upper_pitch $upper_sheet [expr {1e3 * $bump_amps}]]
+puts [format "  M9  %5.3f um every %6.2f um" $m9_width $upper_pitch]
+
+# ============================================================================
+# Grid
+# ============================================================================
+
+# Offsets count from the core's lower left corner; a pair is VDD, then VSS
+# one spacing to its right or above.
+proc pair_offset {centre width spacing origin} {
+  return [expr {$centre - $width - $spacing / 2.0 - $origin}]
+}
+
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+set m5_spacing 0.096
+set m6_spacing 0.128
+set m7_gap     0.128
+set upper_gap  2.0
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+  -offset [expr {$m5_pitch / 2.0}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+  -offset [expr {$m6_pitch / 2.0}]
+
+# Two M7 pairs in the free part of each pitch, a quarter of it from each end
+set free_width [expr {$strip_pitch - $strip_width}]
+set strip_x0   [lindex $strips 0 0]
+foreach centre [list [expr {$strip_x0 - $free_width / 4.0}] [expr {$strip_x0 - 3.0 * $free_width / 4.0}]] {
+  while {[pair_offset $centre $m7_width $m7_gap $core_x0] < 0} {
+    set centre [expr {$centre + $strip_pitch}]
+  }
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_gap -pitch $strip_pitch \
+    -offset [pair_offset $centre $m7_width $m7_gap $core_x0]
+}
+
+# Upper pairs centred under the bump rows and columns, 50 um apart from the
+# block's origin, and between them
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $upper_gap -pitch $upper_pitch \
+  -offset [pair_offset $upper_pitch $m8_width $upper_gap $core_y0]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $upper_gap -pitch $upper_pitch \
+  -offset [pair_offset $upper_pitch $m9_width $upper_gap $core_x0]
+
+# Cut pitches keep the V6 and V8 arrays at the deck's spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macros: M5 straps over each one reach its M4 supply pins. A macro lower
+# than two M6 pitches may miss the core's M6 pairs, so it gets M6 straps of
+# its own, joined to the M7 pairs above it.
+set macro_masters [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}}]]
+set tall_macros  {}
+set short_macros {}
+foreach master_name $macro_masters {
+  set master [[ord::get_db] findMaster $master_name]
+  if {[um [$master getHeight]] < 2.0 * $m6_pitch} {
+    lappend short_macros $master_name
+  } else {
+    lappend tall_macros $master_name
+  }
+}
+
+define_pdn_grid -macro -cells $tall_macros -name macros -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch \
+  -offset [expr {$macro_m5_pitch / 2.0}]
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+if {[llength $short_macros]} {
+  set short_m6_pitch [expr {floor(2.0 * ($m6_width + $m6_spacing) / 0.064 + 1) * 0.064}]
+  define_pdn_grid -macro -cells $short_macros -name short_macros -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
+  add_pdn_stripe -grid short_macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch \
+    -offset [expr {$macro_m5_pitch / 2.0}]
+  add_pdn_stripe -grid short_macros -layer M6 -width $m6_width -spacing $m6_spacing -pitch $short_m6_pitch \
+    -offset [expr {$short_m6_pitch / 2.0}]
+  add_pdn_connect -grid short_macros -layers {M4 M5}
+  add_pdn_connect -grid short_macros -layers {M5 M6}
+  add_pdn_connect -grid short_macros -layers {M6 M7} -cut_pitch 0.078
+  puts [format "  short macros  %s: own M6 pairs every %.3f um" [join $short_macros {, }] $short_m6_pitch]
+}
+
+pdngen
+
+# ============================================================================
+# What was built
+# ============================================================================
+
+# Every supply wire of the grid, as {net layer direction width}
+set straps {}
+foreach net_name $supply_nets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      set direction [expr {[$box getDX] > [$box getDY] ? "horizontal" : "vertical"}]
+      lappend straps [list $net_name $layer $direction [um [expr {min([$box getDX], [$box getDY])}]] $box]
+    }
+  }
+}
+
+# Directions found on each layer
+proc strap_directions {layer} {
+  set tally [dict create]
+  foreach strap $::straps {
+    if {[lindex $strap 1] eq $layer} {
+      dict incr tally [lindex $strap 2]
+    }
+  }
+  return $tally
+}
+
+# Two adjacent strap layers form a mesh only if their straps cross.
+proc check_mesh {lower upper} {
+  set found {}
+  foreach layer [list $lower $upper] {
+    set tally [strap_directions $layer]
+    if {[dict size $tally] != 1} {
+      error "$layer has straps in [dict size $tally] directions" {} [list PDN NOMESH $layer]
+    }
+    lappend found [lindex [dict keys $tally] 0] [lindex [dict values $tally] 0]
+  }
+  lassign $found lower_direction lower_count upper_direction upper_count
+  if {$lower_direction eq $upper_direction} {
+    error "$lower and $upper both run $lower_direction: not a mesh" {} [list PDN NOMESH $lower $upper]
+  }
+  return "$lower $lower_direction $lower_count, $upper $upper_direction $upper_count"
+}
+
+# Every declared net present, with wires, and on every supply pin
+proc check_power {} {
+  set missing {}
+  set unconnected 0
+  foreach net_name $::supply_nets {
+    set net [$::block findNet $net_name]
+    if {$net eq "NULL" || ![llength [$net getSWires]]} {
+      lappend missing $net_name
+    }
+  }
+  foreach inst [$::block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ni $::supply_nets} {
+        incr unconnected
+      }
+    }
+  }
+  if {[llength $missing] || $unconnected} {
+    error "supply nets missing: [join $missing {, }]; supply pins unconnected: $unconnected" {} [list PDN NOPOWER $missing]
+  }
+  return [llength $::supply_nets]
+}
+
+puts "grid built"
+puts "  supply nets  [join $supply_nets {, }]"
+foreach layer {M1 M2 M5 M6 M7 M8 M9} {
+  set widths {}
+  set count 0
+  foreach strap $straps {
+    if {[lindex $strap 1] ne $layer || [lindex $strap 0] ne "VDD"} continue
+    lappend widths [format %.3f [lindex $strap 3]]
+    incr count
+  }
+  puts [format "  %-3s %-10s %5d VDD wires, widths %s" $layer [dict keys [strap_directions $layer]] $count [lsort -unique $widths]]
+}
+foreach pair {{M2 M5} {M5 M6} {M6 M7} {M7 M8} {M8 M9}} {
+  puts "  mesh         [check_mesh {*}$pair]"
+}
+puts "  connected    [check_power] of [llength $supply_nets]"
+
+# The tool's own check: every instance reaches the grid.
+foreach net_name $supply_nets {
+  check_power_grid -net $net_name -floorplanning
+}
+
+# ============================================================================
+# Track shares and the M7 reservation
+# ============================================================================
+
+set die [$block getDieArea]
+puts "share of each layer's tracks taken by the grid"
+foreach layer_name {M2 M5 M6 M7 M8 M9} {
+  set layer  [$tech findLayer $layer_name]
+  set grid   [$block findTrackGrid $layer]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  set tracks [lsort -integer -unique [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]]
+  set span   [expr {$vertical ? [$die dy] : [$die dx]}]
+  set reach  [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+  set taken  0.0
+  foreach strap $straps {
+    if {[lindex $strap 1] ne $layer_name} continue
+    set box [lindex $strap 4]
+    if {$vertical} {
+      set low [expr {[$box xMin] - $reach}]; set high [expr {[$box xMax] + $reach}]; set length [$box getDY]
+    } else {
+      set low [expr {[$box yMin] - $reach}]; set high [expr {[$box yMax] + $reach}]; set length [$box getDX]
+    }
+    set covered 0
+    foreach track $tracks {
+      if {$track > $low && $track < $high} { incr covered }
+    }
+    set taken [expr {$taken + double($covered) * $length}]
+  }
+  puts [format "  %-3s %5.1f%% of %d tracks" $layer_name [expr {100.0 * $taken / ([llength $tracks] * double($span))}] [llength $tracks]]
+}
+
+set intrusions 0
+foreach strap $straps {
+  if {[lindex $strap 1] ne "M7"} continue
+  set box [lindex $strap 4]
+  foreach strip $strips {
+    if {[um [$box xMax]] > [lindex $strip 0] && [um [$box xMin]] < [lindex $strip 1]} {
+      incr intrusions
+    }
+  }
+}
+puts "M7 reservation: $intrusions supply wires inside [llength $strips] strips"
+if {$intrusions} {
+  error "supply straps on M7 enter the reservation"
+}
+
+write_db $flow_dir/pdn.odb
