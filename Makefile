@@ -32,7 +32,7 @@ export SDC_SHIFT := constraints/shift.sdc
 SHELL    := /bin/bash
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 
-.PHONY: synth floorplan pdn scan place ci-place check-floorplan clean
+.PHONY: synth floorplan pdn scan place ci-place check-floorplan clean tcl
 .DELETE_ON_ERROR:
 
 synth:     $(FLOW_DIR)/synth.v
@@ -81,3 +81,7 @@ clean-%:
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# Any OpenROAD script in the flow's environment, e.g. 'make tcl SCRIPT=x.tcl'
+tcl:
+	$(OPENROAD) $(SCRIPT)

@@ -88,6 +88,11 @@ set_output_delay {*}$apb_clock -min 0    $apb_outputs
 # Asynchronous resets and clock-domain crossings
 # ============================================================================
 
+# The resets get an input delay of 0 only so that their paths start
+# somewhere; the bounds below replace the clock's setup check.
+set_input_delay 0 -clock clk  [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
+
 # rst_n is asserted asynchronously and meets only the first stage of its
 # synchroniser: its path is bounded by one core period and has no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]

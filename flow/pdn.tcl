@@ -172,13 +172,9 @@ set m7_table {0.032 0.16 0.288 0.416 0.544}
 set m6_width [table_width M6 [strap_width $lower_density $m6_pitch $m7_spacing M6 M6] $m6_table]
 set m7_width [table_width M7 [strap_width $lower_density $m7_spacing $upper_pitch M7 M7] $m7_table]
 
-# Over the macros M5 stands as close as the densest macro needs.
-set macro_m5_pitch [expr {8.0 * [budget M5] * $m5_width / ($densest_macro_density * $m6_pitch * $m6_pitch * [dict get $sheet M5])}]
-set macro_m5_pitch [expr {max(floor($macro_m5_pitch / 0.048) * 0.048, 2 * ($m5_width + 0.072) + 0.048)}]
-
 puts "strap sizes"
 puts [format "  rails M1 M2  0.018 um, every row; %.1f ohm/um in parallel" $rail_ohm_per_um]
-puts [format "  M5  %5.3f um every %6.2f um (rails' drop; 2%% of M5 tracks); over macros every %.2f um" $m5_width $m5_pitch $macro_m5_pitch]
+puts [format "  M5  %5.3f um every %6.2f um (rails' drop; 2%% of M5 tracks)" $m5_width $m5_pitch]
 puts [format "  M6  %5.3f um every %6.2f um" $m6_width $m6_pitch]
 puts [format "  M7  %5.3f um, two pairs every %.3f um between the reservation strips" $m7_width $strip_pitch]
 puts [format "  M8  %5.3f um every %6.2f um  (upper sheet %.2f ohm/sq, %.1f mA a bump)" $m8_width $upper_pitch $upper_sheet [expr {1e3 * $bump_amps}]]
@@ -236,38 +232,35 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macros: M5 straps over each one reach its M4 supply pins. A macro lower
-# than two M6 pitches may miss the core's M6 pairs, so it gets M6 straps of
+# Macros: M5 straps over each one reach its M4 supply pins, as close as its
+# own current density needs and at least two pairs across it. A macro lower
+# than two M6 pitches may miss the core's M6 pairs, so it gets M6 pairs of
 # its own, joined to the M7 pairs above it.
 set macro_masters [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}}]]
-set tall_macros  {}
-set short_macros {}
+puts "macro grids"
 foreach master_name $macro_masters {
-  set master [[ord::get_db] findMaster $master_name]
-  if {[um [$master getHeight]] < 2.0 * $m6_pitch} {
-    lappend short_macros $master_name
-  } else {
-    lappend tall_macros $master_name
+  set master  [[ord::get_db] findMaster $master_name]
+  set width   [um [$master getWidth]]
+  set height  [um [$master getHeight]]
+  set density [expr {$peak_scale * [dict get $macro_power_mw $master_name] * 1e-3 / $supply_volts / ($width * $height)}]
+  set short   [expr {$height < 2.0 * $m6_pitch}]
+  set feed    [expr {$short ? floor($height / 2.0 / 0.064) * 0.064 : $m6_pitch}]
+  set pitch   [expr {8.0 * [budget M5] * $m5_width / ($density * $feed * $feed * [dict get $sheet M5])}]
+  set pitch   [expr {min($pitch, $width / 2.0, $m5_pitch)}]
+  set pitch   [expr {max(floor($pitch / 0.048) * 0.048, 2 * ($m5_width + $m5_spacing) + 0.048)}]
+
+  define_pdn_grid -macro -cells $master_name -name grid_$master_name -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
+  add_pdn_stripe -grid grid_$master_name -layer M5 -width $m5_width -spacing $m5_spacing -pitch $pitch \
+    -offset [expr {$pitch / 2.0}]
+  add_pdn_connect -grid grid_$master_name -layers {M4 M5}
+  add_pdn_connect -grid grid_$master_name -layers {M5 M6}
+  if {$short} {
+    add_pdn_stripe -grid grid_$master_name -layer M6 -width $m6_width -spacing $m6_spacing -pitch $feed \
+      -offset [expr {$feed / 4.0}]
+    add_pdn_connect -grid grid_$master_name -layers {M6 M7} -cut_pitch 0.078
   }
-}
-
-define_pdn_grid -macro -cells $tall_macros -name macros -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch \
-  -offset [expr {$macro_m5_pitch / 2.0}]
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-
-if {[llength $short_macros]} {
-  set short_m6_pitch [expr {floor(2.0 * ($m6_width + $m6_spacing) / 0.064 + 1) * 0.064}]
-  define_pdn_grid -macro -cells $short_macros -name short_macros -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
-  add_pdn_stripe -grid short_macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch \
-    -offset [expr {$macro_m5_pitch / 2.0}]
-  add_pdn_stripe -grid short_macros -layer M6 -width $m6_width -spacing $m6_spacing -pitch $short_m6_pitch \
-    -offset [expr {$short_m6_pitch / 2.0}]
-  add_pdn_connect -grid short_macros -layers {M4 M5}
-  add_pdn_connect -grid short_macros -layers {M5 M6}
-  add_pdn_connect -grid short_macros -layers {M6 M7} -cut_pitch 0.078
-  puts [format "  short macros  %s: own M6 pairs every %.3f um" [join $short_macros {, }] $short_m6_pitch]
+  puts [format "  %-18s %.2g A/um2: M5 every %.3f um%s" $master_name $density $pitch \
+    [expr {$short ? [format ", own M6 every %.3f um" $feed] : ""}]]
 }
 
 pdngen

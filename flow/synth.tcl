@@ -34,6 +34,10 @@ select -clear
 synth -top $top -flatten -noabc
 opt -purge
 
+# Registers take the names of the signals they hold, so that paths and
+# scan chains read in RTL terms.
+yosys rename -wire {t:$_*DFF*}
+
 # Flip-flops
 # Every flop goes to DFFHQNx1, which has a scan twin (SDFHx1); DFFHQx4 has
 # none, and the stronger DFFHQN sizes are left to the timing repair.

@@ -87,6 +87,15 @@ module rhe_lock (
   logic same_cycle;
   logic front_marked;
 
+  // free entries in the compare-time snapshot: none, or exactly one
+  logic front_none_free;
+  logic front_one_free;
+  logic engine_none_free;
+  logic engine_one_free;
+  logic free_seen;
+  logic free_many;
+  logic front_one_free_now;
+
   // engine waiting mark
   logic        mark_valid;
   logic [23:0] mark_bucket;
@@ -96,6 +105,16 @@ module rhe_lock (
       front_match[i]  = entry_valid[i] && entry_bucket[i] == front_claim_bucket;
       engine_match[i] = entry_valid[i] && entry_bucket[i] == engine_claim_bucket;
     end
+  end
+
+  always_comb begin
+    free_seen = 1'b0;
+    free_many = 1'b0;
+    for (int i = 0; i < FRONT_ENTRIES; i++) begin
+      free_many = free_many || (free_seen && !entry_valid[i]);
+      free_seen = free_seen || !entry_valid[i];
+    end
+    front_one_free_now = free_seen && !free_many;
   end
 
   always_ff @(posedge clk) begin
@@ -119,14 +138,19 @@ module rhe_lock (
     engine_after_engine   <= engine_claim_bucket == engine_resolve_bucket;
     same_cycle            <= front_claim_bucket == engine_claim_bucket;
     front_marked          <= mark_valid && mark_bucket == front_claim_bucket;
+    front_none_free       <= &entry_valid[FRONT_ENTRIES-1:0];
+    front_one_free        <= front_one_free_now;
+    engine_none_free      <= &entry_valid[ENTRIES-1:FRONT_ENTRIES];
+    engine_one_free       <= ^entry_valid[ENTRIES-1:FRONT_ENTRIES];
   end
 
   // ==========================================================================
   // Resolve stage
   // ==========================================================================
 
-  // An entry matched in the compare stage and released since then no longer
-  // counts, so each match is masked with the valid bits of this cycle.
+  // A claim is resolved against the table of its compare cycle and the
+  // claims granted in that cycle. A release applied in the compare cycle
+  // still counts as held, and an entry it frees is not yet free.
   logic                     front_held;
   logic                     engine_held;
   logic                     front_earlier;
@@ -139,15 +163,16 @@ module rhe_lock (
   logic [FRONT_ENTRIES-1:0] front_free;
   logic [ENTRIES-1:0]       entry_set;
 
-  assign front_held  = |(front_match_reg & entry_valid);
-  assign engine_held = |(engine_match_reg & entry_valid);
+  assign front_held  = |front_match_reg;
+  assign engine_held = |engine_match_reg;
 
   // granted one cycle earlier and still being written
   assign front_earlier  = (front_after_front && lock_grant_ok) || (front_after_engine && eng_grant_ok);
   assign engine_earlier = (engine_after_front && lock_grant_ok) || (engine_after_engine && eng_grant_ok);
 
-  assign front_full  = &entry_valid[FRONT_ENTRIES-1:0];
-  assign engine_full = &entry_valid[ENTRIES-1:FRONT_ENTRIES];
+  // the claim granted in the compare cycle took one of the snapshot's entries
+  assign front_full  = front_none_free || (front_one_free && lock_grant_ok);
+  assign engine_full = engine_none_free || (engine_one_free && eng_grant_ok);
 
   // The mark compared one cycle ago may have been replaced by the engine
   // claim resolved in that cycle: a refusal marks its bucket, a grant clears.

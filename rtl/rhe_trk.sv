@@ -512,16 +512,78 @@ module rhe_trk #(
   // Completion posting
   // ==========================================================================
 
-  // The new frame is read in a cycle with no lookup hit and no staged frame,
-  // so it is always in the macro by then.
-  logic        cpl_clk;
-  logic [63:0] post_padded;
-  logic [7:0]  post_id;
-  logic [3:0]  post_status;
-  logic [27:0] post_old;
+  // Slots are freed in allocation order, so the list below holds exactly the
+  // live slots and post_slot is always its oldest entry. The new frame is read
+  // in a cycle with no lookup hit and no staged frame, so it is always in the
+  // macro by then.
+  logic                       cpl_clk;
+  logic [63:0]                post_padded;
+  logic [7:0]                 post_id;
+  logic [3:0]                 post_status;
+  logic [27:0]                post_old;
+  logic [MIG_SLOTS-1:0][5:0]  order_slot;
+  logic [MIG_SLOTS-1:0]       order_load;
+  logic [5:0]                 order_write;
+  logic [5:0]                 order_next;
+  logic [5:0]                 order_following;
+  logic [63:0][5:0]           order_padded;
+
+  // allocation order list
+  always_comb begin
+    for (int e = 0; e < MIG_SLOTS; e++) begin
+      order_load[e] = alloc_fire && order_write == 6'(e);
+    end
+  end
+
+  for (genvar e = 0; e < MIG_SLOTS; e++) begin : g_order
+
+    logic       order_clk;
+    logic [5:0] entry;
+
+    rhe_icg u_order_gate (
+      .clk         (clk),
+      .enable      (order_load[e]),
+      .test_enable (test_en),
+      .gated_clk   (order_clk)
+    );
+
+    always_ff @(posedge order_clk) begin
+      entry <= alloc_slot_q;
+    end
+
+    assign order_slot[e] = entry;
+
+  end
+
+  assign order_padded = 384'(order_slot);
+
+  // order_next points one entry past the oldest
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_write <= '0;
+      order_next  <= 6'd1;
+    end else begin
+      if (alloc_fire) begin
+        order_write <= order_write == 6'(MIG_SLOTS - 1) ? 6'd0 : order_write + 6'd1;
+      end
+      if (post_fire) begin
+        order_next <= order_following;
+      end
+    end
+  end
+
+  assign order_following = order_next == 6'(MIG_SLOTS - 1) ? 6'd0 : order_next + 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (post_fire && live_count != 7'd1) begin
+      post_slot <= order_padded[order_next];
+    end else if (post_fire || live_count == 7'd0) begin
+      post_slot <= alloc_slot_q;
+    end
+  end
 
   assign post_padded    = 64'(slot_post);
-  assign post_start     = !post_busy && |slot_post;
+  assign post_start     = !post_busy && live_count != 7'd0 && post_padded[post_slot];
   assign post_read_fire = post_read && !lookup_hit && !stage_valid[0] && !mbist_active;
 
   always_ff @(posedge clk) begin
@@ -535,12 +597,6 @@ module rhe_trk #(
       post_read    <= post_start || (post_read && !post_read_fire);
       post_capture <= post_read_fire;
       cpl_valid    <= post_capture || (cpl_valid && !cpl_ready);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (post_start) begin
-      post_slot <= lowest_set(post_padded);
     end
   end
 

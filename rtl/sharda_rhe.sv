@@ -208,7 +208,7 @@ module sharda_rhe #(
     .clk           (clk),
     .rst           (rst),
     .test_en       (test_en),
-    .mbist_active  (mbist_active),
+    .mbist_active  (mbist_active | mbist_start),
     .cmd_valid     (cmd_valid),
     .cmd_ready     (cmd_ready),
     .cmd_data      (cmd_data),

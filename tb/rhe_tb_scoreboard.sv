@@ -91,6 +91,7 @@ module rhe_tb_scoreboard
   int           status        [MAX_COMMANDS];
   bit           prepared      [MAX_COMMANDS];
   bit           early         [MAX_COMMANDS];
+  bit           released      [MAX_COMMANDS];
   logic [27:0]  old_frame     [MAX_COMMANDS];
   int           group_head    [MAX_COMMANDS];
   int           group_size    [MAX_COMMANDS];
@@ -408,6 +409,18 @@ module rhe_tb_scoreboard
     moves_prepared++;
   endfunction
 
+  // the engine passes a FLUSH once every earlier slot is freed, which the
+  // bench sees only later, when it reads their completions
+  function automatic void pass_flush(input int index);
+    for (int earlier = 0; earlier < index; earlier++) begin
+      if (prepared[earlier] && !released[earlier] && state[earlier] != DONE && state[earlier] != ABORTED) begin
+        live_old_count[old_frame[earlier]]--;
+        released[earlier] = 1'b1;
+      end
+    end
+    resolve(index, ST_OK, '0);
+  endfunction
+
   // evaluate commands at the head that write nothing
   function automatic void advance();
     while (next_prepare < command_count) begin
@@ -418,10 +431,10 @@ module rhe_tb_scoreboard
       index = next_prepare;
       if (op_of(index) == OP_FLUSH) begin
         for (int earlier = 0; earlier < index; earlier++) begin
-          if (state[earlier] != DONE && state[earlier] != ABORTED)
+          if (state[earlier] == QUEUED || state[earlier] == LIVE)
             return;
         end
-        resolve(index, ST_OK, '0);
+        pass_flush(index);
       end else if (op_of(index) == OP_INVALIDATE) begin
         resolve(index, ST_OK, '0);
       end else if (op_of(index) != OP_MOVE) begin
@@ -510,6 +523,14 @@ module rhe_tb_scoreboard
     // prepare of the group at the head, as many members as match
     if (!matched) begin
       advance();
+      // a write after a FLUSH shows that the engine passed it
+      if (next_prepare < command_count && op_of(next_prepare) == OP_FLUSH) begin
+        pass_flush(next_prepare);
+        group_head[next_prepare] = next_prepare;
+        group_size[next_prepare] = 1;
+        next_prepare++;
+        advance();
+      end
       if (next_prepare < command_count && op_of(next_prepare) == OP_MOVE && bucket_of(next_prepare) == bucket) begin
         int available;
         available = 0;
@@ -856,7 +877,8 @@ module rhe_tb_scoreboard
 
   function automatic void finish_command(input int index);
     if (prepared[index] && state[index] != ABORTED) begin
-      live_old_count[old_frame[index]]--;
+      if (!released[index])
+        live_old_count[old_frame[index]]--;
       if (copying_by_new.exists(new_of(index)) && copying_by_new[new_of(index)] == index)
         copying_by_new.delete(new_of(index));
     end
@@ -965,6 +987,10 @@ module rhe_tb_scoreboard
         last_release[lock_release_bucket] = cycle;
         last_any_release = cycle;
       end
+      if (verbose && rst_n && lock_release_valid)
+        $display("scoreboard cycle %0d: front-end release %06h", cycle, lock_release_bucket);
+      if (verbose && lock_grant_valid && claim_cycle.size() > 0)
+        $display("scoreboard cycle %0d: claim %06h answered %0b", cycle, claim_bucket[0], lock_grant_ok);
       if (lock_grant_valid)
         check_grant(lock_grant_ok);
       while (claim_cycle.size() > 0 && claim_cycle[0] + LOCK_CYCLES < cycle) begin
@@ -997,6 +1023,8 @@ module rhe_tb_scoreboard
       if (dram_rd_req_valid && dram_rd_req_ready) begin
         if (dram_rd_req_addr[33:24] == bkt_base) begin
           fills++;
+          if (verbose)
+            $display("scoreboard cycle %0d: fill of bucket %06h", cycle, dram_rd_req_addr[23:0]);
           if (dram_rd_req_tag != FILL_TAG)
             fail($sformatf("bucket fill of %09h uses tag %0d, not %0d", dram_rd_req_addr, dram_rd_req_tag, FILL_TAG));
         end else begin
@@ -1047,6 +1075,7 @@ module rhe_tb_scoreboard
           status[index]        = -1;
           prepared[index]      = 1'b0;
           early[index]         = 1'b0;
+          released[index]      = 1'b0;
           lines_written[index] = 0;
           written_mask[index]  = '0;
           first_write[index]   = 0;
