@@ -574,6 +574,7 @@ module rhe_trk #(
 
   assign order_following = order_next == 6'(MIG_SLOTS - 1) ? 6'd0 : order_next + 6'd1;
 
+  // an empty list takes the slot being allocated as its oldest
   always_ff @(posedge clk) begin
     if (post_fire && live_count != 7'd1) begin
       post_slot <= order_padded[order_next];

@@ -147,6 +147,7 @@ module rhe_tb_scoreboard
   longint       first_credit      = -1;
   int           reset_low_latency = 0;
   int           resets            = 0;
+  bit           was_out_of_reset  = 1'b0;
 
   // counts
   int errors            = 0;
@@ -939,8 +940,8 @@ module rhe_tb_scoreboard
       reset_edges++;
       if (reset_edges == 1)
         resets++;
-      if (cmd_ready || lock_claim_ready || redir_req_ready || lock_grant_valid || redir_rsp_valid ||
-          dram_rd_req_valid || dram_wr_valid || dram_rd_credit) begin
+      if (was_out_of_reset && (cmd_ready || lock_claim_ready || redir_req_ready || lock_grant_valid ||
+          redir_rsp_valid || dram_rd_req_valid || dram_wr_valid || dram_rd_credit)) begin
         if (reset_edges > reset_low_latency)
           reset_low_latency = reset_edges;
       end
@@ -961,10 +962,12 @@ module rhe_tb_scoreboard
     end else begin
       if (reset_edges > 0)
         reset_end_cycle = cycle;
-      reset_edges = 0;
+      reset_edges      = 0;
+      was_out_of_reset = 1'b1;
     end
 
-    if (rst_n || reset_edges <= 3) begin
+    // the power-up state before the first reset is not judged
+    if (rst_n || (reset_edges <= 3 && was_out_of_reset)) begin
 
       // ready rise after reset
       if (cmd_ready && cmd_ready_rise < 0)

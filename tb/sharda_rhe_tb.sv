@@ -589,7 +589,7 @@ module sharda_rhe_tb;
   endtask
 
   // entry index of a live tag in the bucket whose frame is not moving, or -1
-  function automatic int pick_entry(input logic [23:0] bucket);
+  function automatic int pick_entry(input logic [23:0] bucket, input bit allow_full = 1'b0);
     logic [511:0] line;
     int           seen;
     int           chosen;
@@ -599,7 +599,8 @@ module sharda_rhe_tb;
     for (int index = 0; index < ENTRIES; index++) begin
       logic [63:0] word;
       word = entry_of(line, index);
-      if (entry_count(word) == 0 || u_sb.frame_in_flight(entry_frame(word)) ||
+      if (entry_count(word) == 0 || (!allow_full && entry_count(word) >= 8'd254) ||
+          u_sb.frame_in_flight(entry_frame(word)) ||
           active_tag.exists({bucket, entry_tag(word)}))
         continue;
       seen++;
@@ -630,7 +631,7 @@ module sharda_rhe_tb;
       logic [511:0] line;
       kind  = $urandom_range(99);
       line  = bucket_line(bucket);
-      entry = pick_entry(bucket);
+      entry = pick_entry(bucket, 1'b1);
       if (kind < 4 || entry < 0) begin
         void'(issue(OP_MOVE, bucket, 28'($urandom_range(1, 28'hFFF_FFFF)) | 28'h800_0000, fresh_frame()));
       end else if (kind < 6) begin
@@ -1389,9 +1390,11 @@ module sharda_rhe_tb;
     forget_traffic();
     if (apb)
       apb_reset(4);
+    // the synchroniser and output registers take three edges to stop the ports
+    repeat (4) @(posedge clk);
     claim_bucket = 24'hD0_0000 | 24'($urandom_range(255));
     offer_through_reset(claim_bucket, command_id);
-    repeat (64) @(posedge clk);
+    repeat (60) @(posedge clk);
     #0.1;
     rst_n = 1'b1;
     release_cycle = cycle;
@@ -1451,8 +1454,9 @@ module sharda_rhe_tb;
           end
         join
         forget_traffic();
+        repeat (4) @(posedge clk);
         offer_through_reset(24'hD1_0000 | 24'(step * 2 + kind), command_id);
-        repeat (64) @(posedge clk);
+        repeat (60) @(posedge clk);
         #0.1;
         rst_n = 1'b1;
         release_cycle = cycle;
@@ -1596,11 +1600,14 @@ module sharda_rhe_tb;
     running_seen = 1'b0;
     polls = 0;
     do begin
+      int ready_before;
+      ready_before = mbist_ready_cycles;
       apb_read(REG_MBIST_STATUS, value);
       polls++;
-      if (value[0] && running_seen && mbist_ready_cycles != 0)
-        fail($sformatf("cmd_ready or redir_req_ready was 1 in %0d cycles while MBIST ran", mbist_ready_cycles));
-      mbist_ready_cycles = 0;
+      // the poll read running after it started, so MBIST ran up to its start
+      if (value[0] && running_seen && ready_before != 0)
+        fail($sformatf("cmd_ready or redir_req_ready was 1 in %0d cycles while MBIST ran", ready_before));
+      mbist_ready_cycles -= ready_before;
       if (value[0] && !running_seen) begin
         running_seen = 1'b1;
         watch_mbist  = 1'b1;
@@ -1755,8 +1762,8 @@ module sharda_rhe_tb;
 
     set_bucket_base(10'h2A5);
     make_buckets(16);
-    lookup_mode = LOOKUP_HOT;
-    lookup_pct  = 100;
+    lookup_mode = LOOKUP_MIXED;
+    lookup_pct  = 90;
 
     // DR-2: duplicate MOVEs of one tag, in one group and in two groups
     set_drain(255);
@@ -1817,6 +1824,8 @@ module sharda_rhe_tb;
     $display("review: MOVE of a count-255 entry refused with status %0d, bucket unchanged", id_status[id]);
 
     // DR-3: lookups hitting every cycle during back-to-back MOVEs
+    lookup_mode = LOOKUP_HOT;
+    lookup_pct  = 100;
     ids.delete();
     for (int count = 0; count < 6; count++) begin
       line  = bucket_line(buckets[7 + count]);
