@@ -91,7 +91,8 @@ module rhe_apb (
     .clk       (pclk),
     .arst_n    (presetn),
     .test_mode (test_mode),
-    .rst       (preset)
+    .rst       (preset),
+    .rst_next  ()
   );
 
   rhe_sync #(

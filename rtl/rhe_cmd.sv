@@ -5,6 +5,7 @@
 module rhe_cmd (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        test_en,
   input  logic        mbist_active,
 
@@ -80,7 +81,7 @@ module rhe_cmd (
     endcase
   end
 
-  assign ready_next = !rst && !mbist_active && command_count_next != 3'(COMMANDS);
+  assign ready_next = !rst_next && !mbist_active && command_count_next != 3'(COMMANDS);
 
   // pointers, count and the registered ready
   always_ff @(posedge clk) begin
@@ -89,14 +90,16 @@ module rhe_cmd (
       read_select    <= 4'b0001;
       capture_select <= 4'b0001;
       command_count  <= '0;
-      cmd_ready      <= 1'b0;
     end else begin
       write_select   <= write_select_next;
       read_select    <= read_select_next;
       capture_select <= command_count_next != 3'(COMMANDS) ? write_select_next : '0;
       command_count  <= command_count_next;
-      cmd_ready      <= ready_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_ready <= ready_next;
   end
 
   // The free entry that the write pointer names samples the port in every

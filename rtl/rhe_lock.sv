@@ -5,6 +5,7 @@
 module rhe_lock (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        test_en,
 
   input  logic        lock_claim_valid,
@@ -45,13 +46,15 @@ module rhe_lock (
   logic [23:0] front_release_bucket;
 
   always_ff @(posedge clk) begin
+    lock_claim_ready <= !rst_next;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      lock_claim_ready    <= 1'b0;
       front_claim_valid   <= 1'b0;
       engine_claim_valid  <= 1'b0;
       front_release_valid <= 1'b0;
     end else begin
-      lock_claim_ready    <= 1'b1;
       front_claim_valid   <= lock_claim_valid && lock_claim_ready;
       engine_claim_valid  <= eng_claim_valid;
       front_release_valid <= lock_release_valid;

@@ -7,6 +7,7 @@ module rhe_redir #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       rst_next,
   input  logic                       mbist_active,
 
   input  logic                       redir_req_valid,
@@ -45,12 +46,14 @@ module rhe_redir #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_q  <= 1'b0;
       r0_valid <= 1'b0;
     end else begin
-      ready_q  <= !mbist_active;
       r0_valid <= accept;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_q <= !rst_next && !mbist_active;
   end
 
   // hold the address between lookups so the CAM broadcast stays quiet

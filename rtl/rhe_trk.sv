@@ -7,6 +7,7 @@ module rhe_trk #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_next,
   input  logic         test_en,
   input  logic [7:0]   drain_time,
   input  logic         mbist_active,
@@ -648,6 +649,7 @@ module rhe_trk #(
   ) u_redir (
     .clk                (clk),
     .rst                (rst),
+    .rst_next           (rst_next),
     .mbist_active       (mbist_active),
     .redir_req_valid    (redir_req_valid),
     .redir_req_ready    (redir_req_ready),

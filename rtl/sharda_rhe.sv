@@ -62,13 +62,15 @@ module sharda_rhe #(
   // ==========================================================================
 
   logic rst;
+  logic rst_next;
   logic test_en;
 
   rhe_rst_sync u_rst_sync (
     .clk       (clk),
     .arst_n    (rst_n),
     .test_mode (test_mode),
-    .rst       (rst)
+    .rst       (rst),
+    .rst_next  (rst_next)
   );
 
   assign test_en = scan_en | test_mode;
@@ -207,6 +209,7 @@ module sharda_rhe #(
   rhe_cmd u_cmd (
     .clk           (clk),
     .rst           (rst),
+    .rst_next      (rst_next),
     .test_en       (test_en),
     .mbist_active  (mbist_active | mbist_start),
     .cmd_valid     (cmd_valid),
@@ -238,6 +241,7 @@ module sharda_rhe #(
   rhe_lock u_lock (
     .clk                 (clk),
     .rst                 (rst),
+    .rst_next            (rst_next),
     .test_en             (test_en),
     .lock_claim_valid    (lock_claim_valid),
     .lock_claim_ready    (lock_claim_ready),
@@ -332,6 +336,7 @@ module sharda_rhe #(
   ) u_trk (
     .clk               (clk),
     .rst               (rst),
+    .rst_next          (rst_next),
     .test_en           (test_en),
     .drain_time        (drain_time),
     .mbist_active      (mbist_active),
