@@ -272,15 +272,18 @@ For a lookup of ``{F, i}``:
   with ``moved`` 0;
 * otherwise the answer is ``{N, i}`` with ``moved`` 1.
 
-The answer uses the tracker state of a cycle between acceptance and
-acceptance plus three. An answer is ``moved`` only for a line whose write
-had been accepted at the DRAM write port before the lookup was accepted, or in
-the two cycles after it. A lookup accepted at least four cycles after a line's
-write was accepted answers ``moved`` for that line while the slot is live. A
-lookup in the cycle of a slot's first bitmap write answers the old address.
-A lookup whose bitmap read meets a bitmap write of the same slot in the same
-cycle answers the old address. Both are safe, because frame ``A`` keeps its
-data until the slot is freed.
+Let line ``i``'s write be accepted at the DRAM write port in cycle ``w`` and
+the lookup be accepted in cycle ``t``. The lookup answers ``moved`` for line
+``i`` only if ``t >= w + 1``, never if ``t <= w``. Lookups accepted up to and
+including the cycle in which a slot's first line is accepted answer the old
+address for every line, because the fresh flag is sampled with the bitmap read.
+A lookup accepted in a cycle in which the DRAM port accepts any line of the
+same slot answers the old address, because its bitmap read meets that row's
+write. While a frame streams at one line per cycle, its lookups therefore
+answer old until the stream pauses or ends. Every such answer is safe, because
+frame ``A`` keeps its data until the slot is freed. Outside those cases a
+lookup of a live slot answers ``moved`` for every line whose write was
+accepted before it.
 
 A lookup that meets a slot's allocation answers the old address or, if the
 slot is already in the CAM, still the old address (the slot is fresh). A
@@ -289,8 +292,10 @@ answer ever names a frame of a slot's earlier use.
 
 A new slot's frame ``N`` waits in a two-entry staging register until a cycle
 with no CAM hit writes it into the new-frame memory. While both staging
-entries are full, allocation waits. An allocation can therefore be held back
-by a run of consecutive CAM hits, and at most 128 cycles of hits.
+entries are full, allocation waits. An allocation is therefore held back for
+as long as every lookup hits a live slot, and is taken within a few cycles of
+the first lookup that does not (or of a cycle with no lookup). Completion
+posting waits for such a cycle too.
 
 6. DRAM controller ports
 ========================
