@@ -292,10 +292,11 @@ answer ever names a frame of a slot's earlier use.
 
 A new slot's frame ``N`` waits in a two-entry staging register until a cycle
 with no CAM hit writes it into the new-frame memory. While both staging
-entries are full, allocation waits. An allocation is therefore held back for
-as long as every lookup hits a live slot, and is taken within a few cycles of
-the first lookup that does not (or of a cycle with no lookup). Completion
-posting waits for such a cycle too.
+entries are full, allocation waits. Completion posting also needs a cycle
+with no CAM hit, to read the slot's new frame. When a staging write or a
+completion read has waited 128 cycles behind lookups that hit,
+``redir_req_ready`` is 0 for one cycle, which frees the memory two cycles
+later. Lookups that do not hit in every cycle never see this pause.
 
 6. DRAM controller ports
 ========================

@@ -25,6 +25,7 @@ module rhe_redir #(
   input  logic [1:0][27:0]           stage_frame,
   input  logic                       bitmap_write_valid,
   input  logic [5:0]                 bitmap_write_slot,
+  input  logic                       lookup_pause,
 
   output logic                       lookup_hit,
   output logic [5:0]                 lookup_slot,
@@ -53,7 +54,7 @@ module rhe_redir #(
   end
 
   always_ff @(posedge clk) begin
-    ready_q <= !rst_next && !mbist_active;
+    ready_q <= !rst_next && !mbist_active && !lookup_pause;
   end
 
   // hold the address between lookups so the CAM broadcast stays quiet

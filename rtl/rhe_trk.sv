@@ -164,6 +164,9 @@ module rhe_trk #(
 
   logic                       lookup_hit;
   logic [5:0]                 lookup_slot;
+  logic                       port_starved;
+  logic [6:0]                 starve_count;
+  logic                       lookup_pause;
   logic                       frame_ce;
   logic                       frame_we;
   logic [5:0]                 frame_addr;
@@ -665,6 +668,7 @@ module rhe_trk #(
     .stage_frame        (stage_frame),
     .bitmap_write_valid (write_valid_q),
     .bitmap_write_slot  (write_slot_q),
+    .lookup_pause       (lookup_pause),
     .lookup_hit         (lookup_hit),
     .lookup_slot        (lookup_slot),
     .frame_rdata        (frame_rdata),
@@ -674,6 +678,23 @@ module rhe_trk #(
   // ==========================================================================
   // New-frame and bitmap macros
   // ==========================================================================
+
+  // Lookup pause
+  // A staging write or completion read that has lost the port to lookup hits
+  // for 128 cycles closes the redirect port for one cycle, which leaves the
+  // port free two cycles later. Allocation and posting therefore never wait
+  // for ever behind lookups that hit in every cycle.
+  assign port_starved = (stage_valid[0] || post_read) && lookup_hit && !mbist_active;
+
+  always_ff @(posedge clk) begin
+    if (rst || !port_starved) begin
+      starve_count <= '0;
+      lookup_pause <= 1'b0;
+    end else begin
+      starve_count <= starve_count + 7'd1;
+      lookup_pause <= &starve_count;
+    end
+  end
 
   // port order: lookup read, staging write, completion read
   assign frame_ce   = lookup_hit || stage_valid[0] || post_read;
