@@ -46,7 +46,7 @@ ci-place: export PLACE_STOP := global
 ci-place: $(FLOW_DIR)/scan.odb
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/ci_place.log; exit $${PIPESTATUS[0]}
-	$(OPENROAD) scripts/check_floorplan.tcl $(FLOW_DIR)/global_place.odb 2>&1 | tee $(LOG_DIR)/ci_check_floorplan.log; exit $${PIPESTATUS[0]}
+	CHECK_ODB=$(FLOW_DIR)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/ci_check_floorplan.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
@@ -71,7 +71,7 @@ $(FLOW_DIR)/placed.odb: flow/place.tcl flow/libraries.tcl $(FLOW_DIR)/scan.odb $
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/place.log; exit $${PIPESTATUS[0]}
 
 check-floorplan: $(FLOW_DIR)/placed.odb scripts/check_floorplan.tcl
-	$(OPENROAD) scripts/check_floorplan.tcl $(FLOW_DIR)/placed.odb 2>&1 | tee $(LOG_DIR)/check_floorplan.log; exit $${PIPESTATUS[0]}
+	CHECK_ODB=$(FLOW_DIR)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log; exit $${PIPESTATUS[0]}
 
 # A stage is run again by removing its output and everything after it,
 # e.g. 'make clean-pdn place'.

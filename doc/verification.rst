@@ -87,7 +87,8 @@ The scoreboard makes the checks below in every run.
                            bucket that nobody can hold is granted
    completions             one per command, with the status that the model gives, the old
                            and new frames, and FLUSH after every earlier command
-   reset                   ready and valid outputs low from the third edge of ``rst_n`` on;
+   reset                   ready and valid outputs low from the fourth ``clk`` edge after
+                           ``rst_n`` falls (two synchroniser stages and the output register);
                            ``cmd_ready``, ``lock_claim_ready`` and ``redir_req_ready`` rise in
                            one cycle; transfers offered through reset pass in that cycle
    ======================  ==================================================================
@@ -102,9 +103,11 @@ another move only while that move is surely live.
 =======
 
 Each run is one entry of the testbench's plusargs. Every run starts with both
-resets asserted, a claim, a command and a lookup offered through reset, an
-APB read during the core reset (which must end with ``apb_pslverr``), and 64
-lookups that must all miss.
+resets asserted, a claim, a command and a lookup offered through reset from
+the fourth ``clk`` edge on, an APB read during the core reset (which must end
+with ``apb_pslverr``), and 64 lookups that must all miss. The design's
+outputs are not judged before the reset has reached them, since the random
+start state drives them until then.
 
 .. table:: Runs
 
@@ -141,13 +144,20 @@ lookups that must all miss.
                                        it runs, the cache empty after it
    10  ``+test=mbist_fault             macro 5 with a stuck bit: only its flag is set, and
        +sram_fault=fakeram7_64x28``    ``MBIST_FAIL`` of macro 5 reads failed at address 5
-   11  ``+test=review``                the review cases of section 6
+   11  ``+test=review``                the review cases of section 6, in this order: DR-2,
+                                       (c), (a), (b) over 80 MOVEs with drain 0 so that
+                                       slots are reused, then DR-3 with every lookup hitting
+                                       a live slot, then lookups of one old frame in every
+                                       cycle from before allocation to after freeing
    ==  ==============================  =====================================================
 
 Each run prints what it checked (commands, completions by status, bucket
 writes, copy lines, lookups and moved answers, claims and grants, APB
 accesses) and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a
-run after 400 us of simulated time with ``BENCH FAIL``.
+run after 400 us of simulated time with ``BENCH FAIL``. The plusarg
+``+verbose`` also prints every command, bucket write, fill, claim answer and
+completion as the scoreboard sees it. Runs that fail on the present design
+are listed with their cause in ``tb/pending``.
 
 5. Workload figures
 ===================
@@ -161,7 +171,9 @@ down. ``redirect_accept_pct`` counts accepted lookups against offered ones
 from the start of the read window to the end of the write window, which is
 also the power window (``workload_start_ns`` to ``workload_end_ns``).
 ``redirect_latency_max_cycles`` is the longest time from a lookup's acceptance
-to its answer in the run.
+to its answer in the run. The run also prints how many cycles of each window
+carried no copy transfer and how many of those went to bucket fills and
+bucket writes.
 
 6. Review findings and runs
 ===========================

@@ -203,11 +203,14 @@ if {$north_band < 10.0} {
 
 # The halo is stored on each macro as its margin on every side; tapcell cuts
 # the rows under macro and halo before it places taps and end caps.
+# The global placer reads neither, so a hard blockage covers each halo too.
 set halo_dbu [expr {round($halo * $dbu)}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
-  }
+  if {![[$inst getMaster] isBlock]} continue
+  odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
 }
 
 tapcell \

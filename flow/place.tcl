@@ -17,19 +17,24 @@ set stop  [expr {[info exists ::env(PLACE_STOP)] ? $::env(PLACE_STOP) : "detaile
 # leaving a warning: every get_* without -quiet must find something.
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 foreach query $queries {
-  rename ::$query ::sdc_$query
-  proc ::$query {args} [string map [list QUERY $query] {
-    set found [::sdc_QUERY {*}$args]
+  rename ::sta::$query ::sta::sdc_$query
+  rename ::$query {}
+  set check [string map [list QUERY $query] {
+    set found [::sta::sdc_QUERY {*}$args]
     if {![llength $found] && "-quiet" ni $args} {
       error "SDC: 'QUERY $args' matches nothing"
     }
     return $found
   }]
+  proc ::sta::$query {args} $check
+  proc ::$query {args} $check
 }
 read_sdc $::env(SDC_FUNC)
 foreach query $queries {
+  rename ::sta::$query {}
   rename ::$query {}
-  rename ::sdc_$query ::$query
+  rename ::sta::sdc_$query ::sta::$query
+  interp alias {} ::$query {} ::sta::$query
 }
 
 # Every endpoint constrained, every input delayed, no loop or clockless register
@@ -70,7 +75,10 @@ puts [format "placement density: cells fill %.1f%% of the rows; target %.2f" [ex
 # Global placement
 # ============================================================================
 
+# The timing-driven placer keeps the buffers of its trial repairs, so they
+# are joined to the supply nets as well.
 global_placement -timing_driven -routability_driven -density $density
+global_connect
 estimate_parasitics -placement
 
 proc report_stage {stage} {
@@ -87,12 +95,15 @@ if {$stop eq "global"} {
 # Repair and legal placement
 # ============================================================================
 
+# New buffers join the supply nets by the grid's global connection rules.
 repair_design
+global_connect
 detailed_placement
 estimate_parasitics -placement
 report_stage design
 
 repair_timing -setup -repair_tns 100
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -124,3 +135,43 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -dig
 
 write_db  $flow_dir/placed.odb
 write_def $flow_dir/placed.def
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+proc box_um {box} {
+  return [format "%.3f %.3f %.3f %.3f" [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}] \
+    [expr {double([$box xMax]) / $::dbu}] [expr {double([$box yMax]) / $::dbu}]]
+}
+
+set shapes [open $flow_dir/place_shapes.txt w]
+puts $shapes "die [box_um [$block getDieArea]]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box    [$inst getBBox]
+  if {[$master isBlock]} {
+    set halo [$inst getHalo]
+    puts $shapes [format "halo %.3f %.3f %.3f %.3f" \
+      [expr {double([$box xMin] - [$halo xMin]) / $dbu}] [expr {double([$box yMin] - [$halo yMin]) / $dbu}] \
+      [expr {double([$box xMax] + [$halo xMax]) / $dbu}] [expr {double([$box yMax] + [$halo yMax]) / $dbu}]]
+    puts $shapes "macro [box_um $box]"
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    puts $shapes "tap [box_um $box]"
+  } else {
+    puts $shapes "cell [box_um $box]"
+  }
+}
+foreach obstruction [$block getObstructions] {
+  puts $shapes "strip [box_um [$obstruction getBBox]]"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      puts $shapes "pin [box_um $box]"
+    }
+  }
+}
+close $shapes
+puts [exec python3 scripts/layout_image.py $flow_dir/place_shapes.txt $flow_dir/place.png]

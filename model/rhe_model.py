@@ -28,7 +28,6 @@ LOCK_ENTRIES         = 32
 FRONT_END_ENTRIES    = 30
 LOCK_ANSWER_CYCLES   = 3
 REDIRECT_CYCLES      = 5
-BITMAP_MEET_CYCLES   = 3
 LANDING_SLOTS        = 129
 FILL_TAG             = 128
 DRAIN_UNIT_CYCLES    = 16
@@ -265,12 +264,14 @@ class Engine:
 @dataclass
 class SlotUse:
     """One use of a tracker slot, as seen at the ports.  Cycles count the
-    rising clk edges at which a transfer took place."""
-    old:         int
-    new:         int
-    writes:      dict = field(default_factory=dict)
-    drain:       int = 0
-    freed_after: int = None
+    rising clk edges at which a transfer took place; the drain starts at the
+    commit's bucket write, or at the last line write when none was seen."""
+    old:          int
+    new:          int
+    writes:       dict = field(default_factory=dict)
+    drain:        int = 0
+    commit_write: int = None
+    freed_after:  int = None
 
     def last_write(self):
         if len(self.writes) < LINES_PER_FRAME:
@@ -281,23 +282,24 @@ class SlotUse:
         last = self.last_write()
         if last is None:
             return True
-        return cycle < last + self.drain
-
-    def writing_near(self, cycle):
-        """A line write of this slot close enough to the lookup that its
-        bitmap write can meet the lookup's bitmap read, which then answers
-        old: the read falls in acceptance + 0..3 and the bitmap write comes
-        one to three cycles after the port write."""
-        return any(cycle - BITMAP_MEET_CYCLES <= written <= cycle + BITMAP_MEET_CYCLES
-                   for written in self.writes.values())
+        start = self.commit_write if self.commit_write is not None else last
+        return cycle < start + self.drain
 
     def freed_before(self, cycle):
         return self.freed_after is not None and self.freed_after <= cycle
 
+    def answers_moved(self, line, cycle):
+        """Section 5: moved only for a line written before the lookup, and
+        never in a cycle in which a line of this slot is written."""
+        written = self.writes.get(line)
+        if written is None or written >= cycle:
+            return False
+        return cycle not in self.writes.values()
+
 
 def redirect_answers(uses, address, accepted):
     """Answers allowed for a lookup accepted at cycle `accepted`: returns
-    (allowed set of (address, moved), whether moved is required)."""
+    (allowed set of (address, moved), whether the answer is fixed)."""
     frame = address >> 6
     line  = address & 0x3F
     allowed  = {(address, 0)}
@@ -305,13 +307,10 @@ def redirect_answers(uses, address, accepted):
     for use in uses:
         if use.old != frame or use.freed_before(accepted):
             continue
-        written = use.writes.get(line)
-        if written is None or written > accepted + 2:
-            continue
-        moved_answer = (line_address(use.new, line), 1)
-        allowed.add(moved_answer)
-        if written + 4 <= accepted and use.surely_live(accepted + 3) and not use.writing_near(accepted):
-            required = moved_answer
+        answer = (line_address(use.new, line), 1) if use.answers_moved(line, accepted) else (address, 0)
+        allowed.add(answer)
+        if use.surely_live(accepted):
+            required = answer
     if required is not None:
         return {required}, True
     return allowed, False
@@ -323,12 +322,14 @@ def redirect_answers(uses, address, accepted):
 
 class LockTable:
     """Cycle model of the lock table.  A claim accepted in cycle c is
-    resolved in c against the table and the grants of earlier cycles; the
-    front end wins a same-cycle tie on one bucket; answers leave at c + 3."""
+    resolved in c against the table and the grants of the cycle before; the
+    front end wins a same-cycle tie on one bucket unless the engine has
+    reserved it with a refused claim; answers leave at c + 3."""
 
     def __init__(self):
         self.front_end = set()
         self.engine    = set()
+        self.reserved  = set()
         self.answers   = []
 
     def step(self, cycle, front_claim=None, engine_claim=None, front_release=None, engine_release=None):
@@ -336,20 +337,29 @@ class LockTable:
             self.front_end.discard(front_release)
         if engine_release is not None:
             self.engine.discard(engine_release)
+        engine_first = engine_claim is not None and engine_claim in self.reserved
+        engine_ok = self.claim_engine(engine_claim) if engine_first else None
         front_ok = None
         if front_claim is not None:
             front_ok = (front_claim not in self.front_end and front_claim not in self.engine
+                        and front_claim not in self.reserved
                         and len(self.front_end) < FRONT_END_ENTRIES)
             if front_ok:
                 self.front_end.add(front_claim)
             self.answers.append((cycle + LOCK_ANSWER_CYCLES, front_ok))
-        engine_ok = None
-        if engine_claim is not None:
-            engine_ok = (engine_claim not in self.front_end and engine_claim not in self.engine
-                         and len(self.engine) < LOCK_ENTRIES - FRONT_END_ENTRIES)
-            if engine_ok:
-                self.engine.add(engine_claim)
+        if engine_claim is not None and not engine_first:
+            engine_ok = self.claim_engine(engine_claim)
         return front_ok, engine_ok
+
+    def claim_engine(self, bucket):
+        ok = (bucket not in self.front_end and bucket not in self.engine
+              and len(self.engine) < LOCK_ENTRIES - FRONT_END_ENTRIES)
+        if ok:
+            self.engine.add(bucket)
+            self.reserved.discard(bucket)
+        else:
+            self.reserved.add(bucket)
+        return ok
 
     def holders(self, bucket):
         return int(bucket in self.front_end) + int(bucket in self.engine)

@@ -206,17 +206,36 @@ def test_unmatched_lookup_answers_itself():
 def test_fresh_slot_answers_old():
     use = SlotUse(OLD, NEW)
     address = model.line_address(OLD, 0)
-    assert model.redirect_answers([use], address, 100) == ({(address, 0)}, False)
+    assert model.redirect_answers([use], address, 100) == ({(address, 0)}, True)
 
 
-@pytest.mark.parametrize("offset, allowed", [(-3, {0}), (-2, {0, 1}), (0, {0, 1}), (3, {0, 1}), (4, {1})])
+@pytest.mark.parametrize("offset, allowed", [(-3, {0}), (0, {0}), (1, {1}), (4, {1})])
 def test_window_around_a_line_write(offset, allowed):
     use = SlotUse(OLD, NEW, drain=64)
+    use.writes[0] = 150
     use.writes[9] = 200
     address = model.line_address(OLD, 9)
     answers, _ = model.redirect_answers([use], address, 200 + offset)
     assert {moved for _, moved in answers} == allowed
     assert all(a == model.line_address(NEW if m else OLD, 9) for a, m in answers)
+
+
+def test_write_of_same_slot_answers_old():
+    use = SlotUse(OLD, NEW, drain=64)
+    use.writes[9] = 200
+    use.writes[10] = 240
+    address = model.line_address(OLD, 9)
+    assert model.redirect_answers([use], address, 240) == ({(address, 0)}, True)
+    assert model.redirect_answers([use], address, 239) == ({(model.line_address(NEW, 9), 1)}, True)
+    assert model.redirect_answers([use], address, 241) == ({(model.line_address(NEW, 9), 1)}, True)
+
+
+def test_fresh_until_first_write():
+    use = SlotUse(OLD, NEW, drain=64)
+    use.writes[0] = 300
+    for cycle in (299, 300):
+        assert model.redirect_answers([use], model.line_address(OLD, 0), cycle)[0] == {(model.line_address(OLD, 0), 0)}
+    assert model.redirect_answers([use], model.line_address(OLD, 0), 301)[0] == {(model.line_address(NEW, 0), 1)}
 
 
 def test_reused_slot_first_write_answers_old():
@@ -226,30 +245,18 @@ def test_reused_slot_first_write_answers_old():
     later.writes[0] = 400
     for cycle in range(395, 405):
         answers, required = model.redirect_answers([earlier, later], model.line_address(OLD + 50, 9), cycle)
-        assert answers == {(model.line_address(OLD + 50, 9), 0)} and not required
+        assert answers == {(model.line_address(OLD + 50, 9), 0)} and required
 
 
-def test_write_of_same_slot_allows_old():
-    use = SlotUse(OLD, NEW, drain=64)
-    use.writes[9] = 200
-    use.writes[10] = 240
-    address = model.line_address(OLD, 9)
-    for cycle in range(237, 244):
-        answers, required = model.redirect_answers([use], address, cycle)
-        assert not required and len(answers) == 2
-    assert model.redirect_answers([use], address, 236)[1]
-    assert model.redirect_answers([use], address, 244)[1]
-
-
-def test_drain_and_freeing():
+def test_drain_from_commit_write_and_freeing():
     use = copied_use(100, drain=64)
-    last = 163
+    use.commit_write = 180
     address = model.line_address(OLD, 5)
-    assert model.redirect_answers([use], address, last + 60)[1]
-    assert not model.redirect_answers([use], address, last + 61)[1]
-    assert len(model.redirect_answers([use], address, last + 200)[0]) == 2
-    use.freed_after = last + 150
-    assert model.redirect_answers([use], address, last + 200) == ({(address, 0)}, False)
+    assert model.redirect_answers([use], address, 243)[1]
+    assert not model.redirect_answers([use], address, 244)[1]
+    assert len(model.redirect_answers([use], address, 300)[0]) == 2
+    use.freed_after = 290
+    assert model.redirect_answers([use], address, 300) == ({(address, 0)}, False)
 
 
 # ============================================================================
@@ -266,6 +273,16 @@ def test_front_end_claims_one_cycle_apart():
 def test_same_cycle_front_end_wins():
     table = model.LockTable()
     assert table.step(10, front_claim=7, engine_claim=7) == (True, False)
+
+
+def test_refused_engine_claim_reserves_bucket():
+    table = model.LockTable()
+    assert table.step(1, front_claim=7)[0]
+    assert table.step(2, engine_claim=7)[1] is False
+    table.step(3, front_release=7)
+    assert table.step(4, front_claim=7, engine_claim=7) == (False, True)
+    table.step(5, engine_release=7)
+    assert table.step(6, front_claim=7)[0]
 
 
 @pytest.mark.parametrize("front_first", [True, False])

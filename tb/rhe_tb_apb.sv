@@ -21,11 +21,11 @@ module rhe_tb_apb (
   int   errors         = 0;
   int   accesses       = 0;
   int   longest        = 0;
+  int   shortest       = 1000;
   bit   busy           = 1'b0;
 
   // state of the access in progress, for tests that reset during one
   bit   in_access      = 1'b0;
-  int   access_cycle   = 0;
 
   initial begin
     apb_psel    = 1'b0;
@@ -52,14 +52,12 @@ module rhe_tb_apb (
     apb_paddr   <= address;
     apb_pwdata  <= data;
     in_access    = 1'b1;
-    access_cycle = 0;
     @(posedge pclk);
     apb_penable <= 1'b1;
     waited = 0;
     do begin
       @(posedge pclk);
       waited++;
-      access_cycle = waited;
       if (!presetn) begin
         aborted = 1'b1;
         break;
@@ -77,6 +75,8 @@ module rhe_tb_apb (
       accesses++;
       if (waited + 1 > longest)
         longest = waited + 1;
+      if (waited + 1 < shortest)
+        shortest = waited + 1;
     end
     apb_psel    <= 1'b0;
     apb_penable <= 1'b0;

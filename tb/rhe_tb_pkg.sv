@@ -25,7 +25,6 @@ package rhe_tb_pkg;
   localparam int FRONT_ENTRIES   = 30;
   localparam int LOCK_CYCLES     = 3;
   localparam int REDIR_CYCLES    = 5;
-  localparam int BITMAP_MEET     = 3;
   localparam int LANDING_SLOTS   = 129;
   localparam int FILL_TAG        = 128;
   localparam int DRAIN_UNIT      = 16;

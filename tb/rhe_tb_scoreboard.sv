@@ -17,7 +17,8 @@
 // of the command order. The stimulus keeps those outcomes unambiguous: the
 // front end leaves a bucket alone while a command of it waits, and a MOVE
 // names a frame of another move only while that move is surely live. A slot
-// counts as live until its completion has been read through APB. A group's
+// is surely live until its commit write plus the drain time, and possibly
+// live until its completion has been read through APB. A group's
 // copy may start before its one bucket write, so a move is taken as
 // allocated from its first copy read, and its prepare is checked at the write.
 
@@ -64,6 +65,7 @@ module rhe_tb_scoreboard
 
   localparam int MAX_COMMANDS   = 4096;
   localparam int ANSWER_TIMEOUT = 12;
+  localparam int HIT_PAUSE      = 128;
 
   // command states
   localparam int QUEUED    = 0;
@@ -86,7 +88,6 @@ module rhe_tb_scoreboard
   logic [511:0] mirror [logic [33:0]];
 
   logic [95:0]  command       [MAX_COMMANDS];
-  longint       accept_cycle  [MAX_COMMANDS];
   int           state         [MAX_COMMANDS];
   int           status        [MAX_COMMANDS];
   bit           prepared      [MAX_COMMANDS];
@@ -100,6 +101,7 @@ module rhe_tb_scoreboard
   longint       write_cycle   [MAX_COMMANDS*LINES];
   longint       first_write   [MAX_COMMANDS];
   longint       last_write    [MAX_COMMANDS];
+  longint       commit_cycle  [MAX_COMMANDS];
   longint       first_read    [MAX_COMMANDS];
   longint       last_read     [MAX_COMMANDS];
   int           drain_cycles  [MAX_COMMANDS];
@@ -116,6 +118,7 @@ module rhe_tb_scoreboard
   int           commit_wait [$];
 
   int           command_count = 0;
+  int           last_posted_move = -1;
   int           next_prepare  = 0;
 
   // completions read through APB, waiting for the command's outcome
@@ -140,13 +143,14 @@ module rhe_tb_scoreboard
 
   // reset and ready tracking
   int           reset_edges       = 0;
-  longint       reset_end_cycle   = -1;
   longint       cmd_ready_rise    = -1;
   longint       claim_ready_rise  = -1;
   longint       redir_ready_rise  = -1;
-  longint       first_credit      = -1;
   int           reset_low_latency = 0;
   int           resets            = 0;
+  int           hit_run           = 0;
+  bit           ready_before      = 1'b0;
+  int           pauses            = 0;
   bit           was_out_of_reset  = 1'b0;
 
   // counts
@@ -513,6 +517,8 @@ module rhe_tb_scoreboard
             state[head + member]  = COMMITTED;
             status[head + member] = outcome[member];
           end
+          if (outcome[member] >= 0)
+            commit_cycle[head + member] = cycle;
         end
         commit_wait.delete(position);
         commit_writes++;
@@ -669,23 +675,25 @@ module rhe_tb_scoreboard
   // Redirect answers (rhe_model.redirect_answers)
   // ==========================================================================
 
+  // the drain starts at the commit's bucket write, else after the last line
   function automatic bit surely_live(input int index, input longint at);
     if (state[index] == ABORTED)
       return 1'b0;
     if (lines_written[index] < LINES)
       return 1'b1;
-    return at < last_write[index] + drain_cycles[index];
+    return at < ((commit_cycle[index] != 0) ? commit_cycle[index] : last_write[index]) + drain_cycles[index];
   endfunction
 
-  // a bitmap write of the slot may meet the lookup's bitmap read, which
-  // then answers old (rhe_model.SlotUse.writing_near)
-  function automatic bit writing_near(input int index, input longint accepted);
-    for (int line = 0; line < LINES; line++) begin
-      if (written_mask[index][line] && write_cycle[index*LINES + line] >= accepted - BITMAP_MEET &&
-          write_cycle[index*LINES + line] <= accepted + BITMAP_MEET)
-        return 1'b1;
+  // rhe_model.SlotUse.answers_moved: a line written before the lookup, and
+  // no line of the slot written in the lookup's own cycle
+  function automatic bit answers_moved(input int index, input int line, input longint accepted);
+    if (!written_mask[index][line] || write_cycle[index*LINES + line] >= accepted)
+      return 1'b0;
+    for (int other = 0; other < LINES; other++) begin
+      if (written_mask[index][other] && write_cycle[index*LINES + other] == accepted)
+        return 1'b0;
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic void check_answer(input longint accepted, input logic [33:0] request,
@@ -694,39 +702,41 @@ module rhe_tb_scoreboard
     int          line;
     int          index;
     int          hops;
-    int          required;
+    int          fixed;
+    bit          fixed_moved;
     bit          allowed;
-    frame    = request[33:6];
-    line     = int'(request[5:0]);
-    required = -1;
-    allowed  = 1'b0;
-    index    = last_by_old.exists(frame) ? last_by_old[frame] : -1;
-    hops     = 0;
+    frame   = request[33:6];
+    line    = int'(request[5:0]);
+    fixed   = -1;
+    allowed = !moved && answer == request;
+    index   = last_by_old.exists(frame) ? last_by_old[frame] : -1;
+    hops    = 0;
+    fixed_moved = 1'b0;
     while (index >= 0 && hops < 32) begin
-      if (prepared[index] && !(gone_cycle[index] != 0 && gone_cycle[index] <= accepted) && written_mask[index][line]) begin
-        longint written;
-        written = write_cycle[index*LINES + line];
-        if (written <= accepted + 2) begin
-          if (moved && answer == {new_of(index), request[5:0]})
-            allowed = 1'b1;
-          if (written + 4 <= accepted && surely_live(index, accepted + 3) && !writing_near(index, accepted))
-            required = index;
+      if (prepared[index] && !(gone_cycle[index] != 0 && gone_cycle[index] <= accepted)) begin
+        bit slot_moved;
+        slot_moved = answers_moved(index, line, accepted);
+        if (slot_moved && moved && answer == {new_of(index), request[5:0]})
+          allowed = 1'b1;
+        if (surely_live(index, accepted) && fixed < 0) begin
+          fixed       = index;
+          fixed_moved = slot_moved;
         end
       end
       index = previous_same_old[index];
       hops++;
     end
     answers++;
-    if (moved) begin
+    if (moved)
       moved_answers++;
-      if (!allowed)
-        fail($sformatf("lookup of %09h accepted at %0d answered moved to %09h, which no slot allows",
-                       request, accepted, answer));
-    end else if (answer != request) begin
-      fail($sformatf("lookup of %09h accepted at %0d answered %09h without moved", request, accepted, answer));
-    end else if (required >= 0) begin
-      fail($sformatf("lookup of %09h accepted at %0d answered old, but line %0d was written at %0d and the slot of id %0d is live",
-                     request, accepted, line, write_cycle[required*LINES + line], id_of(required)));
+    if (fixed >= 0) begin
+      if (moved != fixed_moved || (moved && answer != {new_of(fixed), request[5:0]}) || (!moved && answer != request))
+        fail($sformatf("lookup of %09h accepted at %0d answered %09h moved %0b; slot of id %0d gives moved %0b (line written at %0d, first line at %0d)",
+                       request, accepted, answer, moved, id_of(fixed), fixed_moved,
+                       written_mask[fixed][line] ? write_cycle[fixed*LINES + line] : -1, first_write[fixed]));
+    end else if (!allowed) begin
+      fail($sformatf("lookup of %09h accepted at %0d answered %09h moved %0b, which no slot allows",
+                     request, accepted, answer, moved));
     end
   endfunction
 
@@ -867,6 +877,12 @@ module rhe_tb_scoreboard
     if (frames_read && prepared[index] && (old != old_frame[index] || new_frame != new_of(index)))
       fail($sformatf("id %0d completion frames %07h -> %07h, expected %07h -> %07h",
                      id_of(index), old, new_frame, old_frame[index], new_of(index)));
+    if (prepared[index]) begin
+      if (index < last_posted_move)
+        fail($sformatf("id %0d completed after id %0d, which was allocated later", id_of(index), id_of(last_posted_move)));
+      else
+        last_posted_move = index;
+    end
     if (op_of(index) == OP_FLUSH) begin
       for (int earlier = 0; earlier < index; earlier++) begin
         if (state[earlier] != DONE && state[earlier] != ABORTED)
@@ -953,15 +969,11 @@ module rhe_tb_scoreboard
           fail($sformatf("valid in reset: grant %0b answer %0b read %0b write %0b credit %0b", lock_grant_valid,
                          redir_rsp_valid, dram_rd_req_valid, dram_wr_valid, dram_rd_credit));
         abort_all();
-        reset_end_cycle  = -1;
         cmd_ready_rise   = -1;
         claim_ready_rise = -1;
         redir_ready_rise = -1;
-        first_credit     = -1;
       end
     end else begin
-      if (reset_edges > 0)
-        reset_end_cycle = cycle;
       reset_edges      = 0;
       was_out_of_reset = 1'b1;
     end
@@ -976,12 +988,20 @@ module rhe_tb_scoreboard
         claim_ready_rise = cycle;
       if (redir_req_ready && redir_ready_rise < 0)
         redir_ready_rise = cycle;
-      if (dram_rd_credit && first_credit < 0)
-        first_credit = cycle;
       if (rst_n && claim_ready_rise >= 0 && !lock_claim_ready)
         fail("lock_claim_ready fell outside reset");
-      if (rst_n && redir_ready_rise >= 0 && expect_redir_ready && !redir_req_ready)
-        fail("redir_req_ready fell outside reset and MBIST");
+      // one cycle of pause is allowed after 128 cycles of lookups that hit
+      if (rst_n && redir_ready_rise >= 0 && expect_redir_ready && !redir_req_ready) begin
+        if (hit_run < HIT_PAUSE - 4 || !ready_before)
+          fail($sformatf("redir_req_ready 0 outside reset and MBIST after %0d cycles of lookups that hit", hit_run));
+        else
+          pauses++;
+      end
+      ready_before = redir_req_ready;
+      if (redir_req_valid && redir_req_ready && (old_is_live(redir_req_addr[33:6]) || last_by_old.exists(redir_req_addr[33:6])))
+        hit_run++;
+      else
+        hit_run = 0;
 
       // releases, then answers, then new claims
       if (rst_n && lock_release_valid) begin
@@ -1073,7 +1093,6 @@ module rhe_tb_scoreboard
           command_count++;
           commands_accepted++;
           command[index]       = cmd_data;
-          accept_cycle[index]  = cycle;
           state[index]         = QUEUED;
           status[index]        = -1;
           prepared[index]      = 1'b0;
@@ -1083,6 +1102,7 @@ module rhe_tb_scoreboard
           written_mask[index]  = '0;
           first_write[index]   = 0;
           last_write[index]    = 0;
+          commit_cycle[index]  = 0;
           first_read[index]    = 0;
           last_read[index]     = 0;
           absent_seen[index]   = 1'b0;

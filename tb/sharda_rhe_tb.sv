@@ -242,7 +242,6 @@ module sharda_rhe_tb;
   logic [27:0]  id_tag [256];
   int           id_status [256];
   logic [27:0]  id_old [256];
-  logic [27:0]  id_new [256];
   bit           id_done [256];
   int           active_tag [logic [51:0]];
   bit           front_busy [logic [23:0]];
@@ -256,6 +255,7 @@ module sharda_rhe_tb;
   int           lookup_pct    = 100;
   logic [33:0]  lookup_target = '0;
   int           next_scan     = 0;
+  bit           next_active   = 1'b0;
   int           next_line     = 9;
 
   bit           reader_on     = 1'b1;
@@ -272,6 +272,32 @@ module sharda_rhe_tb;
 
   longint       offered_cycles  [$];
   longint       accepted_cycles [$];
+  longint       write_gap_cycles [$];
+  longint       bucket_write_cycles [$];
+  longint       read_gap_cycles [$];
+  longint       fill_cycles [$];
+
+  // cycles without a copy transfer, for the workload's account of lost cycles
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (!(dram_wr_valid && dram_wr_ready && dram_wr_addr[33:24] != u_sb.bkt_base))
+        write_gap_cycles.push_back(cycle);
+      if (dram_wr_valid && dram_wr_ready && dram_wr_addr[33:24] == u_sb.bkt_base)
+        bucket_write_cycles.push_back(cycle);
+      if (!(dram_rd_req_valid && dram_rd_req_ready && dram_rd_req_addr[33:24] != u_sb.bkt_base))
+        read_gap_cycles.push_back(cycle);
+      if (dram_rd_req_valid && dram_rd_req_ready && dram_rd_req_addr[33:24] == u_sb.bkt_base)
+        fill_cycles.push_back(cycle);
+    end
+  end
+
+  function automatic int count_in(input longint cycles [$], input longint first, input longint last);
+    int count;
+    count = 0;
+    foreach (cycles[index])
+      count += (cycles[index] >= first && cycles[index] <= last);
+    return count;
+  endfunction
 
   function automatic void fail(input string text);
     errors++;
@@ -324,7 +350,6 @@ module sharda_rhe_tb;
     end
     id_bucket[id] = bucket;
     id_tag[id]    = tag;
-    id_new[id]    = frame;
     id_status[id] = -1;
     if (op == OP_MOVE) begin
       active_tag[{bucket, tag}] = active_tag.exists({bucket, tag}) ? active_tag[{bucket, tag}] + 1 : 1;
@@ -383,7 +408,8 @@ module sharda_rhe_tb;
     if (redir_req_valid && redir_req_ready)
       accepted_cycles.push_back(cycle);
     if (!(redir_req_valid && !redir_req_ready)) begin
-      if (lookup_mode == LOOKUP_OFF || $urandom_range(99) >= lookup_pct) begin
+      if (lookup_mode == LOOKUP_OFF || (lookup_mode == LOOKUP_NEXT && !next_active) ||
+          $urandom_range(99) >= lookup_pct) begin
         redir_req_valid <= 1'b0;
       end else begin
         redir_req_valid <= 1'b1;
@@ -400,6 +426,7 @@ module sharda_rhe_tb;
               (u_sb.prepared[next_scan] && u_sb.lines_written[next_scan] > 0 &&
                cycle > u_sb.first_write[next_scan] + 6)))
         next_scan++;
+      next_active <= next_scan < u_sb.command_count && u_sb.prepared[next_scan];
       if (next_scan < u_sb.command_count && u_sb.prepared[next_scan])
         lookup_target <= {u_sb.old_frame[next_scan], 6'(next_line)};
     end
@@ -810,8 +837,8 @@ module sharda_rhe_tb;
     if (u_sb.cmd_ready_rise != u_sb.claim_ready_rise || u_sb.cmd_ready_rise != u_sb.redir_ready_rise)
       fail($sformatf("%s: ready rose in different cycles: cmd %0d claim %0d redirect %0d", label,
                      u_sb.cmd_ready_rise, u_sb.claim_ready_rise, u_sb.redir_ready_rise));
-    $display("%s: ready rose %0d cycles after rst_n rose, first credit %0d cycles after; ready fell within %0d edges of rst_n",
-             label, u_sb.cmd_ready_rise - release_cycle, u_sb.first_credit - release_cycle, u_sb.reset_low_latency);
+    $display("%s: ready rose %0d cycles after rst_n rose, in the same cycle on all three ports; outputs stopped within %0d edges of rst_n falling",
+             label, u_sb.cmd_ready_rise - release_cycle, u_sb.reset_low_latency);
   endtask
 
   task automatic offer_through_reset(input logic [23:0] claim_bucket, output int command_id);
@@ -972,6 +999,9 @@ module sharda_rhe_tb;
     end
     $display("workload: reads %0d in cycles %0d..%0d, writes %0d in cycles %0d..%0d, lookups %0d of %0d offered",
              reads_in, read_start, read_end, writes_in, write_start, write_end, accepted_in, offered_in);
+    $display("workload: read window loses %0d cycles (%0d bucket fills), write window loses %0d cycles (%0d bucket writes)",
+             count_in(read_gap_cycles, read_start, read_end), count_in(fill_cycles, read_start, read_end),
+             count_in(write_gap_cycles, write_start, write_end), count_in(bucket_write_cycles, write_start, write_end));
     $display("FIGURE copy_line_rate_pct %0d", (read_rate < write_rate) ? read_rate : write_rate);
     $display("FIGURE redirect_accept_pct %0d", (offered_in > 0) ? (100 * accepted_in) / offered_in : 0);
     $display("FIGURE redirect_latency_max_cycles %0d", u_sb.latency_max);
@@ -1092,7 +1122,6 @@ module sharda_rhe_tb;
         int           entry;
         int           index;
         logic [511:0] line;
-        longint       start;
         bucket = buckets[1 + (offset % 3)];
         entry  = pick_entry(bucket);
         line   = bucket_line(bucket);
@@ -1106,7 +1135,6 @@ module sharda_rhe_tb;
           while (u_sb.lines_written[index] < LINES && u_sb.state[index] != 1 && u_sb.state[index] < 4)
             @(posedge clk);
         end
-        start = cycle;
         repeat (offset) @(posedge clk);
         front_busy[bucket] = 1'b1;
         u_front.claim(bucket, result);
@@ -1413,7 +1441,9 @@ module sharda_rhe_tb;
     bit          error;
     bit          aborted;
     int          longest;
+    string       outcomes;
 
+    outcomes = "";
     set_bucket_base(10'h2A5);
     set_drain(2);
     make_buckets(24);
@@ -1439,7 +1469,7 @@ module sharda_rhe_tb;
     longest = u_apb.longest;
     for (int step = 0; step < longest + 2; step++) begin
       for (int kind = 0; kind < 2; kind++) begin
-        bit          ended_before;
+        int          edges_after;
         int          command_id;
         longint      release_cycle;
         fork
@@ -1449,8 +1479,13 @@ module sharda_rhe_tb;
               @(posedge pclk);
             repeat (step) @(posedge pclk);
             #2.3;
-            ended_before = !u_apb.in_access;
             rst_n = 1'b0;
+            edges_after = 0;
+            while (u_apb.in_access) begin
+              @(posedge pclk);
+              #1;
+              edges_after++;
+            end
           end
         join
         forget_traffic();
@@ -1460,11 +1495,13 @@ module sharda_rhe_tb;
         #0.1;
         rst_n = 1'b1;
         release_cycle = cycle;
-        if (!ended_before && !error)
-          fail($sformatf("APB %s with rst_n asserted %0d pclk cycles into it ended without pslverr",
-                         (kind == 1) ? "write" : "read", step));
-        if (!ended_before && !error && kind == 0 && value != ID_VALUE)
-          fail($sformatf("APB read overlapping rst_n returned %08h", value));
+        // pready sampled at the k-th edge after rst_n fell rose k - 1 cycles after it
+        if (edges_after >= 4 && !error)
+          fail($sformatf("APB %s whose pready rose %0d pclk cycles after rst_n fell ended without pslverr",
+                         (kind == 1) ? "write" : "read", edges_after - 1));
+        if (!error && kind == 0 && value != ID_VALUE)
+          fail($sformatf("APB read that ended normally across rst_n returned %08h", value));
+        outcomes = {outcomes, $sformatf(" %0d:%s", edges_after, error ? "err" : "ok")};
         reader_on = 1'b1;
         after_reset_checks($sformatf("reset in APB cycle %0d", step), 24'hD1_0000 | 24'(step * 2 + kind),
                            command_id, release_cycle);
@@ -1472,7 +1509,8 @@ module sharda_rhe_tb;
         expect_read(REG_DRAIN_TIME, 32'h4, "DRAIN_TIME after a write that overlapped rst_n");
       end
     end
-    $display("reset: rst_n asserted in each of %0d pclk cycles of a read and of a write", longest + 2);
+    $display("reset: rst_n asserted in each of %0d pclk cycles of a read and of a write; pclk edges from rst_n to pready and result:%s",
+             longest + 2, outcomes);
     reader_on = 1'b1;
     set_bucket_base(10'h2A5);
     set_drain(2);
@@ -1493,6 +1531,8 @@ module sharda_rhe_tb;
     logic [511:0] line;
 
     pause_reader();
+    u_apb.longest  = 0;
+    u_apb.shortest = 1000;
     expect_read(REG_ID, ID_VALUE, "ID");
     expect_read(REG_BKT_BASE, 32'h0, "BKT_BASE reset value");
     expect_read(REG_DRAIN_TIME, 32'h4, "DRAIN_TIME reset value");
@@ -1529,8 +1569,10 @@ module sharda_rhe_tb;
     apb_read(REG_CPL_POP, value);
     apb_read(REG_MBIST_CTRL, value);
     expect_read(REG_BKT_BASE, 32'h3FF, "BKT_BASE after errors");
-    $display("apb: 14 registers, %0d read-only writes and %0d unmapped accesses with pslverr",
-             $size(read_only), 2 * $size(unmapped));
+    $display("apb: 14 registers, %0d read-only writes and %0d unmapped accesses with pslverr; accesses took %0d to %0d pclk cycles",
+             $size(read_only), 2 * $size(unmapped), u_apb.shortest, u_apb.longest);
+    if (u_apb.shortest != 5 || u_apb.longest != 5)
+      fail($sformatf("APB accesses after an idle cycle took %0d to %0d pclk cycles, not 5", u_apb.shortest, u_apb.longest));
 
     set_bucket_base(10'h000);
     set_drain(4);
@@ -1651,7 +1693,7 @@ module sharda_rhe_tb;
       line  = bucket_line(buckets[round]);
       index = u_sb.command_count + cmd_queue.size();
       id    = issue(OP_MOVE, buckets[round], entry_tag(entry_of(line, entry)), fresh_frame());
-      lookup_mode = LOOKUP_HOT;
+      lookup_mode = LOOKUP_MIXED;
       lookup_pct  = 100;
       while (u_sb.command_count <= index || u_sb.lines_written[index] < ((round == 0) ? 10 : LINES))
         @(posedge clk);
@@ -1823,6 +1865,26 @@ module sharda_rhe_tb;
                      (bucket_line(buckets[6]) == line_before) ? "unchanged" : "changed"));
     $display("review: MOVE of a count-255 entry refused with status %0d, bucket unchanged", id_status[id]);
 
+    // (b) reused slots, drain 0: line 9 of the next move's old frame, every cycle
+    set_drain(0);
+    lookup_mode = LOOKUP_NEXT;
+    lookup_pct  = 100;
+    next_scan   = u_sb.command_count;
+    for (int count = 0; count < 80; count++) begin
+      logic [23:0] bucket;
+      bucket = buckets[count % buckets.size()];
+      line   = bucket_line(bucket);
+      entry  = pick_entry(bucket);
+      if (entry >= 0 && entry_count(entry_of(line, entry)) < 250)
+        void'(issue(OP_MOVE, bucket, entry_tag(entry_of(line, entry)), fresh_frame()));
+      if (count % 8 == 7)
+        wait_idle(20000);
+    end
+    wait_idle(20000);
+    lookup_mode = LOOKUP_OFF;
+    $display("review: %0d MOVEs with lookups of line 9 of the next old frame around its first write, %0d moved answers so far",
+             80, u_sb.moved_answers);
+
     // DR-3: lookups hitting every cycle during back-to-back MOVEs
     lookup_mode = LOOKUP_HOT;
     lookup_pct  = 100;
@@ -1841,29 +1903,16 @@ module sharda_rhe_tb;
     set_drain(0);
     lookup_mode = LOOKUP_TARGET;
     for (int count = 0; count < 4; count++) begin
-      line  = bucket_line(buckets[count + 8]);
-      entry = pick_entry(buckets[count + 8]);
+      line  = bucket_line(buckets[count + 13]);
+      entry = pick_entry(buckets[count + 13]);
       lookup_target = {entry_frame(entry_of(line, entry)), 6'(count * 21)};
       repeat (20) @(posedge clk);
-      move_and_wait(buckets[count + 8], id);
+      id = issue(OP_MOVE, buckets[count + 13], entry_tag(entry_of(line, entry)), fresh_frame());
+      wait_done(id, 20000);
+      repeat (20) @(posedge clk);
     end
-
-    // (b) reused slots: line 9 of the next move's old frame, every cycle
-    lookup_mode = LOOKUP_NEXT;
-    next_scan   = u_sb.command_count;
-    for (int count = 0; count < 80; count++) begin
-      logic [23:0] bucket;
-      bucket = buckets[count % buckets.size()];
-      line   = bucket_line(bucket);
-      entry  = pick_entry(bucket);
-      if (entry >= 0 && entry_count(entry_of(line, entry)) < 250)
-        void'(issue(OP_MOVE, bucket, entry_tag(entry_of(line, entry)), fresh_frame()));
-      if (count % 8 == 7)
-        wait_idle(20000);
-    end
-    wait_idle(20000);
     lookup_mode = LOOKUP_OFF;
-    $display("review: %0d MOVEs with lookups of line 9 of the next old frame in every cycle", 80);
+    $display("review: lookups of the old frame in every cycle from before allocation to after freeing, 4 MOVEs");
   endtask
 
   // ==========================================================================
@@ -1896,7 +1945,9 @@ module sharda_rhe_tb;
       end
     join_none
 
-    // reset with a transfer offered on every port (review case e)
+    // reset with a transfer offered on every port (review case e); the ports
+    // are judged only once the synchroniser has passed the reset on
+    repeat (4) @(posedge clk);
     offer_through_reset(24'h00_00AB, command_id);
     repeat (5) @(posedge pclk);
     presetn = 1'b1;
