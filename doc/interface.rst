@@ -223,8 +223,9 @@ The lock table holds 32 entries, each a bucket number and an owner. Entries
 At most one entry names a given bucket.
 
 A front-end claim is accepted on ``lock_claim_valid & lock_claim_ready``.
-``lock_claim_ready`` is 1 whenever the core is out of reset, and 0 from the
-assertion of ``rst_n`` until the core's internal reset has ended. Each
+``lock_claim_ready`` is 1 whenever the core is out of reset. It falls at the
+third rising edge of ``clk`` after ``rst_n`` is asserted, as the internal reset
+begins, and rises in the first cycle after the internal reset ends. Each
 accepted claim gets exactly one answer, ``lock_grant_valid`` with
 ``lock_grant_ok``, three cycles after it is accepted, and answers come in
 claim order. A claim is granted when no entry names the bucket, no claim
@@ -407,6 +408,8 @@ their own domains. Both clocks run while either reset is asserted.
    presetn  4 ``pclk`` cycles            the APB side of the handshake only
    =======  ===========================  ============================================
 
+The internal reset of the core begins at the third rising edge of ``clk``
+after ``rst_n`` is asserted and ends two edges after ``rst_n`` is released.
 While the core is in reset, ``cmd_ready``, ``lock_claim_ready`` and
 ``redir_req_ready`` are 0, ``lock_grant_valid``, ``redir_rsp_valid``,
 ``dram_rd_req_valid``, ``dram_wr_valid`` and ``dram_rd_credit`` are 0, releases

@@ -77,24 +77,31 @@ The scoreboard makes the checks below in every run.
    DRAM ports              no landing slot requested twice before its data returned; at most
                            129 credits; write address and data held while ready is 0
    redirect                every accepted lookup answered exactly 5 cycles later, in order;
-                           ``moved`` only for a line written before acceptance plus 2 cycles;
-                           ``moved`` required for a line written 4 or more cycles earlier
-                           while the slot is surely live and no line of that slot is
-                           written within 3 cycles of the lookup (section 5 lets such a
-                           lookup answer old); no answer from a freed slot
+                           while the slot is surely live the answer is exact: ``moved`` with
+                           the new frame if the line's write was accepted before the lookup
+                           and no line of the slot is accepted in the lookup's cycle, else
+                           the old address; no answer from a freed slot;
+                           ``redir_req_ready`` 0 only in reset, in MBIST, or for one cycle
+                           after 128 cycles of lookups that hit
    lock                    every claim answered 3 cycles later, in order; no grant of a
                            bucket the front end holds or beyond 30 entries; a claim of a
                            bucket that nobody can hold is granted
    completions             one per command, with the status that the model gives, the old
-                           and new frames, and FLUSH after every earlier command
+                           and new frames; MOVE completions in allocation order; FLUSH after
+                           every earlier command
    reset                   ready and valid outputs low from the fourth ``clk`` edge after
                            ``rst_n`` falls (two synchroniser stages and the output register);
                            ``cmd_ready``, ``lock_claim_ready`` and ``redir_req_ready`` rise in
-                           one cycle; transfers offered through reset pass in that cycle
+                           one cycle; transfers offered through reset pass in that cycle; an
+                           APB access whose ``apb_pready`` rises 3 or more ``pclk`` cycles
+                           after ``rst_n`` falls ends with ``apb_pslverr``
    ======================  ==================================================================
 
-A slot counts as surely live until its last line write plus the drain time,
-and as possibly live until its completion has been read through APB. The
+A slot counts as surely live until its commit's bucket write (or its last
+line write when the commit wrote nothing) plus the drain time, and as
+possibly live until its completion has been read through APB. Because a
+group's copy can start before the group's one bucket write, a move counts as
+allocated from its first copy read, and its prepare is checked at the write. The
 stimulus keeps every outcome decidable: the front end changes a bucket only
 while no command of it waits to be prepared, and a MOVE names a frame of
 another move only while that move is surely live.
@@ -137,8 +144,9 @@ start state drives them until then.
                                        each ``pclk`` cycle of an APB read and of a write;
                                        lookups after each reset; random start state
    8   ``+test=apb``                   every register, reset values, field widths, errors
-                                       for read-only and unmapped addresses, ten completions
-                                       through ``CPL_*``
+                                       for read-only and unmapped addresses, access length
+                                       of five ``pclk`` cycles, ten completions through
+                                       ``CPL_*``
    9   ``+test=mbist``                 MBIST start refused during a copy and during a drain,
                                        then a passing MBIST after idle, ports held off while
                                        it runs, the cache empty after it
@@ -156,8 +164,7 @@ writes, copy lines, lookups and moved answers, claims and grants, APB
 accesses) and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a
 run after 400 us of simulated time with ``BENCH FAIL``. The plusarg
 ``+verbose`` also prints every command, bucket write, fill, claim answer and
-completion as the scoreboard sees it. Runs that fail on the present design
-are listed with their cause in ``tb/pending``.
+completion as the scoreboard sees it.
 
 5. Workload figures
 ===================

@@ -1996,9 +1996,9 @@ module sharda_rhe_tb;
              u_sb.status_seen[2], u_sb.status_seen[3], u_sb.status_seen[4], u_sb.status_seen[5], u_sb.status_seen[6]);
     $display("checked: %0d prepare and %0d commit bucket writes, %0d fills, %0d copy reads, %0d copy writes, %0d front-end writes",
              u_sb.prepare_writes, u_sb.commit_writes, u_sb.fills, u_sb.copy_reads, u_sb.copy_writes, u_sb.front_writes);
-    $display("checked: %0d lookups, %0d answers (%0d moved), latency max %0d; %0d claims, %0d answers (%0d granted); %0d APB accesses",
-             u_sb.lookups, u_sb.answers, u_sb.moved_answers, u_sb.latency_max, u_sb.claims, u_sb.grants_checked,
-             u_sb.grants_ok, u_apb.accesses);
+    $display("checked: %0d lookups, %0d answers (%0d moved), latency max %0d, %0d ready pauses; %0d claims, %0d answers (%0d granted); %0d APB accesses",
+             u_sb.lookups, u_sb.answers, u_sb.moved_answers, u_sb.latency_max, u_sb.pauses, u_sb.claims,
+             u_sb.grants_checked, u_sb.grants_ok, u_apb.accesses);
     $display("checked: %0d read beats, %0d reads in flight at most, %0d resets; %0d errors",
              u_dram.beats, u_dram.in_flight_max, u_sb.resets, total_errors());
     $display("FIGURE cycles %0d", cycle);
