@@ -422,5 +422,9 @@ or six when it follows another with no idle cycle. An access interrupted by
 ``presetn`` may or may not take effect. The first cycle after the internal
 reset ends accepts transfers on every port.
 
+In test mode (``test_mode`` 1) both synchronisers are bypassed: the internal
+resets follow ``rst_n`` and ``presetn`` directly, so the tester controls them
+from the scan ports' clock.
+
 The DRAM controller and the front end must be reset together with the engine
 (``rst_n``): the engine forgets held locks, credits and reads in flight.

@@ -129,20 +129,30 @@ start state drives them until then.
                                        lookups, front-end claims, bucket changes, releases
    3   ``+test=random +seed=2          as run 2, with a controller that returns data out of
        +dram=ooo``                     order, with gaps, and stalls both ready inputs
-   4   ``+test=lock``                  front-end claims one cycle apart, a full table, then
-                                       claims 0 to 15 cycles after a MOVE's acceptance and
-                                       after its last copy write, then both ports on four
-                                       buckets
-   5   ``+test=cache``                 miss and fill, hit, INVALIDATE of a bucket and of its
-                                       cache index, FLUSH, and a front-end release at 0 to
-                                       44 cycles into another bucket's fill
-   6   ``+test=limits``                every slot busy (drain 255), a controller that holds
-                                       every landing slot, 500-cycle write stalls, a full
+   4   ``+test=lock``                  front-end claims one cycle apart, a full table; each
+                                       front-end entry freed alone (claims one cycle apart
+                                       get one grant) and together with entry 0 (both
+                                       granted); each released bucket claimed again; claims
+                                       0 to 15 cycles after a MOVE's acceptance and after its
+                                       last copy write; claims refused while a prepare write
+                                       stalls; claims in every cycle against a commit; then
+                                       both ports on four buckets
+   5   ``+test=cache``                 miss and fill, a hit that reads no fill, INVALIDATE of
+                                       a bucket and of its cache index, FLUSH, and a
+                                       front-end release at 0 to 44 cycles into another
+                                       bucket's fill
+   6   ``+test=limits``                34 live slots with the last MOVE's commit held by the
+                                       front end until every other MOVE has completed; every
+                                       slot busy (drain 255); a controller that holds every
+                                       landing slot; 500-cycle write stalls with drain 0; one
+                                       tag moved twice with the completion queue full; a full
                                        completion queue
    7   ``+test=reset                   ``rst_n`` alone, ``presetn`` alone and both in
        +verilator+rand+reset+2``       traffic, at the minimum lengths; ``rst_n`` asserted in
                                        each ``pclk`` cycle of an APB read and of a write;
-                                       lookups after each reset; random start state
+                                       lookups after each reset; random start state; 30
+                                       front-end grants of 31 claims after the resets; a
+                                       reset in test mode (below)
    8   ``+test=apb``                   every register, reset values, field widths, errors
                                        for read-only and unmapped addresses, access length
                                        of five ``pclk`` cycles, ten completions through
@@ -150,14 +160,36 @@ start state drives them until then.
    9   ``+test=mbist``                 MBIST start refused during a copy and during a drain,
                                        then a passing MBIST after idle, ports held off while
                                        it runs, the cache empty after it
-   10  ``+test=mbist_fault             macro 5 with a stuck bit: only its flag is set, and
-       +sram_fault=fakeram7_64x28``    ``MBIST_FAIL`` of macro 5 reads failed at address 5
+   10  ``+test=mbist_fault             macro 5 with bit 0 of word 37 stuck at 1 and macro 4
+       +sram_fault=fakeram7_64x28      with words 100 and 101 coupled: only their flags are
+       +sram_fault_word=37             set; ``MBIST_FAIL`` of macro 5 reads failed at
+       +sram_couple=fakeram7_256x32    address 37 (found by an ascending read) and that of
+       +sram_couple_word=100``         macro 4 at address 100 (found only by a descending
+                                       read)
    11  ``+test=review``                the review cases of section 6, in this order: DR-2,
-                                       (c), (a), (b) over 80 MOVEs with drain 0 so that
+                                       (c), four groups of four MOVEs with statuses 4, 5
+                                       and 0 at each place in the group, (a), (b) over 80
+                                       MOVEs with drain 0 so that
                                        slots are reused, then DR-3 with every lookup hitting
                                        a live slot, then lookups of one old frame in every
                                        cycle from before allocation to after freeing
    ==  ==============================  =====================================================
+
+The macro models in ``rtl/macros`` take the faults of run 10 from plusargs.
+``+sram_fault=MASTER`` sticks bit 0 of word 5, or of the word that
+``+sram_fault_word`` names, at 1 in every instance of that master.
+``+sram_couple=MASTER`` makes each write of word C + 1 also write word C, where
+C is 100 or the word that ``+sram_couple_word`` names; March C- finds this
+fault only in its descending elements. Run 10 uses word 37 so that the
+first failing address it checks has address bit 5 set.
+
+The reset run also drives ``test_mode``. With ``test_mode`` 1 the bench
+expects the internal reset to follow ``rst_n`` with no synchroniser delay:
+two cycles after ``rst_n`` rises, ``cmd_ready``, ``lock_claim_ready`` and
+``redir_req_ready`` are 1 and a claim offered then is answered; two cycles
+after ``rst_n`` falls, all three are 0. ``doc/interface.rst`` does not yet
+state this timing. ``scan_en`` stays 0. Because test mode opens every clock
+gate, the run then returns ``test_mode`` to 0 and resets the core normally.
 
 Each run prints what it checked (commands, completions by status, bucket
 writes, copy lines, lookups and moved answers, claims and grants, APB
@@ -185,6 +217,35 @@ bucket writes.
 6. Review findings and runs
 ===========================
 
+The cases of ``doc/model_check.rst`` (section 7) are covered as follows.
+
+.. table:: Model-check cases and runs
+
+   =====  ===============================================================  ====
+   Case   Where the bench makes it                                         Run
+   =====  ===============================================================  ====
+   MC-1   8 MOVEs under 500-cycle write stalls with ``DRAIN_TIME`` 0;      6
+          the scoreboard fails a completion that posts before its
+          commit's bucket write was accepted
+   MC-2   one tag moved from A to N1, then from N1 to N2 once the          6
+          first commit is written, ``DRAIN_TIME`` 8 and the completion
+          queue full; both statuses 0, completions in allocation order
+   MC-3   front-end claims of a commit's bucket in every cycle, each       4
+          grant released after 4 cycles; the commit write follows
+   MC-4   front-end release of a cached bucket 0 to 44 cycles into         5
+          another bucket's fill; the released bucket is read again
+   MC-5   prepare write held off (``dram_wr_ready`` 0): four claims        4
+          of the bucket refused, then granted once writes flow again
+   MC-6   claims one cycle apart on one bucket and on two; the last        4
+          free entry claimed by two claims one cycle apart (one
+          grant) for each entry; full table with an engine MOVE
+   MC-7   last host referrer removed during the copy: status 5,            11
+          entry cleared, frames checked in the completion
+   MC-8   count 255: status 3, bucket unchanged, no bucket write           11
+   MC-9   two MOVEs of one tag in one group: statuses 0 and 2; four        11
+          MOVEs of one bucket: one prepare and one commit write
+   =====  ===============================================================  ====
+
 The following table maps each review finding and review case to the run that
 covers it.
 
@@ -207,7 +268,8 @@ covers it.
    DR-8      floorplan report (not a testbench item)           none
    DR-9      floorplan report (not a testbench item)           none
    DR-10     port-register skew report (not a testbench item)  none
-   (a)       count 255 refused with status 3, bucket unchanged 11
+   (a)       count 255 refused with status 3, bucket           11
+             unchanged
    (b)       lookup of line 9 in the cycle of a reused slot's  11
              first bitmap write answers old
    (c)       last referrer removed during a move: status 5,    11

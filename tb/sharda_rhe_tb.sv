@@ -28,6 +28,7 @@ module sharda_rhe_tb;
   logic        pclk      = 1'b0;
   logic        rst_n     = 1'b0;
   logic        presetn   = 1'b0;
+  logic        test_mode = 1'b0;
   logic [63:0] cycle     = '0;
   realtime     cycle_zero_time;
 
@@ -134,7 +135,7 @@ module sharda_rhe_tb;
     .apb_prdata          (apb_prdata),
     .apb_pready          (apb_pready),
     .apb_pslverr         (apb_pslverr),
-    .test_mode           (1'b0),
+    .test_mode           (test_mode),
     .scan_en             (1'b0),
     .scan_in             (8'h00),
     .scan_out            (scan_out)
@@ -1034,7 +1035,7 @@ module sharda_rhe_tb;
     lookup_mode   = LOOKUP_MIXED;
     lookup_pct    = 85;
     traffic_limit = 16;
-    run_traffic(30000, 1'b1);
+    run_traffic(20000, 1'b1);
     lookup_mode = LOOKUP_OFF;
     wait_idle(40000);
     $display("random: %0d MOVEs issued, %0d front-end changes, %0d front-end grants and %0d refusals",
@@ -1060,12 +1061,14 @@ module sharda_rhe_tb;
   endtask
 
   task automatic test_lock();
-    int          result;
-    int          first;
-    int          second;
-    int          id;
-    logic [23:0] held [$];
-    string       table_text;
+    int           result;
+    int           first;
+    int           second;
+    int           id;
+    int           entry;
+    logic [511:0] line;
+    logic [23:0]  holder [FRONT_ENTRIES];
+    string        table_text;
 
     set_bucket_base(10'h2A5);
     set_drain(1);
@@ -1089,7 +1092,6 @@ module sharda_rhe_tb;
       u_front.claim(24'hB0_0000 + 24'(index), result);
       if (result != 1)
         fail($sformatf("front-end claim %0d of %0d refused", index + 1, FRONT_ENTRIES));
-      held.push_back(24'hB0_0000 + 24'(index));
     end
     u_front.claim(24'hB0_00FF, result);
     if (result != 0)
@@ -1108,11 +1110,50 @@ module sharda_rhe_tb;
     u_front.claim(24'hB0_00FF, result);
     if (result != 1)
       fail("claim refused after a release left a front-end entry free");
-    held.push_back(24'hB0_00FF);
-    foreach (held[index])
-      if (held[index] != 24'hB0_0007)
-        u_front.release_lock(held[index]);
     $display("lock: 30 front-end entries granted, 31st refused, engine MOVE done with the table full");
+
+    // The bench assumes that a grant takes the lowest free entry, only to
+    // choose which entries to free; the checks hold for any choice.
+    for (int index = 0; index < FRONT_ENTRIES; index++)
+      holder[index] = (index == 7) ? 24'hB0_00FF : 24'hB0_0000 + 24'(index);
+
+    // one free entry: claims one cycle apart get one grant
+    for (int index = 0; index < FRONT_ENTRIES; index++) begin
+      u_front.release_lock(holder[index]);
+      repeat (2) @(posedge clk);
+      u_front.claim_pair(24'hD0_0000 + 24'(index), 24'hD1_0000 + 24'(index), first, second);
+      if (first != 1 || second != 0)
+        fail($sformatf("one free entry after a release of %06h: claims one cycle apart answered %0d and %0d, expected 1 and 0",
+                       holder[index], first, second));
+      if (first == 1)
+        holder[index] = 24'hD0_0000 + 24'(index);
+      if (second == 1)
+        u_front.release_lock(24'hD1_0000 + 24'(index));
+    end
+
+    // two free entries: claims one cycle apart both granted
+    for (int index = 1; index < FRONT_ENTRIES; index++) begin
+      u_front.release_lock(holder[0]);
+      u_front.release_lock(holder[index]);
+      repeat (2) @(posedge clk);
+      u_front.claim_pair(24'hD2_0000 + 24'(index), 24'hD3_0000 + 24'(index), first, second);
+      if (first != 1 || second != 1)
+        fail($sformatf("two free entries after releases of %06h and %06h: claims one cycle apart answered %0d and %0d, expected 1 and 1",
+                       holder[0], holder[index], first, second));
+      holder[0]     = 24'hD2_0000 + 24'(index);
+      holder[index] = 24'hD3_0000 + 24'(index);
+    end
+    $display("lock: each entry freed alone, then with another; claims one cycle apart got one and two grants");
+
+    // a released bucket can be claimed again at once
+    for (int index = 0; index < FRONT_ENTRIES; index++) begin
+      u_front.release_lock(holder[index]);
+      repeat (2) @(posedge clk);
+      u_front.claim(holder[index], result);
+      if (result != 1)
+        fail($sformatf("claim of %06h just released refused", holder[index]));
+      u_front.release_lock(holder[index]);
+    end
 
     // front-end claims around the engine's prepare and commit claims
     table_text = "";
@@ -1151,6 +1192,79 @@ module sharda_rhe_tb;
     end
     $display("lock: front-end claims 0..15 cycles after the MOVE's acceptance, then after its last copy write: %s",
              table_text);
+
+    // MC-5: the prepare's bucket write stalled; the front end is refused
+    // until the write is accepted and the engine has released
+    u_dram.write_ready_pct = 0;
+    entry = pick_entry(buckets[5]);
+    line  = bucket_line(buckets[5]);
+    id    = issue(OP_MOVE, buckets[5], entry_tag(entry_of(line, entry)), fresh_frame());
+    repeat (150) @(posedge clk);
+    front_busy[buckets[5]] = 1'b1;
+    for (int tries = 0; tries < 4; tries++) begin
+      u_front.claim(buckets[5], result);
+      if (result != 0)
+        fail("front-end claim granted while the engine's prepare write was stalled");
+      repeat (20) @(posedge clk);
+    end
+    u_dram.write_ready_pct = 100;
+    result = 0;
+    for (int tries = 0; tries < 50 && result != 1; tries++)
+      u_front.claim(buckets[5], result);
+    if (result != 1)
+      fail("front-end claim refused after the stalled prepare write was accepted");
+    u_front.release_lock(buckets[5]);
+    front_busy[buckets[5]] = 1'b0;
+    wait_done(id, 20000);
+    $display("lock: claims refused while the prepare write stalled, granted after it");
+
+    // MC-3: the front end claims the commit's bucket in every cycle and
+    // releases each grant after 4 cycles; the engine's commit still goes
+    // through
+    begin
+      int     index;
+      int     commits_before;
+      int     grants_seen;
+      int     release_in;
+      int     grants_start;
+      longint start;
+      entry = pick_entry(buckets[6]);
+      line  = bucket_line(buckets[6]);
+      index = u_sb.command_count + cmd_queue.size();
+      id    = issue(OP_MOVE, buckets[6], entry_tag(entry_of(line, entry)), fresh_frame());
+      while (u_sb.command_count <= index || u_sb.lines_written[index] < LINES - 8)
+        @(posedge clk);
+      front_busy[buckets[6]] = 1'b1;
+      commits_before = u_sb.commit_writes;
+      grants_seen    = u_front.grants;
+      grants_start   = u_front.grants;
+      release_in     = 0;
+      start          = cycle;
+      while (u_sb.commit_writes == commits_before && cycle < start + 2000) begin
+        if (u_front.claim_queue.size() == 0)
+          u_front.offer_claim(buckets[6]);
+        if (u_front.grants != grants_seen) begin
+          grants_seen = u_front.grants;
+          release_in  = 4;
+        end
+        if (release_in > 0) begin
+          release_in--;
+          if (release_in == 0)
+            u_front.release_queue.push_back(buckets[6]);
+        end
+        @(posedge clk);
+      end
+      while (u_front.claim_queue.size() > 0)
+        @(posedge clk);
+      repeat (6) @(posedge clk);
+      u_front.release_lock(buckets[6]);
+      front_busy[buckets[6]] = 1'b0;
+      if (u_sb.commit_writes == commits_before)
+        fail("commit write not seen within 2000 cycles while the front end claimed its bucket in every cycle");
+      $display("lock: commit written %0d cycles after the last copy write, the front end claiming its bucket in every cycle (%0d grants)",
+               u_sb.commit_cycle[index] - u_sb.last_write[index], u_front.grants - grants_start);
+      wait_done(id, 20000);
+    end
 
     // both ports on a few buckets for a while
     traffic_limit = 8;
@@ -1197,6 +1311,8 @@ module sharda_rhe_tb;
     fills_before = u_sb.fills;
     move_and_wait(buckets[0], id);
     $display("cache: second MOVE of the cached bucket took %0d fills", u_sb.fills - fills_before);
+    if (u_sb.fills != fills_before)
+      fail("a MOVE of a bucket that the previous MOVE left cached read a fill");
 
     // INVALIDATE of the bucket, then of another bucket with the same index
     alias_bucket = {buckets[0][23:8] ^ 16'h5A5A, buckets[0][7:0]};
@@ -1281,14 +1397,64 @@ module sharda_rhe_tb;
     logic [31:0] value;
     int          live_max;
     int          ids [$];
+    int          result;
+    int          held_index;
+    int          held_id;
+    logic [23:0] held_bucket;
+    int          first;
+    int          second;
+    int          entry;
+    logic [27:0] tag;
 
     set_bucket_base(10'h2A5);
     make_buckets(24);
     lookup_mode = LOOKUP_MIXED;
     lookup_pct  = 70;
 
-    // every slot busy: a long drain holds slots while more MOVEs wait
+    // A commit held by the front end: 34 MOVEs take slots 0 to 33 while the
+    // long drain keeps every slot, and the front end holds the bucket of the
+    // last one from its prepare until all others have completed. Its slot
+    // must not drain or post before its commit.
     set_drain(255);
+    ids.delete();
+    held_bucket = 24'hC5_0000 | 24'($urandom_range(16'hFFFF));
+    store_bucket(held_bucket, {448'h0, entry_word(28'h5A5_0001, fresh_frame(), 8'd2)});
+    for (int count = 0; count < 100 && ids.size() < 33; count++) begin
+      logic [23:0] bucket;
+      int          entry;
+      logic [511:0] line;
+      bucket = buckets[count % buckets.size()];
+      entry  = pick_entry(bucket);
+      line   = bucket_line(bucket);
+      if (entry >= 0 && entry_count(entry_of(line, entry)) < 250)
+        ids.push_back(issue(OP_MOVE, bucket, entry_tag(entry_of(line, entry)), fresh_frame()));
+    end
+    held_index = u_sb.command_count + cmd_queue.size();
+    held_id    = issue(OP_MOVE, held_bucket, 28'h5A5_0001, fresh_frame());
+    while (u_sb.command_count <= held_index || !u_sb.prepared[held_index])
+      @(posedge clk);
+    front_busy[held_bucket] = 1'b1;
+    result = 0;
+    for (int tries = 0; tries < 100 && result != 1; tries++)
+      u_front.claim(held_bucket, result);
+    if (result != 1)
+      fail("front-end claim of a prepared MOVE's bucket refused 100 times");
+    apb_read(REG_STATUS, value);
+    live_max = int'(value[14:8]);
+    foreach (ids[index])
+      wait_done(ids[index], 30000);
+    repeat (300) @(posedge clk);
+    if (id_done[held_id])
+      fail($sformatf("id %0d completed while the front end held its bucket %06h", held_id, held_bucket));
+    $display("limits: %0d live slots; the last of %0d MOVEs %0s while the front end held its bucket",
+             live_max, ids.size() + 1, id_done[held_id] ? "completed" : "waited");
+    u_front.release_lock(held_bucket);
+    front_busy[held_bucket] = 1'b0;
+    wait_done(held_id, 20000);
+    wait_idle(20000);
+
+    // every slot busy: a long drain holds slots while more MOVEs wait
+    ids.delete();
     live_max = 0;
     for (int count = 0; count < 72; count++) begin
       logic [23:0] bucket;
@@ -1331,7 +1497,9 @@ module sharda_rhe_tb;
     wait_idle(20000);
     $display("limits: at most %0d reads in flight with a 400-cycle controller", u_dram.in_flight_max);
 
-    // long stretches of write back-pressure
+    // long stretches of write back-pressure, drain 0: no completion posts
+    // before its commit's bucket write is accepted (MC-1)
+    set_drain(0);
     u_dram.read_latency = 20;
     u_dram.credits_min  = LANDING_SLOTS;
     u_dram.write_stall  = 500;
@@ -1351,6 +1519,29 @@ module sharda_rhe_tb;
     $display("limits: 8 MOVEs under 500-cycle write stalls done, controller credits fell to %0d", u_dram.credits_min);
     if (u_dram.credits_min > 1)
       fail($sformatf("write stalls never used up the copy buffer's read credits (least %0d)", u_dram.credits_min));
+
+    // MC-2: one tag moves A to N1, then N1 to N2 while the first slot
+    // drains, with the completion queue full; completions in allocation order
+    pause_reader();
+    set_drain(8);
+    for (int count = 0; count < CPL_DEPTH; count++)
+      void'(issue(OP_INVALIDATE, buckets[count], '0, '0));
+    entry = pick_entry(buckets[20]);
+    tag   = entry_tag(entry_of(bucket_line(buckets[20]), entry));
+    result = u_sb.commit_writes;
+    first  = issue(OP_MOVE, buckets[20], tag, fresh_frame());
+    while (u_sb.commit_writes == result)
+      @(posedge clk);
+    second = issue(OP_MOVE, buckets[20], tag, fresh_frame());
+    repeat (600) @(posedge clk);
+    apb_read(REG_STATUS, value);
+    $display("limits: second MOVE of tag %07h issued after the first one's commit, queue full, STATUS %08h", tag, value);
+    reader_on = 1'b1;
+    wait_done(first, 20000);
+    wait_done(second, 20000);
+    if (id_status[first] != ST_OK || id_status[second] != ST_OK)
+      fail($sformatf("MOVE A to N1 then N1 to N2: statuses %0d and %0d, expected 0 and 0", id_status[first], id_status[second]));
+    wait_idle(20000);
 
     // completion queue full: nobody reads for a while
     pause_reader();
@@ -1438,6 +1629,7 @@ module sharda_rhe_tb;
 
   task automatic test_reset();
     logic [31:0] value;
+    int          grants;
     bit          error;
     bit          aborted;
     int          longest;
@@ -1512,6 +1704,77 @@ module sharda_rhe_tb;
     $display("reset: rst_n asserted in each of %0d pclk cycles of a read and of a write; pclk edges from rst_n to pready and result:%s",
              longest + 2, outcomes);
     reader_on = 1'b1;
+    set_bucket_base(10'h2A5);
+    set_drain(2);
+
+    // the lock table is empty after a reset from a random start
+    grants = 0;
+    for (int index = 0; index < FRONT_ENTRIES + 1; index++) begin
+      int result;
+      u_front.claim(24'hE5_0000 + 24'(index), result);
+      grants += (result == 1);
+    end
+    for (int index = 0; index < FRONT_ENTRIES + 1; index++)
+      u_front.release_lock(24'hE5_0000 + 24'(index));
+    if (grants != FRONT_ENTRIES)
+      fail($sformatf("%0d of %0d front-end claims granted after reset, expected %0d", grants, FRONT_ENTRIES + 1,
+                     FRONT_ENTRIES));
+    $display("reset: %0d of %0d front-end claims granted after reset", grants, FRONT_ENTRIES + 1);
+    test_mode_reset();
+  endtask
+
+  // In test mode the internal reset follows rst_n with no synchroniser:
+  // the ports close and open again with rst_n, and the core answers a claim
+  // once rst_n is high. Test mode opens every clock gate, so the core is
+  // reset normally afterwards.
+  task automatic test_mode_reset();
+    int          command_id;
+    int          answers_before;
+    bit          closed;
+    bit          opened;
+    bit          answered;
+    longint      release_cycle;
+    pause_reader();
+    wait_idle(20000);
+    rst_n = 1'b0;
+    forget_traffic();
+    repeat (8) @(posedge clk);
+    test_mode = 1'b1;
+    repeat (2) @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    #0.1;
+    opened = cmd_ready && lock_claim_ready && redir_req_ready;
+    answers_before = u_front.claims_answered;
+    u_front.offer_claim(24'hE6_0001);
+    repeat (6) @(posedge clk);
+    #0.1;
+    answered = u_front.claims_answered > answers_before;
+    rst_n = 1'b0;
+    forget_traffic();
+    repeat (2) @(posedge clk);
+    #0.1;
+    closed = !cmd_ready && !lock_claim_ready && !redir_req_ready;
+    repeat (4) @(posedge clk);
+    test_mode = 1'b0;
+    $display("reset: test mode: ports %0s two cycles after rst_n rose, claim %0s, ports %0s two cycles after rst_n fell",
+             opened ? "open" : "closed", answered ? "answered" : "not answered", closed ? "closed" : "open");
+    if (!opened)
+      fail($sformatf("test mode: ready cmd %0b claim %0b redirect %0b two cycles after rst_n rose, expected 1",
+                     cmd_ready, lock_claim_ready, redir_req_ready));
+    if (!answered)
+      fail("test mode: a claim offered with rst_n high got no answer");
+    if (!closed)
+      fail("test mode: a ready was 1 two cycles after rst_n fell");
+    repeat (60) @(posedge clk);
+    offer_through_reset(24'hE6_0002, command_id);
+    repeat (4) @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    reader_on = 1'b1;
+    after_reset_checks("reset after test mode", 24'hE6_0002, command_id, release_cycle);
     set_bucket_base(10'h2A5);
     set_drain(2);
   endtask
@@ -1729,15 +1992,59 @@ module sharda_rhe_tb;
     wait_idle(20000);
   endtask
 
+  // macro indices of each master (interface section 7.1)
+  function automatic logic [10:0] master_macros(input string master);
+    case (master)
+      "fakeram_256x128":   return 11'b000_0000_1111;
+      "fakeram7_256x32":   return 11'b000_0001_0000;
+      "fakeram7_64x28":    return 11'b000_0010_0000;
+      "fakeregfile_64x64": return 11'b000_0100_0000;
+      "fakeram7_64x256":   return 11'b111_1000_0000;
+      default:             return 11'b000_0000_0000;
+    endcase
+  endfunction
+
+  // a stuck bit fails at its word in the first ascending read; a coupled
+  // pair fails at its victim word in the first descending read
   task automatic test_mbist_fault();
     logic [31:0] value;
+    logic [31:0] expected;
+    string       fault_master;
+    string       couple_master;
+    int          fault_word;
+    int          couple_word;
+    logic [10:0] fault_macros;
+    logic [10:0] couple_macros;
+    fault_master  = "";
+    couple_master = "";
+    fault_word    = 5;
+    couple_word   = 100;
+    void'($value$plusargs("sram_fault=%s", fault_master));
+    void'($value$plusargs("sram_couple=%s", couple_master));
+    void'($value$plusargs("sram_fault_word=%d", fault_word));
+    void'($value$plusargs("sram_couple_word=%d", couple_word));
+    fault_macros  = master_macros(fault_master);
+    couple_macros = master_macros(couple_master);
+    if ((fault_macros & couple_macros) != 0)
+      fail("bench: +sram_fault and +sram_couple name one master");
     run_mbist(value);
-    $display("mbist_fault: MBIST_STATUS %08h", value);
-    if (value[26:16] != 11'b000_0010_0000)
-      fail($sformatf("fail flags %03h, expected macro 5 alone", value[26:16]));
+    $display("mbist_fault: stuck bit in %s word %0d, coupled words %0d and %0d in %s, MBIST_STATUS %08h",
+             fault_master, fault_word, couple_word, couple_word + 1, couple_master, value);
+    if (value[26:16] != (fault_macros | couple_macros))
+      fail($sformatf("fail flags %03h, expected %03h", value[26:16], fault_macros | couple_macros));
     for (int macro = 0; macro < 11; macro++) begin
+      int words;
+      words = (macro <= 4) ? 256 : 64;
+      if (fault_macros[macro])
+        expected = 32'h8000_0000 | 32'(fault_word % words);
+      else if (couple_macros[macro])
+        expected = 32'h8000_0000 | 32'(couple_word % words);
+      else
+        expected = 32'h0;
       apb_write(REG_MBIST_SEL, macro);
-      expect_read(REG_MBIST_FAIL, (macro == 5) ? 32'h8000_0005 : 32'h0, $sformatf("MBIST_FAIL of macro %0d", macro));
+      expect_read(REG_MBIST_FAIL, expected, $sformatf("MBIST_FAIL of macro %0d", macro));
+      if (expected != 0)
+        $display("mbist_fault: MBIST_FAIL of macro %0d reads failed at address %0d as expected", macro, expected[7:0]);
     end
   endtask
 
@@ -1788,6 +2095,65 @@ module sharda_rhe_tb;
     if (kind == 1 && find_tag(line, tag) >= 0)
       fail($sformatf("%s: entry not cleared:%s", name, bucket_text(line)));
     $display("review: %s gives status %0d", name, id_status[id]);
+  endtask
+
+  // A group of four MOVEs of one bucket that the engine has not cached;
+  // during the copy the front end removes the entry of member "removed" and
+  // takes the last host reference of the next member. One prepare write, one
+  // commit write, and statuses 4, 5 and 0 at those members' places (MC-9).
+  task automatic group_statuses(input logic [23:0] bucket, input int removed);
+    int           ids [4];
+    int           expected [4];
+    int           first_index;
+    int           result;
+    int           prepares_before;
+    int           commits_before;
+    logic [511:0] line;
+    logic [27:0]  tags [4];
+    line = '0;
+    for (int index = 0; index < ENTRIES; index++)
+      line[64*index +: 64] = entry_word({4'h9, 8'(removed), 16'(index + 1)}, fresh_frame(), 8'd3);
+    store_bucket(bucket, line);
+    prepares_before = u_sb.prepare_writes;
+    commits_before  = u_sb.commit_writes;
+    first_index     = u_sb.command_count + cmd_queue.size();
+    for (int member = 0; member < 4; member++) begin
+      tags[member]     = entry_tag(entry_of(line, member));
+      ids[member]      = issue(OP_MOVE, bucket, tags[member], fresh_frame());
+      expected[member] = ST_OK;
+    end
+    expected[removed]           = ST_ENTRY_CHANGED;
+    expected[(removed + 1) % 4] = ST_LAST_REF;
+    for (int waited = 0; waited < 20000; waited++) begin
+      if (u_sb.command_count > first_index + 3 && u_sb.prepared[first_index + 3] &&
+          u_sb.lines_written[first_index] >= 20)
+        break;
+      @(posedge clk);
+    end
+    if (!u_sb.prepared[first_index + 3])
+      fail("group of four: the fourth MOVE was never prepared");
+    front_busy[bucket] = 1'b1;
+    u_front.claim(bucket, result);
+    if (result != 1)
+      fail("group of four: front-end claim during the copy refused");
+    line = bucket_line(bucket);
+    line[64*find_tag(line, tags[removed]) +: 64] = '0;
+    line[64*find_tag(line, tags[(removed + 1) % 4]) +: 64] =
+      entry_word(tags[(removed + 1) % 4], entry_frame(entry_of(line, find_tag(line, tags[(removed + 1) % 4]))), 8'd1);
+    u_front.write_line(bucket_address(bucket), line);
+    u_front.release_lock(bucket);
+    front_busy[bucket] = 1'b0;
+    for (int member = 0; member < 4; member++) begin
+      wait_done(ids[member], 20000);
+      if (id_status[ids[member]] != expected[member])
+        fail($sformatf("group of four, member %0d: status %0d, expected %0d", member, id_status[ids[member]],
+                       expected[member]));
+    end
+    if (u_sb.prepare_writes - prepares_before != 1 || u_sb.commit_writes - commits_before != 1)
+      fail($sformatf("group of four: %0d prepare and %0d commit writes, expected 1 and 1",
+                     u_sb.prepare_writes - prepares_before, u_sb.commit_writes - commits_before));
+    $display("review: group of four, statuses %0d %0d %0d %0d, one prepare and one commit write",
+             id_status[ids[0]], id_status[ids[1]], id_status[ids[2]], id_status[ids[3]]);
   endtask
 
   task automatic test_review();
@@ -1849,6 +2215,8 @@ module sharda_rhe_tb;
     front_during_copy(buckets[3], 0, ST_ENTRY_CHANGED, "entry removed during the copy");
     front_during_copy(buckets[4], 1, ST_LAST_REF, "last referrer removed during the copy");
     front_during_copy(buckets[5], 2, ST_OK, "count raised during the copy");
+    for (int removed = 0; removed < 4; removed++)
+      group_statuses({16'hC7A0 | 16'(removed), 8'h3F}, removed);
 
     // (a) count 255: refused, bucket unchanged
     line  = bucket_line(buckets[6]);
