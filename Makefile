@@ -46,7 +46,7 @@ ci-place: export PLACE_STOP := global
 ci-place: $(FLOW_DIR)/scan.odb
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/ci_place.log; exit $${PIPESTATUS[0]}
-	CHECK_ODB=$(FLOW_DIR)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/ci_check_floorplan.log; exit $${PIPESTATUS[0]}
+	CHECK_ODB=$(FLOW_DIR)/global_place.odb CHECK_STAGE=global $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/ci_check_floorplan.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
@@ -85,3 +85,36 @@ clean:
 # Any OpenROAD script in the flow's environment, e.g. 'make tcl SCRIPT=x.tcl'
 tcl:
 	$(OPENROAD) $(SCRIPT)
+
+# ============================================================================
+# Verification and sign-off
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/sharda_rhe.toml
+VERILATOR_LINT := verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY
+
+.PHONY: lint model-test bench early ci model signoff
+
+include formal/model.mk
+
+# lint of the whole RTL; the clock-gate model is a local stand-in for the kit cell
+lint:
+	@mkdir -p build/lint
+	printf 'module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);\n  reg latched;\n  always_latch if (!CLK) latched = ENA | SE;\n  assign GCLK = CLK & latched;\nendmodule\n' > build/lint/icg_cell.v
+	$(VERILATOR_LINT) --top-module $(TOP) $(RTL_FILES) rtl/macros/*.v build/lint/icg_cell.v 2>&1 | tee build/lint/lint.log
+	@! grep -q '%Error' build/lint/lint.log
+
+model-test:
+	python3 -m pytest -q model
+
+# bench, coverage and mutants on the RTL
+bench:
+	signoff lock
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# constraints and taps on the globally placed database
+early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.odb
+
+# what CI runs on every landing
+ci: model-test lint bench early

@@ -163,7 +163,6 @@ proc macro_height {inst} {
 
 # South band: bits 255:0 of both banks around channel A, 511:256 around B
 set south_y $core_y0
-foreach {bank_low bank_high} $buffer_macros break
 set buffer_low  [lrange $buffer_macros 0 1]
 set buffer_high [lrange $buffer_macros 2 3]
 foreach pair [list $buffer_low $buffer_high] center [list $channel_a $channel_b] {
@@ -268,13 +267,17 @@ set m4_pitch 0.048
 
 # South: each half's data in bit order under its channel, read data on M5
 # and write data on M3 at two tracks each; control between the halves
+proc bits_of {bus low high} {
+  return [lmap bit [lsort -integer -unique [lmap port [get_ports $bus*] {regexp -inline {\d+} [get_full_name $port]}]] {
+    expr {$bit >= $low && $bit <= $high ? "$bus\[$bit\]" : [continue]}
+  }]
+}
+
 foreach half {0 1} center [list $channel_a $channel_b] {
   set low  [expr {256 * $half}]
   set high [expr {256 * $half + 255}]
-  set read_bits  [lmap bit [lsort -integer [lmap name [ports_of dram_rd_data_data*] {regexp -inline {\d+} [lindex [split $name {[}] 1]}]] {expr {$bit >= $low && $bit <= $high ? "dram_rd_data_data\[$bit\]" : [continue]}}]
-  set write_bits [lmap bit [lsort -integer [lmap name [ports_of dram_wr_data*] {regexp -inline {\d+} [lindex [split $name {[}] 1]}]] {expr {$bit >= $low && $bit <= $high ? "dram_wr_data\[$bit\]" : [continue]}}]
-  place_row $read_bits  south M5 $center [expr {2 * $m5_pitch}]
-  place_row $write_bits south M3 $center [expr {2 * $m3_pitch}]
+  place_row [bits_of dram_rd_data_data $low $high] south M5 $center [expr {2 * $m5_pitch}]
+  place_row [bits_of dram_wr_data $low $high]      south M3 $center [expr {2 * $m3_pitch}]
 }
 set dram_control [ports_of {dram_rd_req_* dram_rd_data_valid dram_rd_data_tag* dram_rd_credit dram_wr_valid dram_wr_ready dram_wr_addr*}]
 place_row $dram_control south M5 $centre [expr {2 * $m5_pitch}]
@@ -300,10 +303,10 @@ place_row $test west M4 [expr {$core_y0 + 0.45 * $core_height}] [expr {4 * $m4_p
 
 # Vertical blockages on M7, one per strip, evenly spread: each strip is the
 # middle third of its pitch, so the block keeps the outer thirds and its
-# supply straps on M7 stand between strips.
-set m7         [[ord::get_db] getTech]
-set m7         [$m7 findLayer M7]
-set m7_pitch   0.064
+# supply straps on M7 stand between strips. A pitch near 30 um keeps each
+# strip about 10 um wide, room for a crossing bus of 150 tracks.
+set m7          [[[ord::get_db] getTech] findLayer M7]
+set m7_pitch    0.064
 set strip_count [expr {max(1, round($die_width / 30.0))}]
 set strip_pitch [expr {$die_width / $strip_count}]
 set strip_width [expr {round($strip_pitch / 3.0 / $m7_pitch) * $m7_pitch}]
@@ -329,7 +332,7 @@ puts [format "check: utilisation %.1f%% of the core with taps, flops at their sc
   [expr {100.0 * $placed_area / $core_area}] [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 set illegal 0
-set macros [lsearch -all -inline -exact -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 foreach inst $macros {
   set box    [$inst getBBox]
   set orient [$inst getOrient]

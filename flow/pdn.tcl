@@ -74,16 +74,18 @@ set total_amps   [expr {$peak_scale * ($macro_mw + $logic_mw) * 1e-3 / $supply_v
 set logic_amps   [expr {$peak_scale * $logic_mw * 1e-3 / $supply_volts}]
 set block_density [expr {$total_amps / $core_area}]
 set logic_density [expr {$logic_amps / $logic_area}]
-set large_macro_density [expr {$peak_scale * 3.0e-3 / $supply_volts / (16.72 * 84.0)}]
-set lower_density [expr {max($logic_density, $large_macro_density)}]
+# The lower straps serve logic and macros alike, so they are sized for the
+# denser of the two on average; each macro's own M5 straps are sized below.
+set macro_density [expr {$peak_scale * $macro_mw * 1e-3 / $supply_volts / $macro_area}]
+set lower_density [expr {max($logic_density, $macro_density)}]
 set drop_volts    [expr {$drop_limit * $supply_volts}]
 
 puts "peak current (estimate)"
 puts [format "  macros            %6.1f mW  (specification's estimate)" $macro_mw]
 puts [format "  logic             %6.1f mW  (%d cells at %.1f uW)" $logic_mw $cell_count $cell_power_uw]
 puts [format "  at %.2f x peak    %6.1f mA  at %.2f V" $peak_scale [expr {1e3 * $total_amps}] $supply_volts]
-puts [format "  density           %.3g A/um2 over the core, %.3g over the logic, %.3g in the densest macro" \
-  $block_density $logic_density $densest_macro_density]
+puts [format "  density           %.3g A/um2 over the core, %.3g over the logic, %.3g over the macros, %.3g in the densest" \
+  $block_density $logic_density $macro_density $densest_macro_density]
 puts [format "  drop allowed      %.1f mV (%.0f%% at %.2f x peak, the same as 2.4%% at peak)" \
   [expr {1e3 * $drop_volts}] [expr {100 * $drop_limit}] $peak_scale]
 

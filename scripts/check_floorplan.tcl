@@ -5,6 +5,10 @@
 set odb_file $::env(CHECK_ODB)
 read_db $odb_file
 
+# After global placement cells still overlap fixed objects a little and sit
+# off the rows, so keep-outs and rail connections are judged once legalised.
+set legalised [expr {!([info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global")}]
+
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
@@ -126,8 +130,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-judge keep-outs [expr {$least_halo >= 2.0 && $intruders == 0}] \
-  [format "halo at least %.2f um on every macro side (2 um); %d cells inside a halo" $least_halo $intruders]
+judge keep-outs [expr {$least_halo >= 2.0 && ($intruders == 0 || !$legalised)}] \
+  [format "halo at least %.2f um on every macro side (2 um); %d cells inside a halo%s" $least_halo $intruders \
+    [expr {$legalised ? "" : " (global placement, not judged)"}]]
 
 # ============================================================================
 # Pins by edge, DRAM data in bit order
@@ -270,7 +275,8 @@ foreach inst [$block getInsts] {
 }
 set grid_ok 1
 foreach net_name {VDD VSS} {
-  if {[catch {check_power_grid -net $net_name} message]} {
+  set options [expr {$legalised ? {} : {-floorplanning}}]
+  if {[catch {check_power_grid -net $net_name {*}$options} message]} {
     set grid_ok 0
     puts $message
   }

@@ -44,3 +44,20 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# port drivers and loads (constraints/func.sdc), shift-mode budgets
+[[timing.port]]
+name    = "dram_*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]

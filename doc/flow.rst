@@ -1,0 +1,213 @@
+.. ==========================================================================
+.. flow.rst : implementation flow stages, settings and figures
+.. ==========================================================================
+
+=====================================
+Sharda-RHE implementation flow
+=====================================
+
+1. Stages
+=========
+
+The block is built by the project's own Yosys and OpenROAD scripts, one
+script per stage, each writing a checkpoint under ``build/flow/``. Make
+runs the stages in order and reruns a stage only when one of its inputs has
+changed; ``make clean-STAGE`` removes a checkpoint and every later one, so a
+run can restart from any stage. OpenROAD runs with 8 threads in every stage.
+
+The stages are listed in the following table.
+
+.. table:: Flow stages
+
+   ===========  ======================  ======================  ==============================
+   Target       Script                  Checkpoint              Work
+   ===========  ======================  ======================  ==============================
+   synth        flow/synth.tcl          synth.v                 RTL to ASAP7 cells, slow corner
+   floorplan    flow/floorplan.tcl      floorplan.odb           outline, macros, pins, taps
+   pdn          flow/pdn.tcl            pdn.odb                 supply grid from the current
+   scan         flow/scan.tcl           scan.odb                scan flip-flops
+   place        flow/place.tcl          placed.odb              placement and repair
+   ci-place     flow/place.tcl          global_place.odb        global placement only, for CI
+   ===========  ======================  ======================  ==============================
+
+``flow/libraries.tcl`` holds what every OpenROAD stage shares: the kit's
+views, the cells that are never placed and the signal layers.
+``scripts/check_floorplan.tcl`` runs after ``place`` and ``ci-place``.
+
+2. Constraints
+==============
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` are in ps and fF, as
+the kit's Liberty. Both can be read again after clock tree synthesis with
+``clock_tree_built`` set to 1, which propagates the clocks and lets
+``at_mean_arrival`` name a reference register.
+
+Every input is driven by ``BUFx4_ASAP7_75t_L``. The neighbouring blocks drive
+their ports from a register through a buffer of middle strength; x4 stays
+within the drive of 8 that sign-off allows and does not hide the input slew
+that a weaker cell would give. The loads follow the wire to the next
+block, at the platform's 0.17 fF/um plus one input pin of about 0.6 fF:
+
+.. table:: Port loads
+
+   =========================================  =====  ======================================
+   Ports                                      Load   Reason
+   =========================================  =====  ======================================
+   dram_*                                     3 fF   controller abuts the south edge,
+                                                     about 10 um of wire
+   cmd_*, lock_*, redir_*, apb_*, scan_out    5 fF   front end and APB fabric, about 25 um
+                                                     of top-level wire to the next repeater
+   =========================================  =====  ======================================
+
+The resets ``rst_n`` and ``presetn`` and the crossings between ``clk`` and
+``pclk`` are bounded by ``set_max_delay -ignore_clock_latency`` (one ``clk``
+period, or one ``pclk`` period for ``presetn``) and have no hold check.
+The resets carry an input delay of 0 only so that their paths are timed.
+
+3. Synthesis
+============
+
+* The RTL list is ``design.json``'s, without the macro models; the macros and
+  kit cells are black boxes from the kit's Liberty.
+* Assertions are removed before synthesis. Kept, they held logic alive that
+  drives nothing else: the first synthesis gave 138,642 cells with them and
+  50,844 without.
+* The stock adder map (``FAx1``, ``HAxp5``) is not used and ``synth`` runs
+  without its own ABC pass, as the closing notes advise for ASAP7 at this size;
+  ABC maps the logic for 1000 ps against the SS Liberty, LVT only.
+* Every flip-flop is ``DFFHQNx1``, which has a scan twin; ``DFFHQx4`` has none.
+  SLVT is left to the timing repair, which keeps it under 28% of instances.
+* Registers are renamed after the signals they hold (``rename -wire``), so
+  paths read in RTL terms.
+
+4. Floorplan
+============
+
+The outline is derived from the netlist, each flop counted at the area of
+``SDFHx1`` because scan replacement follows: the cells and macros fill 50%
+of the core, and the die, including a 1.08 um margin, is 1.6 times as wide
+as it is high.
+
+Macros are found by master and by data flow: the script follows each
+macro's ``wd_in[0]`` back through up to three register stages to the DRAM
+read-data bit that feeds it, which tells the copy buffer's halves apart and
+orders the bucket macros by the bits of the line they hold.
+
+* South band: the four 64x256 macros flush with the core's south edge, bits
+  255:0 facing channel A at a quarter of the width and bits 511:256 facing
+  channel B at three quarters, mirrored (MY) west of a channel so that
+  every pin edge faces it.
+* Middle band: the four 256x128 macros as facing pairs over the same
+  channels; between the pairs the tag macro faces east, and the 64x28 and
+  64x64 face west at the top of the band, next to the redirect pipeline.
+* The channel is 29.9 um wide: 256 read-data pins at two M5 tracks, a halo
+  each side and 1 um. Macros are never turned by 90 degrees.
+* Every macro has a 2.16 um halo (eight rows), stored on the instance,
+  cut from the rows and covered by a placement blockage.
+* Pins: each half's DRAM data in bit order under its channel, read data on
+  M5 and write data on M3 at two tracks; the other DRAM ports between the
+  halves; command, redirect (with ``clk`` and ``rst_n`` at the middle) and
+  lock ports on the north edge; APB, ``pclk``, ``presetn`` and the test
+  ports on the west edge.
+* M7: vertical routing blockages, one in the middle third of each of nine
+  equal pitches, cover one third of the width for the top level.
+* Taps every 25 um, inside the kit's 30 um rule.
+
+5. Power grid
+=============
+
+The grid is sized in ``flow/pdn.tcl`` from the peak current, following
+"Power Planning Commands" (Part II, Chapter 23.2, sections 2 to 8) and
+"Lesson 27: Power Network Synthesis": the nets are declared, widths come from
+the current, each pair of strap layers is checked to cross, every net is
+checked to be connected right after the grid is built, and what was built is
+printed. The current is an estimate: 3 mW for each single-port macro and
+4 mW for the bitmap macro (the specification's figures), and 0.6 uW for each
+standard cell at 1 GHz, all times 1.25. The 21 mV allowed (3% of 0.70 V) is
+shared among rails (20%), M5 (20%), M6 (15%), M7 (10%) and the M8/M9 mesh
+from the bumps (35%).
+
+* M5's pitch is the widest that the rails' drop allows, everywhere and so
+  also over the two channels; its width keeps M5, the channels' bus layer,
+  at 2% of its tracks.
+* M6 is pitched close enough for that M5 width; M6 and M7 widths follow from
+  the current and the layers' width tables.
+* M7 carries two pairs in each free part of the reservation pitch and none
+  inside a strip. M6-M7 and M8-M9 vias use cut pitches of 0.078 and 0.114 um.
+* M8 and M9 carry only VDD and VSS, pairs every 12.5 um centred on the
+  bump rows and columns, sized as a sheet fed at each bump across a 16 um pad.
+* Each macro gets M5 straps over its M4 supply pins at the pitch its own
+  density needs; the 64x28, lower than two M6 pitches, gets its own M6 pairs.
+
+6. Scan and placement
+=====================
+
+``flow/scan.tcl`` rebuilds every ``DFFHQNx1`` as ``SDFHx1`` under its own
+name (odb swaps only masters of equal pin count). ``SE`` is the
+``scan_en`` port; ``SI`` takes the flop's own output until the chains are
+stitched after placement, so ``scan_in`` and ``scan_out`` stay as in the RTL.
+
+``flow/place.tcl`` reads ``func.sdc``, in which any object query that
+matches nothing stops the run, and stops when ``check_setup`` reports
+anything. Global placement is timing and routability driven at a target
+density of the cells' share of the rows plus 0.25, which leaves room for
+repair, clock and hold buffers. ``repair_design``, detailed placement and
+``repair_timing`` follow at the slow corner, and new cells are joined to the
+supply nets after each step.
+
+7. Checks
+=========
+
+``scripts/check_floorplan.tcl`` reads a placed database and prints, for
+each target, what it saw: outline ratio, utilisation of the synthesised
+cells and macros, macro legality and orientation, cells inside halos, pin
+edges and the DRAM bit order, signal and supply layers, the M7
+reservation, the scan flop share, the SLVT share and supply connections.
+After global placement (``make ci-place``) halos and rail connections are
+not yet judged.
+
+The check has been seen to fail:
+
+* on ``placed.odb`` from the first placement run, in which
+  ``repair_design`` had added buffers after the grid's global connection:
+  ``FAIL supply 8508 supply pins without a net``; ``flow/place.tcl`` now runs
+  ``global_connect`` after each step that adds cells;
+* on a copy of ``placed.odb`` with ``dram_wr_data[0]`` moved to the north
+  edge: ``FAIL pin-sides ... dram_wr_data[0] on the north edge, not south``
+  and ``FAIL pin-order ... 1 out of order``, exit status 1.
+
+8. Figures
+==========
+
+The figures below come from ``make place`` on the RTL in ``rtl/`` at the
+time of writing, with the logs in ``build/flow/logs/``. They rest on the
+typical-only macro views and the estimated grid current, so they are
+estimates. The layout picture of that run is ``build/flow/place.png``.
+
+.. table:: Flow figures
+
+   =====================================  ===================================  ==========
+   Figure                                 Value                                Stage
+   =====================================  ===================================  ==========
+   cells after synthesis                  51,948: 12,474 flops, 311 clock      synth
+                                          gates, 1 tie cell, no buffers,
+                                          11 macros
+   core, die                              261.36 x 162.54 um,                  floorplan
+                                          263.52 x 164.70 um (1.600)
+   utilisation, netlist and placed        50.1%, 51.5%                         check
+   instances after placement              56,185, of them 4,249 buffers        place
+   worst setup slack, TNS (SS, ideal      +61.7 ps, 0 ps                       place
+   clocks)
+   SLVT share                             0%                                   place
+   grid's share of tracks                 M2 8.7%, M5 4.4%, M6 6.5%,           pdn
+                                          M7 5.0%, M8 23.2%, M9 24.6%
+   =====================================  ===================================  ==========
+
+The worst path runs from the registered old frame of a bucket entry
+(``alloc_old``) through a buffer tree of about 300 ps, which broadcasts it to
+the 64 CAM slots, to the compare and the 64-way reduction into
+``cam_search_hit``. Next come the completion data (``u_trk.post_slot`` to
+``cpl_trk_data``, +72.6 ps) and the bucket's tag compare (``u_bkt.match``,
++104.2 ps). Two runs from the same inputs gave the same figures; a change of
+the grid alone moved the worst slack between +21.5 and +61.7 ps, so the
+margin before the clock tree is small.
