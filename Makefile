@@ -118,3 +118,8 @@ early: ci-place
 
 # what CI runs on every landing
 ci: model-test lint bench early
+
+# flush of every scan chain on the gate-level netlist (ODB=... for another database)
+.PHONY: scan-shift
+scan-shift:
+	python3 scripts/scan_shift.py $(if $(ODB),--odb $(ODB))
