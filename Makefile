@@ -96,6 +96,7 @@ VERILATOR_LINT := verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-
 .PHONY: lint model-test bench early ci model signoff
 
 include formal/model.mk
+include flow/backend.mk
 
 # lint of the whole RTL; the clock-gate model is a local stand-in for the kit cell
 lint:
@@ -123,3 +124,9 @@ ci: model-test lint bench early
 .PHONY: scan-shift
 scan-shift:
 	python3 scripts/scan_shift.py $(if $(ODB),--odb $(ODB))
+
+# the whole build from a clean checkout, then the whole sign-off run and the
+# project's own scripts; hours, so outside CI
+signoff: gds views
+	$(MAKE) scan-shift ODB=$(FLOW_DIR)/final.odb
+	signoff run $(SIGNOFF_CONFIG)

@@ -93,16 +93,16 @@ that consecutive MOVEs of one bucket share the bucket steps (section 3.3).
 
 .. table:: Command word fields
 
-   ========  =====  ==========================================================
-   Bits      Name   Meaning
-   ========  =====  ==========================================================
-   95:92     op     1 MOVE, 2 FLUSH, 3 INVALIDATE; other codes are refused
-   91:84     id     command id, returned in the completion
-   83:60     bucket fingerprint bucket number (MOVE, INVALIDATE)
-   59:32     tag    28-bit fingerprint tag (MOVE)
-   31:28     --     reserved, ignored
-   27:0      frame  new frame number (MOVE)
-   ========  =====  ==========================================================
+   ========  ======  ==========================================================
+   Bits      Name    Meaning
+   ========  ======  ==========================================================
+   95:92     op      1 MOVE, 2 FLUSH, 3 INVALIDATE; other codes are refused
+   91:84     id      command id, returned in the completion
+   83:60     bucket  fingerprint bucket number (MOVE, INVALIDATE)
+   59:32     tag     28-bit fingerprint tag (MOVE)
+   31:28     --      reserved, ignored
+   27:0      frame   new frame number (MOVE)
+   ========  ======  ==========================================================
 
 3.2 Buckets in DRAM and in the cache
 ------------------------------------

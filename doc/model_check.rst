@@ -73,7 +73,7 @@ each switch off and requires the counterexample named in section 4.
                once, and the lock table names the agent that does
    ownership   no bucket is named by two table entries, and every held     lockpipe
                bucket is in the table under its owner
-   data        the engine's bucket step starts from a line equal to DRAM;   protocol
+   data        the engine's bucket step starts from a line equal to DRAM;  protocol
                a valid line equals DRAM unless its bucket's owner is
                writing it
    data        a count equals the host referrers plus the engine's         protocol

@@ -21,4 +21,13 @@ this file.
    Run         Stage         WNS (ps)   TNS (ps)  Hold      Overflow   DRC    Area (um2)  Record
    ==========  ============  =========  ========  ========  =========  =====  ==========  ===============
    place-1     placement     +61.7      0         not run   not run    --     21,870      place-1.rst
+   cts-1       clock tree    +6.6       0         -4.1 FF   not run    --     55.5% util  doc/clock.rst
+   route-1     global route  -413.5     -60,313   -105.2    0          --     --          route-1.rst
    ==========  ============  =========  ========  ========  =========  =====  ==========  ===============
+
+Run cts-1 added 15,237 hold buffers (73,648 cells). Run route-1's detailed
+route was still running when the session's work was landed: its router
+reported 58,011, 20,375 and 19,136 violations after its first three
+iterations, so no routed figures exist yet. The scan-shift simulation
+(``make scan-shift``) passed on the database of run cts-1: 8 chains, 12,466
+scan flip-flops, SCAN PASS.
