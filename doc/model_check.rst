@@ -80,8 +80,9 @@ each switch off and requires the counterexample named in section 4.
                references held from step 1 to step 4; one entry per tag
    order       a frame is handed out exactly while it is referenced: by    protocol
                an entry, a bucket write in flight, a queued or running
-               MOVE, or a live slot (old frame, or new frame while lookups
-               can still reach it); a frame is never returned twice
+               MOVE, or a live slot (old frame, or new frame while
+               lookups can still reach it); a frame is never returned
+               twice
    deadlock    once new work stops, every state can fire a rule until      protocol
                all agents are idle and every slot is free
    progress    the engine's claim is granted within 4 claims (front end    lockpipe
