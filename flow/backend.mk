@@ -1,0 +1,76 @@
+# ============================================================================
+# backend.mk : back end of sharda_rhe, placed database to GDS and views
+# ============================================================================
+
+# Fast-corner Liberty, unpacked like the slow one by the Makefile's rule
+LIB_LVT_FF  := $(foreach group,$(LIB_GROUPS),$(FLOW_DIR)/lib/asap7sc7p5t_$(subst SS,FF,$(subst %,LVT,$(group))).lib) \
+               $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib
+LIB_SLVT_FF := $(foreach group,$(LIB_GROUPS),$(FLOW_DIR)/lib/asap7sc7p5t_$(subst SS,FF,$(subst %,SLVT,$(group))).lib) \
+               $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib
+
+# The placed database; PLACED_ODB may name a copy taken while the front
+# end is rebuilt.
+PLACED_ODB  ?= $(FLOW_DIR)/placed.odb
+VIEWS_DIR   := $(FLOW_DIR)/views
+
+# Cell and macro layouts. The platform ships no layout for any of the five
+# macros (fakeram and fakeregfile alike), so they stay empty cells, black
+# boxes to the decks; GDS_MACROS picks up any that a later kit adds.
+GDS_CELLS       := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_MACROS      := $(wildcard $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds*))
+GDS_ALLOW_EMPTY := fake.*
+
+export LIB_LVT_FF LIB_SLVT_FF PLACED_ODB VIEWS_DIR GDS_CELLS GDS_MACROS GDS_ALLOW_EMPTY
+
+.PHONY: stitch cts route eco final gds views check-lef
+
+stitch: $(FLOW_DIR)/stitched.odb
+cts:    $(FLOW_DIR)/cts.odb
+route:  $(FLOW_DIR)/route.odb
+eco:    $(FLOW_DIR)/eco.odb
+final:  $(FLOW_DIR)/final.odb
+gds:    $(FLOW_DIR)/final.gds
+views:  $(VIEWS_DIR)/$(TOP).lef check-lef
+
+BACKEND_TCL := flow/libraries.tcl flow/backend.tcl
+
+# One OpenROAD stage: script, log, and its output removed if it fails
+define backend_stage
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log; exit $${PIPESTATUS[0]}
+endef
+
+$(FLOW_DIR)/stitched.odb: flow/stitch.tcl $(BACKEND_TCL) $(PLACED_ODB) $(SDC_FUNC) $(LIB_LVT) $(LIB_SLVT)
+	$(call backend_stage,flow/stitch.tcl,stitch)
+
+$(FLOW_DIR)/cts.odb: flow/cts.tcl $(BACKEND_TCL) $(FLOW_DIR)/stitched.odb $(SDC_FUNC) $(LIB_LVT_FF) $(LIB_SLVT_FF)
+	$(call backend_stage,flow/cts.tcl,cts)
+
+$(FLOW_DIR)/route.odb: flow/route.tcl $(BACKEND_TCL) $(FLOW_DIR)/cts.odb
+	$(call backend_stage,flow/route.tcl,route)
+
+$(FLOW_DIR)/eco.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/route.odb
+	$(call backend_stage,flow/eco.tcl,eco)
+
+$(FLOW_DIR)/final.odb: flow/final.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco.odb
+	$(call backend_stage,flow/final.tcl,final)
+
+$(FLOW_DIR)/final.gds: flow/gds.py $(FLOW_DIR)/final.odb
+	@mkdir -p $(LOG_DIR)
+	klayout -b -zz -r flow/gds.py 2>&1 | tee $(LOG_DIR)/gds.log; exit $${PIPESTATUS[0]}
+
+# Each corner's timing view in a session of its own
+$(VIEWS_DIR)/$(TOP).lef: flow/views.tcl $(BACKEND_TCL) $(FLOW_DIR)/final.odb
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	VIEW_CORNER=none $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views.log; exit $${PIPESTATUS[0]}
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_slow.log; exit $${PIPESTATUS[0]}
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_fast.log; exit $${PIPESTATUS[0]}
+
+check-lef: $(VIEWS_DIR)/$(TOP).lef scripts/check_lef.py
+	python3 scripts/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/final.def
+
+# A back-end stage is run again by removing its output and those after it,
+# e.g. 'make clean-backend-route route'.
+BACKEND_STAGES := stitched.odb cts.odb route.odb eco.odb final.odb final.gds
+clean-backend-%:
+	rm -f $(wordlist $(shell echo $(BACKEND_STAGES) | tr ' ' '\n' | grep -n "^$*\." | cut -d: -f1),99,$(addprefix $(FLOW_DIR)/,$(BACKEND_STAGES)))

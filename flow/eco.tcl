@@ -1,0 +1,119 @@
+# ============================================================================
+# eco.tcl : setup and hold repair on the routed database
+# ============================================================================
+
+source flow/backend.tcl
+load_corners $flow_dir/route.odb
+set ::clock_tree_built 1
+read_flow_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/route.spef
+}
+
+set block [ord::get_db_block]
+
+set_dont_use [get_lib_cells $dont_use_patterns]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+
+# The same margin as after the tree; a miss is a negative slack.
+set hold_margin 6
+
+report_figures routed
+set slack   [slack_figures]
+set misses  {}
+foreach corner {slow fast} {
+  if {[dict get $slack $corner wns] < 0} { lappend misses "setup at $corner" }
+  if {[dict get $slack $corner hold] < 0} { lappend misses "hold at $corner" }
+}
+
+# ============================================================================
+# Nothing to repair
+# ============================================================================
+
+if {![llength $misses]} {
+  puts "eco: no setup or hold miss at either corner; route.odb copied through"
+  file copy -force $flow_dir/route.odb $flow_dir/eco.odb
+  file copy -force $flow_dir/route.spef $flow_dir/eco.spef
+  exit
+}
+puts "eco: repairing [join $misses {, }]"
+
+# ============================================================================
+# Repair round
+# ============================================================================
+
+# Each instance's master and place, to find what the repair touches
+proc placement_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+set before [placement_state]
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+
+# Unchanged cells stay where they are; only new and resized ones move.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires of every net on a new, resized or moved cell are routed again.
+set after   [placement_state]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
+
+detailed_route \
+  -output_drc            $flow_dir/eco_drc.rpt \
+  -save_guide_updates \
+  -verbose               1
+
+set channel    [open $flow_dir/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "eco detailed route: $violations violations"
+write_db $flow_dir/eco_unchecked.odb
+if {$violations > 0} {
+  error "eco detailed route left $violations violations: see $flow_dir/eco_drc.rpt"
+}
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/eco.spef
+}
+report_figures eco
+file rename -force $flow_dir/eco_unchecked.odb $flow_dir/eco.odb
