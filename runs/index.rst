@@ -25,9 +25,11 @@ this file.
    route-1     global route  -413.5     -60,313   -105.2    0          --     --          route-1.rst
    ==========  ============  =========  ========  ========  =========  =====  ==========  ===============
 
-Run cts-1 added 15,237 hold buffers (73,648 cells). Run route-1's detailed
-route was still running when the session's work was landed: its router
-reported 58,011, 20,375 and 19,136 violations after its first three
-iterations, so no routed figures exist yet. The scan-shift simulation
+Run cts-1 added 15,237 hold buffers (73,648 cells), mostly on the scan
+hops between flip-flops. Run route-1's detailed route was stopped for lack of
+time after its seventh round, at 1,729 violations (58,011 after the first), so
+no routed figures exist yet. The loss of setup slack at global route comes
+from the congestion rounds' longer wires on weak drivers; the same database
+routed without congestion rounds reads -22.0 ps (``runs/route-1.rst``). The scan-shift simulation
 (``make scan-shift``) passed on the database of run cts-1: 8 chains, 12,466
 scan flip-flops, SCAN PASS.
