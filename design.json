@@ -4,6 +4,7 @@
     "rtl/rhe_icg.sv",
     "rtl/rhe_sync.sv",
     "rtl/rhe_rst_sync.sv",
+    "rtl/rhe_bist_cmp.sv",
     "rtl/rhe_sram_sp.sv",
     "rtl/rhe_sram_2p.sv",
     "rtl/rhe_cmd.sv",

@@ -235,7 +235,10 @@ synchroniser's first stage. Clock gates (``rhe_icg``) take ``scan_en |
 test_mode`` on their test enable.
 
 The MBIST controller runs March C- over all 11 macros, one after another, and
-adds a bit-mask phase for the bitmap macro. It is started and read through APB
+adds a bit-mask phase for the bitmap macro. Each macro's wrapper compares the
+word it reads with the expected background, which the controller sends as
+two bits (even and odd bit positions), and returns one registered mismatch
+bit (``rtl/rhe_bist_cmp.sv``), so no read bus runs to the controller. It is started and read through APB
 (``doc/interface.rst`` section 7.1) and runs in the ``clk`` domain. A start is
 accepted only when the engine is idle.
 
@@ -270,10 +273,19 @@ or a failing test, named in their commit.
    after the two-      flip-flop of its own clock and nothing else, and    area and outline unchanged (two
    stage synchroniser  feeds cmd_ready, lock_claim_ready,                  flip-flops)
                        redir_req_ready and 1 more"
+   MBIST compare       detailed route of pass 2 (``runs/route-3.rst``):    no read bus from the 11 macros to the
+   beside each macro   24,076 of 24,813 markers in the south channel of    controller (about 1,570 wires, 2,592
+   (``rhe_bist_cmp``   bits 511:256; its markers name ``bist_rdata_buf*``  bits); the controller's 256-bit word
+   in each wrapper),   nets 6,171 times                                    register and its 11-way select go; the
+   one mismatch bit                                                        same run length, and the same
+   per macro back                                                          first-failing-address results (bench
+                                                                           runs ``mbist`` and ``mbist_fault``)
    ==================  ==================================================  ========================================
 
 The outline is fixed at freeze from the synthesised netlist (``make
-floorplan`` on that RTL, ``build/flow/logs/floorplan.log``). Flip-flops are
+floorplan`` on that RTL, ``build/flow/logs/floorplan.log``); from then on
+``flow/floorplan.tcl`` keeps it (602 rows, 4,880 sites) and prints the
+derivation on the present netlist beside it. Flip-flops are
 counted at the area of their scan twin (SDFHx1), which replaces them after
 the grid is built.
 

@@ -159,5 +159,9 @@ is one cycle long. Widths are those of ``rtl/sharda_rhe.sv``.
    bist_ce             one-hot macro select, by index
    bist_we, _addr,     shared write enable, address (low bits used), data (low
    _wdata, _wmask      bits used) and bit mask (bitmap macro only)
-   bist_rdata_*        each macro's read data, straight from the macro
+   bist_expect_even,   expected value of the even and odd bits of the word read,
+   _odd                registered by rhe_mbist in the cycle the word appears
+   bist_miss           one bit per macro, by index: the word read differed from
+                       the expected one (rhe_bist_cmp in the macro's wrapper,
+                       registered); counted only after a read of that macro
    ==================  =========================================================

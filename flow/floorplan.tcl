@@ -52,17 +52,28 @@ set site_width   0.054
 #   so 1.6 h^2 + 1.2 m h - area / 0.5 = 0.
 set core_target [expr {($cell_area + $macro_area) / $utilisation}]
 set height_raw  [expr {(-($aspect - 1.0) * 2.0 * $core_margin + sqrt(pow(($aspect - 1.0) * 2.0 * $core_margin, 2) + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
-set core_height [expr {round($height_raw / $row_height) * $row_height}]
+set derived_core_height [expr {round($height_raw / $row_height) * $row_height}]
+set derived_die_width   [expr {round($aspect * ($derived_core_height + 2.0 * $core_margin) / $site_width) * $site_width}]
+
+# The outline was fixed at RTL freeze (doc/plan.rst, section 11) by the
+# derivation above on that commit's netlist: 602 rows of 0.270 um and a die
+# 4,880 sites of 0.054 um wide. Later RTL changes keep it; the derivation on
+# the present netlist is printed beside it.
+set frozen_rows  602
+set frozen_sites 4880
+set core_height [expr {$frozen_rows * $row_height}]
 set die_height  [expr {$core_height + 2.0 * $core_margin}]
-set die_width   [expr {round($aspect * $die_height / $site_width) * $site_width}]
+set die_width   [expr {$frozen_sites * $site_width}]
 set core_width  [expr {$die_width - 2.0 * $core_margin}]
 
 puts "outline derivation"
 puts [format "  standard cells   %10.1f um2  (%d flops at the SDFHx1 area)" $cell_area $flop_count]
 puts [format "  macros           %10.1f um2" $macro_area]
 puts [format "  core at %.0f%%      %10.1f um2" [expr {100 * $utilisation}] $core_target]
-puts [format "  core             %10.3f x %.3f um" $core_width $core_height]
-puts [format "  die              %10.3f x %.3f um, margin %.2f um" $die_width $die_height $core_margin]
+puts [format "  derived core     %10.3f x %.3f um" [expr {$derived_die_width - 2.0 * $core_margin}] $derived_core_height]
+puts [format "  core (freeze)    %10.3f x %.3f um, %.1f%% of it for the present netlist" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "  die (freeze)     %10.3f x %.3f um, margin %.2f um" $die_width $die_height $core_margin]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -63,11 +63,9 @@ module rhe_bkt (
   input  logic         bist_we,
   input  logic [7:0]   bist_addr,
   input  logic [127:0] bist_wdata,
-  output logic [127:0] bist_rdata_bkt0,
-  output logic [127:0] bist_rdata_bkt1,
-  output logic [127:0] bist_rdata_bkt2,
-  output logic [127:0] bist_rdata_bkt3,
-  output logic [31:0]  bist_rdata_tag
+  input  logic         bist_expect_even,
+  input  logic         bist_expect_odd,
+  output logic [4:0]   bist_miss
 );
 
   localparam int LINES   = 256;
@@ -800,6 +798,9 @@ module rhe_bkt (
       .bist_we    (bist_we),
       .bist_addr  (bist_addr),
       .bist_wdata (bist_wdata),
+      .bist_expect_even (bist_expect_even),
+      .bist_expect_odd  (bist_expect_odd),
+      .bist_miss  (bist_miss[k]),
       .rdata      (data_read[k])
     );
   end
@@ -818,6 +819,9 @@ module rhe_bkt (
     .bist_we    (bist_we),
     .bist_addr  (bist_addr),
     .bist_wdata (bist_wdata[31:0]),
+    .bist_expect_even (bist_expect_even),
+    .bist_expect_odd  (bist_expect_odd),
+    .bist_miss  (bist_miss[4]),
     .rdata      (tag_read_word)
   );
 
@@ -828,12 +832,6 @@ module rhe_bkt (
     tag_read   <= tag_read_word[16:0];
     line_valid <= cache_valid[step_bucket[7:0]] && !(inval_valid && inval_index == step_bucket[7:0]);
   end
-
-  assign bist_rdata_bkt0 = data_read[0];
-  assign bist_rdata_bkt1 = data_read[1];
-  assign bist_rdata_bkt2 = data_read[2];
-  assign bist_rdata_bkt3 = data_read[3];
-  assign bist_rdata_tag  = tag_read_word;
 
   // ==========================================================================
   // Cache valid bits

@@ -37,10 +37,9 @@ module rhe_copy (
   input  logic         bist_we,
   input  logic [5:0]   bist_addr,
   input  logic [255:0] bist_wdata,
-  output logic [255:0] bist_rdata_buf0,
-  output logic [255:0] bist_rdata_buf1,
-  output logic [255:0] bist_rdata_buf2,
-  output logic [255:0] bist_rdata_buf3
+  input  logic         bist_expect_even,
+  input  logic         bist_expect_odd,
+  output logic [3:0]   bist_miss
 );
 
   localparam int ENTRIES = 4;
@@ -372,6 +371,9 @@ module rhe_copy (
       .bist_we    (bist_we),
       .bist_addr  (bist_addr),
       .bist_wdata (bist_wdata),
+      .bist_expect_even (bist_expect_even),
+      .bist_expect_odd  (bist_expect_odd),
+      .bist_miss  (bist_miss[2*b]),
       .rdata      (bank_rdata[b][255:0])
     );
 
@@ -389,14 +391,13 @@ module rhe_copy (
       .bist_we    (bist_we),
       .bist_addr  (bist_addr),
       .bist_wdata (bist_wdata),
+      .bist_expect_even (bist_expect_even),
+      .bist_expect_odd  (bist_expect_odd),
+      .bist_miss  (bist_miss[2*b+1]),
       .rdata      (bank_rdata[b][511:256])
     );
   end
 
-  assign bist_rdata_buf0 = bank_rdata[0][255:0];
-  assign bist_rdata_buf1 = bank_rdata[0][511:256];
-  assign bist_rdata_buf2 = bank_rdata[1][255:0];
-  assign bist_rdata_buf3 = bank_rdata[1][511:256];
 
   // ==========================================================================
   // Capture and write-out

@@ -20,17 +20,9 @@ module rhe_mbist (
   output logic [7:0]   bist_addr,
   output logic [255:0] bist_wdata,
   output logic [63:0]  bist_wmask,
-  input  logic [127:0] bist_rdata_bkt0,
-  input  logic [127:0] bist_rdata_bkt1,
-  input  logic [127:0] bist_rdata_bkt2,
-  input  logic [127:0] bist_rdata_bkt3,
-  input  logic [31:0]  bist_rdata_tag,
-  input  logic [27:0]  bist_rdata_frame,
-  input  logic [63:0]  bist_rdata_bitmap,
-  input  logic [255:0] bist_rdata_buf0,
-  input  logic [255:0] bist_rdata_buf1,
-  input  logic [255:0] bist_rdata_buf2,
-  input  logic [255:0] bist_rdata_buf3
+  output logic         bist_expect_even,
+  output logic         bist_expect_odd,
+  input  logic [10:0]  bist_miss
 );
 
   localparam int MACROS = 11;
@@ -194,35 +186,28 @@ module rhe_mbist (
   end
 
   // ==========================================================================
-  // Read capture and compare
+  // Read compare
   // ==========================================================================
+  // Each macro's wrapper compares the word it reads with the expected
+  // background (rhe_bist_cmp) and registers one mismatch bit, so only that
+  // bit comes back here. The controller counts it in the cycle after the
+  // read data of that macro, which it knows from its own pipeline.
 
+  logic         capture_valid;
   logic [10:0]  read_macro;
   logic [7:0]   read_address;
-  logic         read_expect;
-  logic         read_mask;
-  logic         capture_valid;
-  logic [255:0] selected;
-  logic         read_clk;
-  logic [255:0] read_word;
 
   logic         compare_valid;
   logic [10:0]  compare_macro;
   logic [7:0]   compare_address;
-  logic         compare_expect;
-  logic         compare_mask;
-  logic         width_above_28;
-  logic         width_above_32;
-  logic         width_above_64;
-  logic         width_above_128;
-  logic [255:0] expected;
-  logic         mismatch;
 
   logic [10:0]  fail_hit;
   logic [7:0]   fail_address;
   logic [MACROS-1:0][7:0] first_address;
 
-  // stage 1: the addressed macro's word appears
+  // stage 1: the addressed macro's word appears, with the background that
+  // the wrappers compare it against. The mask element expects 1 on odd and
+  // 0 on even bits (0xAAAA...AAAA).
   always_ff @(posedge run_clk) begin
     if (rst) begin
       capture_valid <= 1'b0;
@@ -232,39 +217,13 @@ module rhe_mbist (
   end
 
   always_ff @(posedge run_clk) begin
-    read_macro   <= write ? 11'd0 : macro;
-    read_address <= address;
-    read_expect  <= data;
-    read_mask    <= mask_read;
+    read_macro       <= write ? 11'd0 : macro;
+    read_address     <= address;
+    bist_expect_even <= !mask_read && data;
+    bist_expect_odd  <= mask_read || data;
   end
 
-  always_comb begin
-    selected = '0;
-    selected[127:0]  = selected[127:0]  | (bist_rdata_bkt0   & {128{read_macro[0]}});
-    selected[127:0]  = selected[127:0]  | (bist_rdata_bkt1   & {128{read_macro[1]}});
-    selected[127:0]  = selected[127:0]  | (bist_rdata_bkt2   & {128{read_macro[2]}});
-    selected[127:0]  = selected[127:0]  | (bist_rdata_bkt3   & {128{read_macro[3]}});
-    selected[31:0]   = selected[31:0]   | (bist_rdata_tag    & {32{read_macro[4]}});
-    selected[27:0]   = selected[27:0]   | (bist_rdata_frame  & {28{read_macro[5]}});
-    selected[63:0]   = selected[63:0]   | (bist_rdata_bitmap & {64{read_macro[6]}});
-    selected[255:0]  = selected[255:0]  | (bist_rdata_buf0   & {256{read_macro[7]}});
-    selected[255:0]  = selected[255:0]  | (bist_rdata_buf1   & {256{read_macro[8]}});
-    selected[255:0]  = selected[255:0]  | (bist_rdata_buf2   & {256{read_macro[9]}});
-    selected[255:0]  = selected[255:0]  | (bist_rdata_buf3   & {256{read_macro[10]}});
-  end
-
-  rhe_icg u_read_icg (
-    .clk         (clk),
-    .enable      (capture_valid),
-    .test_enable (test_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    read_word <= selected;
-  end
-
-  // stage 2: compare against the background at the macro's width
+  // stage 2: the wrappers register their mismatch bits, valid in stage 3
   always_ff @(posedge run_clk) begin
     if (rst) begin
       compare_valid <= 1'b0;
@@ -276,32 +235,15 @@ module rhe_mbist (
   always_ff @(posedge run_clk) begin
     compare_macro   <= read_macro;
     compare_address <= read_address;
-    compare_expect  <= read_expect;
-    compare_mask    <= read_mask;
-    width_above_28  <= !read_macro[5];
-    width_above_32  <= |read_macro[3:0] || read_macro[6] || |read_macro[10:7];
-    width_above_64  <= |read_macro[3:0] || |read_macro[10:7];
-    width_above_128 <= |read_macro[10:7];
   end
 
-  // the mask element expects 0xAAAA...AAAA
-  always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      expected[i] = i[0] ? (compare_mask || compare_expect) : (!compare_mask && compare_expect);
-    end
-    expected[31:28]   = expected[31:28]   & {4{width_above_28}};
-    expected[63:32]   = expected[63:32]   & {32{width_above_32}};
-    expected[127:64]  = expected[127:64]  & {64{width_above_64}};
-    expected[255:128] = expected[255:128] & {128{width_above_128}};
-    mismatch = |(read_word ^ expected);
-  end
-
-  // stage 3: record the first failing address of each macro
+  // stage 3: the mismatch bit of the macro whose word was compared counts;
+  // the first failing address of each macro is recorded
   always_ff @(posedge run_clk) begin
     if (rst) begin
       fail_hit <= '0;
     end else begin
-      fail_hit <= compare_macro & {MACROS{compare_valid && mismatch}};
+      fail_hit <= compare_macro & {MACROS{compare_valid}} & bist_miss;
     end
   end
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// rhe_sram_2p.sv : 64x64 bit-mask register file with its BIST multiplexer
+// rhe_sram_2p.sv : 64x64 bit-mask register file with its BIST multiplexer and compare
 // ============================================================================
 
 module rhe_sram_2p (
@@ -18,6 +18,9 @@ module rhe_sram_2p (
   input  logic [5:0]  bist_addr,
   input  logic [63:0] bist_wdata,
   input  logic [63:0] bist_wmask,
+  input  logic        bist_expect_even,
+  input  logic        bist_expect_odd,
+  output logic        bist_miss,
 
   output logic [63:0] rdata
 );
@@ -47,6 +50,16 @@ module rhe_sram_2p (
     .waddr_in  (macro_waddr),
     .wdata_in  (macro_wdata),
     .wmask_in  (macro_wmask)
+  );
+
+  rhe_bist_cmp #(
+    .BITS (64)
+  ) u_bist_cmp (
+    .clk         (clk),
+    .expect_even (bist_expect_even),
+    .expect_odd  (bist_expect_odd),
+    .rdata       (rdata),
+    .miss        (bist_miss)
   );
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// rhe_sram_sp.sv : single-port macro with its BIST multiplexer
+// rhe_sram_sp.sv : single-port macro with its BIST multiplexer and compare
 // ============================================================================
 
 module rhe_sram_sp #(
@@ -19,6 +19,9 @@ module rhe_sram_sp #(
   input  logic             bist_we,
   input  logic [ABITS-1:0] bist_addr,
   input  logic [BITS-1:0]  bist_wdata,
+  input  logic             bist_expect_even,
+  input  logic             bist_expect_odd,
+  output logic             bist_miss,
 
   output logic [BITS-1:0]  rdata
 );
@@ -70,5 +73,15 @@ module rhe_sram_sp #(
       .rd_out  (rdata)
     );
   end
+
+  rhe_bist_cmp #(
+    .BITS (BITS)
+  ) u_bist_cmp (
+    .clk         (clk),
+    .expect_even (bist_expect_even),
+    .expect_odd  (bist_expect_odd),
+    .rdata       (rdata),
+    .miss        (bist_miss)
+  );
 
 endmodule

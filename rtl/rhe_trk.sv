@@ -61,8 +61,9 @@ module rhe_trk #(
   input  logic [5:0]   bist_addr,
   input  logic [63:0]  bist_wdata,
   input  logic [63:0]  bist_wmask,
-  output logic [27:0]  bist_rdata_frame,
-  output logic [63:0]  bist_rdata_bitmap
+  input  logic         bist_expect_even,
+  input  logic         bist_expect_odd,
+  output logic [1:0]   bist_miss
 );
 
   // a freed slot waits this long, longer than a lookup's stay in the pipeline
@@ -715,6 +716,9 @@ module rhe_trk #(
     .bist_we    (bist_we),
     .bist_addr  (bist_addr),
     .bist_wdata (bist_wdata[27:0]),
+    .bist_expect_even (bist_expect_even),
+    .bist_expect_odd  (bist_expect_odd),
+    .bist_miss  (bist_miss[0]),
     .rdata      (frame_rdata)
   );
 
@@ -732,11 +736,12 @@ module rhe_trk #(
     .bist_addr  (bist_addr),
     .bist_wdata (bist_wdata),
     .bist_wmask (bist_wmask),
+    .bist_expect_even (bist_expect_even),
+    .bist_expect_odd  (bist_expect_odd),
+    .bist_miss  (bist_miss[1]),
     .rdata      (bitmap_rdata)
   );
 
-  assign bist_rdata_frame  = frame_rdata;
-  assign bist_rdata_bitmap = bitmap_rdata;
 
   // ==========================================================================
   // Assertions

@@ -190,17 +190,9 @@ module sharda_rhe #(
   logic [7:0]   bist_addr;
   logic [255:0] bist_wdata;
   logic [63:0]  bist_wmask;
-  logic [127:0] bist_rdata_bkt0;
-  logic [127:0] bist_rdata_bkt1;
-  logic [127:0] bist_rdata_bkt2;
-  logic [127:0] bist_rdata_bkt3;
-  logic [31:0]  bist_rdata_tag;
-  logic [27:0]  bist_rdata_frame;
-  logic [63:0]  bist_rdata_bitmap;
-  logic [255:0] bist_rdata_buf0;
-  logic [255:0] bist_rdata_buf1;
-  logic [255:0] bist_rdata_buf2;
-  logic [255:0] bist_rdata_buf3;
+  logic         bist_expect_even;
+  logic         bist_expect_odd;
+  logic [10:0]  bist_miss;
 
   // ==========================================================================
   // Command and completion queues
@@ -320,11 +312,9 @@ module sharda_rhe #(
     .bist_we            (bist_we),
     .bist_addr          (bist_addr),
     .bist_wdata         (bist_wdata[127:0]),
-    .bist_rdata_bkt0    (bist_rdata_bkt0),
-    .bist_rdata_bkt1    (bist_rdata_bkt1),
-    .bist_rdata_bkt2    (bist_rdata_bkt2),
-    .bist_rdata_bkt3    (bist_rdata_bkt3),
-    .bist_rdata_tag     (bist_rdata_tag)
+    .bist_expect_even   (bist_expect_even),
+    .bist_expect_odd    (bist_expect_odd),
+    .bist_miss          (bist_miss[4:0])
   );
 
   // ==========================================================================
@@ -379,8 +369,9 @@ module sharda_rhe #(
     .bist_addr         (bist_addr[5:0]),
     .bist_wdata        (bist_wdata[63:0]),
     .bist_wmask        (bist_wmask),
-    .bist_rdata_frame  (bist_rdata_frame),
-    .bist_rdata_bitmap (bist_rdata_bitmap)
+    .bist_expect_even  (bist_expect_even),
+    .bist_expect_odd   (bist_expect_odd),
+    .bist_miss         (bist_miss[6:5])
   );
 
   // ==========================================================================
@@ -419,10 +410,9 @@ module sharda_rhe #(
     .bist_we         (bist_we),
     .bist_addr       (bist_addr[5:0]),
     .bist_wdata      (bist_wdata),
-    .bist_rdata_buf0 (bist_rdata_buf0),
-    .bist_rdata_buf1 (bist_rdata_buf1),
-    .bist_rdata_buf2 (bist_rdata_buf2),
-    .bist_rdata_buf3 (bist_rdata_buf3)
+    .bist_expect_even (bist_expect_even),
+    .bist_expect_odd  (bist_expect_odd),
+    .bist_miss        (bist_miss[10:7])
   );
 
   // ==========================================================================
@@ -528,17 +518,9 @@ module sharda_rhe #(
     .bist_addr         (bist_addr),
     .bist_wdata        (bist_wdata),
     .bist_wmask        (bist_wmask),
-    .bist_rdata_bkt0   (bist_rdata_bkt0),
-    .bist_rdata_bkt1   (bist_rdata_bkt1),
-    .bist_rdata_bkt2   (bist_rdata_bkt2),
-    .bist_rdata_bkt3   (bist_rdata_bkt3),
-    .bist_rdata_tag    (bist_rdata_tag),
-    .bist_rdata_frame  (bist_rdata_frame),
-    .bist_rdata_bitmap (bist_rdata_bitmap),
-    .bist_rdata_buf0   (bist_rdata_buf0),
-    .bist_rdata_buf1   (bist_rdata_buf1),
-    .bist_rdata_buf2   (bist_rdata_buf2),
-    .bist_rdata_buf3   (bist_rdata_buf3)
+    .bist_expect_even  (bist_expect_even),
+    .bist_expect_odd   (bist_expect_odd),
+    .bist_miss         (bist_miss)
   );
 
 endmodule
