@@ -12,9 +12,18 @@ set dbu   [$block getDbUnitsPerMicron]
 # Fill
 # ============================================================================
 
-# Plain fillers in both flavours of the design; decap cells would add M1
-# shapes beside finished wires. The taps stay where they are.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers of both flavours of the design (LVT and SLVT), since the
+# placer fills each gap with cells of its neighbours' implant; decap cells
+# would add M1 shapes beside finished wires. The taps stay where they are.
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match FILLER*_ASAP7_75t_* [$master getName]]} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+puts "fill: filler masters [lsort $fillers]"
 filler_placement $fillers
 global_connect
 check_placement -verbose
