@@ -32,7 +32,7 @@ The stages are listed in the following table.
    cts          flow/cts.tcl            cts.odb                 clock trees, repair at SS, FF
    groute       flow/groute.tcl         groute.odb              global route, repair, antennas
    route        flow/route.tcl          route.odb, route.spef   detailed route, extraction
-   eco          flow/eco.tcl            eco.odb, eco.spef       repair of the last misses
+   eco          flow/eco.tcl            eco.odb, eco.spef       late port-path registers, repair
    final        flow/final.tcl          final.odb, final.v      fill, supply check, netlist
    gds          flow/gds.py             final.gds               cells merged by KLayout
    views        flow/views.tcl          views/                  LEF, Liberty SS and FF, SDC
@@ -44,6 +44,14 @@ routing unless global routing left no overflow and the worst setup and hold
 slack at both corners is above -50 ps. Each Liberty view is written in an
 OpenROAD session that loads only its own corner, since with both loaded the
 fast view takes the slow clock-to-output delays.
+
+``flow/eco.tcl`` works on the extracted routing. Where port-path registers
+arrive more than 40 ps after the mean clock arrival (the limit is 50 ps),
+the tree buffer that drives their leaf buffers gets a copy at its place, fed
+from the same net, which takes over those leaves
+(``flow/port_registers.tcl``); setup and hold misses are repaired in the
+same round, and every net on a new, resized or moved cell, and every clock
+net changed, is routed again.
 
 ``flow/libraries.tcl`` holds what every OpenROAD stage shares: the kit's
 views, the cells that are never placed and the signal layers.

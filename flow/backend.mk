@@ -53,7 +53,7 @@ $(FLOW_DIR)/groute.odb: flow/groute.tcl $(BACKEND_TCL) $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/route.odb: flow/route.tcl $(BACKEND_TCL) $(FLOW_DIR)/groute.odb
 	$(call backend_stage,flow/route.tcl,route)
 
-$(FLOW_DIR)/eco.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco.odb: flow/eco.tcl flow/port_registers.tcl $(BACKEND_TCL) $(FLOW_DIR)/route.odb
 	$(call backend_stage,flow/eco.tcl,eco)
 
 $(FLOW_DIR)/final.odb: flow/final.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco.odb

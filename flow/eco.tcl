@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/backend.tcl
+source flow/port_registers.tcl
 load_corners $flow_dir/route.odb
 set ::clock_tree_built 1
 read_flow_constraints
@@ -12,6 +13,15 @@ foreach corner {slow fast} {
 
 set block [ord::get_db_block]
 
+# Each instance's master and place, to find what the repair touches
+proc placement_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
 set_dont_use [get_lib_cells $dont_use_patterns]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 
@@ -19,12 +29,24 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_si
 set hold_margin 6
 
 report_figures routed
+clock_report routed $flow_dir/route_clock.rpt
 set slack   [slack_figures]
 set misses  {}
 foreach corner {slow fast} {
   if {[dict get $slack $corner wns] < 0} { lappend misses "setup at $corner" }
   if {[dict get $slack $corner hold] < 0} { lappend misses "hold at $corner" }
 }
+
+# ============================================================================
+# Port-path registers
+# ============================================================================
+
+# On the extracted routing, port-path registers more than 40 ps after the
+# mean (10 ps inside the 50 ps limit) get a driver of their own; the nets
+# that this changes are routed again below, with those of the repair.
+set before_split [placement_state]
+set clock_nets [split_late_leaf_drivers clk 40]
+if {[llength $clock_nets]} { lappend misses "late port-path registers" }
 
 # ============================================================================
 # Nothing to repair
@@ -42,16 +64,7 @@ puts "eco: repairing [join $misses {, }]"
 # Repair round
 # ============================================================================
 
-# Each instance's master and place, to find what the repair touches
-proc placement_state {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-
-set before [placement_state]
+set before $before_split
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
@@ -83,6 +96,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $clock_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -125,4 +141,5 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/eco.spef
 }
 report_figures eco
+clock_report eco $flow_dir/eco_clock.rpt
 file rename -force $flow_dir/eco_unchecked.odb $flow_dir/eco.odb

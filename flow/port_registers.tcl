@@ -1,0 +1,81 @@
+# ============================================================================
+# port_registers.tcl : late port-path leaves on a driver of their own
+# ============================================================================
+
+# Sign-off holds every register on a port path to within 50 ps of the mean
+# clock arrival at each corner (5% of the 1 ns period). A tree buffer that
+# drives leaf buffers spread over a wide area gives its farthest leaves a
+# long, heavily loaded net, so their registers come late. For each such
+# driver, a copy of it at the same place, fed from the same net, takes over
+# the leaf buffers whose port-path registers are late: each of the two nets
+# is then shorter and lighter. On the pass-3 clock-tree database this took
+# the worst port-path register from +63.2 to +31.4 ps at SS (placement
+# estimates). The procedure returns the nets whose pins changed.
+
+proc split_late_leaf_drivers {clock outer_ps} {
+  set block   [ord::get_db_block]
+  set on_port [port_path_registers]
+
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean_slow [expr {1e12 * [dict get $means slow]}]
+  set mean_fast [expr {1e12 * [dict get $means fast]}]
+
+  # Leaf buffers with late port-path registers, by their driver
+  set late_leaves [dict create]
+  set worst       [dict create]
+  dict for {pin corners} $pins {
+    set inst      [sta::sta_to_db_inst [$pin instance]]
+    set inst_name [string map {\\ ""} [$inst getName]]
+    if {![dict exists $on_port $inst_name]} continue
+    set off_slow [expr {1e12 * [dict get $corners slow] - $mean_slow}]
+    set off_fast [expr {1e12 * [dict get $corners fast] - $mean_fast}]
+    if {$off_slow <= $outer_ps && $off_fast <= $outer_ps} continue
+    set leaf_net [[$inst findITerm CLK] getNet]
+    set leaf     [[$leaf_net getFirstOutput] getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+      puts [format "  %-48s %+6.1f / %+6.1f ps: clocked by %s, no leaf buffer" $inst_name $off_slow $off_fast [$leaf getName]]
+      continue
+    }
+    set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts [format "  %-48s %+6.1f / %+6.1f ps: leaf %s has no tree buffer ahead" $inst_name $off_slow $off_fast [$leaf getName]]
+      continue
+    }
+    set driver_name [[$driver getInst] getName]
+    dict set late_leaves $driver_name [$leaf getName] $leaf
+    set offset [expr {max($off_slow, $off_fast)}]
+    if {![dict exists $worst $driver_name] || $offset > [dict get $worst $driver_name]} {
+      dict set worst $driver_name $offset
+    }
+  }
+  puts [format "port registers: %s, %d tree buffers drive leaves with port-path registers more than %.0f ps late" \
+    $clock [dict size $late_leaves] $outer_ps]
+
+  set touched [dict create]
+  set index   0
+  dict for {driver_name leaves} $late_leaves {
+    set driver [$block findInst $driver_name]
+    set input  [[$driver findITerm A] getNet]
+    set output [[$driver findITerm Y] getNet]
+    set copy   [odb::dbInst_create $block [$driver getMaster] clkbuf_port_split_$index]
+    set net    [odb::dbNet_create $block clknet_port_split_$index]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $net
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    dict for {leaf_name leaf} $leaves {
+      set pin [$leaf findITerm A]
+      $pin disconnect
+      $pin connect $net
+    }
+    foreach changed [list $input $output $net] {
+      dict set touched [$changed getName] $changed
+    }
+    puts [format "  %s: %d of its leaves (worst register %+.1f ps) onto %s, fed from %s" \
+      $driver_name [dict size $leaves] [dict get $worst $driver_name] [$copy getName] [$input getName]]
+    incr index
+  }
+  puts "port registers: $index tree buffers split, [dict size $touched] clock nets changed"
+  return [dict values $touched]
+}
