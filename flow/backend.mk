@@ -78,3 +78,8 @@ check-lef: $(VIEWS_DIR)/$(TOP).lef scripts/check_lef.py
 BACKEND_STAGES := stitched.odb cts.odb groute.odb route.odb eco.odb final.odb final.gds
 clean-backend-%:
 	rm -f $(wordlist $(shell echo $(BACKEND_STAGES) | tr ' ' '\n' | grep -n "^$*\." | cut -d: -f1),99,$(addprefix $(FLOW_DIR)/,$(BACKEND_STAGES)))
+
+# Picture of the streamed layout, metal and via layers above the cells
+.PHONY: layout-picture
+layout-picture: $(FLOW_DIR)/final.gds
+	klayout -b -zz -r scripts/layout_picture.py -rd gds=$(FLOW_DIR)/final.gds -rd out=$(or $(OUT),$(FLOW_DIR)/layout.png)
