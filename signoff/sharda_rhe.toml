@@ -79,13 +79,6 @@ to     = ["u_apb.u_preset_sync.stage1"]
 reason = "asynchronous assertion of the APB reset into its two-stage synchroniser"
 
 [[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n"]
-to     = ["u_apb.u_core_reset_sync.stage1"]
-reason = "test mode bypasses the core reset synchroniser, so rst_n reaches the APB side's copy of the core reset directly; the tester holds rst_n static while the chains shift"
-
-[[crossing]]
 scheme = "reset"
 from   = ["u_rst_sync.held"]
 reason = "the internal core reset, seen by the APB side through a two-stage synchroniser"
