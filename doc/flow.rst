@@ -50,8 +50,10 @@ arrive more than 40 ps after the mean clock arrival (the limit is 50 ps),
 the tree buffer that drives their leaf buffers gets a copy at its place, fed
 from the same net, which takes over those leaves
 (``flow/port_registers.tcl``); setup and hold misses are repaired in the
-same round, and every net on a new, resized or moved cell, and every clock
-net changed, is routed again.
+same round, and every net on a new, resized or moved cell, every clock
+net changed, and every net of the cells beside them (same and adjacent
+rows) is routed again. Without the neighbours, the router stopped with
+DRT-1231 on a pin whose old wire no longer met its access points.
 
 ``flow/libraries.tcl`` holds what every OpenROAD stage shares: the kit's
 views, the cells that are never placed and the signal layers.

@@ -84,22 +84,67 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires of every net on a new, resized or moved cell are routed again.
+# Wires of every net on a new, resized or moved cell are routed again, and
+# those of the cells beside them in the same and the adjacent rows: the
+# router's pin access of such a neighbour can change with the new cell, and
+# a pin whose old wire no longer fits its access points stopped the first
+# try of this stage with DRT-1231 (u_lock.entry_bucket[219]/SE, on a net
+# that no edit had touched).
 set after   [placement_state]
-set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  lappend changed $inst
+}
+
+proc signal_nets_of {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
     }
   }
+  return $nets
 }
+
+# Cells whose outline lies within one row height of a changed cell's
+proc neighbours_of {changed} {
+  set block  [ord::get_db_block]
+  set row_dy [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows   [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]} continue
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+  set found [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    foreach y [list [expr {[$box yMin] - $row_dy}] [$box yMin] [expr {[$box yMin] + $row_dy}]] {
+      if {![dict exists $rows $y]} continue
+      foreach other [dict get $rows $y] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $row_dy || [$other_box xMin] > [$box xMax] + $row_dy} continue
+        dict set found [$other getName] $other
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+set touched [signal_nets_of $changed]
 foreach net $clock_nets {
   dict set touched [$net getName] $net
 }
+set neighbours [neighbours_of $changed]
+set near_nets  [signal_nets_of $neighbours]
+puts [format "eco: %d cells new, resized or moved, on %d nets; %d cells beside them, on %d more nets" \
+  [llength $changed] [dict size $touched] [llength $neighbours] \
+  [llength [lmap name [dict keys $near_nets] {expr {[dict exists $touched $name] ? [continue] : $name}}]]]
+set touched [dict merge $near_nets $touched]
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -107,6 +152,7 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
+write_db $flow_dir/eco_placed.odb
 
 set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 detailed_route \
