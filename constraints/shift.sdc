@@ -51,13 +51,17 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock  [at_mean_arrival pclk]
 
-set core_inputs [get_ports {rst_n scan_in* cmd_valid cmd_data* lock_claim_valid lock_claim_bucket* lock_release_*
+# Chains 0 to 6 hold clk registers and chain 7 the pclk registers, so the
+# scan ports of chain 7 are timed on pclk.
+set core_inputs [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                            cmd_valid cmd_data* lock_claim_valid lock_claim_bucket* lock_release_*
                             redir_req_valid redir_req_addr* dram_rd_req_ready dram_rd_data_* dram_wr_ready}]
-set core_outputs [get_ports {scan_out* cmd_ready lock_claim_ready lock_grant_* redir_req_ready redir_rsp_*
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                             cmd_ready lock_claim_ready lock_grant_* redir_req_ready redir_rsp_*
                              dram_rd_req_valid dram_rd_req_addr* dram_rd_req_tag* dram_rd_credit
                              dram_wr_valid dram_wr_addr* dram_wr_data*}]
-set apb_inputs  [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set apb_inputs  [get_ports {presetn scan_in[7] apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {scan_out[7] apb_prdata* apb_pready apb_pslverr}]
 
 set_input_delay  {*}$core_clock -max 2000 $core_inputs
 set_input_delay  {*}$core_clock -min 0    $core_inputs
@@ -68,3 +72,24 @@ set_input_delay  {*}$apb_clock  -max 2000 $apb_inputs
 set_input_delay  {*}$apb_clock  -min 0    $apb_inputs
 set_output_delay {*}$apb_clock  -max 2000 $apb_outputs
 set_output_delay {*}$apb_clock  -min 0    $apb_outputs
+
+# ============================================================================
+# Asynchronous resets and clock-domain crossings
+# ============================================================================
+
+# The tester holds both resets inactive while the chains shift. Each still
+# meets only the first stage of its synchroniser, as in the functional
+# mode: its path is bounded by one shift period and has no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# No chain crosses between the clocks, so every path from one clock to the
+# other ends on a functional data input, which the scan enable deselects
+# in this mode; as in the functional mode, each crossing is bounded by one
+# period and has no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

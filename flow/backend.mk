@@ -22,13 +22,14 @@ GDS_ALLOW_EMPTY := fake.*
 
 export LIB_LVT_FF LIB_SLVT_FF PLACED_ODB VIEWS_DIR GDS_CELLS GDS_MACROS GDS_ALLOW_EMPTY
 
-.PHONY: stitch cts groute route eco final gds views check-lef
+.PHONY: stitch cts groute route eco eco2 final gds views check-lef
 
 stitch: $(FLOW_DIR)/stitched.odb
 cts:    $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route:  $(FLOW_DIR)/route.odb
 eco:    $(FLOW_DIR)/eco.odb
+eco2:   $(FLOW_DIR)/eco2.odb
 final:  $(FLOW_DIR)/final.odb
 gds:    $(FLOW_DIR)/final.gds
 views:  $(VIEWS_DIR)/$(TOP).lef check-lef
@@ -53,10 +54,18 @@ $(FLOW_DIR)/groute.odb: flow/groute.tcl $(BACKEND_TCL) $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/route.odb: flow/route.tcl $(BACKEND_TCL) $(FLOW_DIR)/groute.odb
 	$(call backend_stage,flow/route.tcl,route)
 
-$(FLOW_DIR)/eco.odb: flow/eco.tcl flow/port_registers.tcl $(BACKEND_TCL) $(FLOW_DIR)/route.odb
+# Two repair rounds on the routed database, each routed and extracted again
+$(FLOW_DIR)/eco.odb: export ECO_FROM := route
+$(FLOW_DIR)/eco.odb: export ECO_TO   := eco
+$(FLOW_DIR)/eco.odb: flow/eco.tcl flow/port_registers.tcl flow/clock_leaves.tcl $(BACKEND_TCL) $(FLOW_DIR)/route.odb
 	$(call backend_stage,flow/eco.tcl,eco)
 
-$(FLOW_DIR)/final.odb: flow/final.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/eco2.odb: export ECO_FROM := eco
+$(FLOW_DIR)/eco2.odb: export ECO_TO   := eco2
+$(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/port_registers.tcl flow/clock_leaves.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco.odb
+	$(call backend_stage,flow/eco.tcl,eco2)
+
+$(FLOW_DIR)/final.odb: flow/final.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco2.odb
 	$(call backend_stage,flow/final.tcl,final)
 
 $(FLOW_DIR)/final.gds: flow/gds.py $(FLOW_DIR)/final.odb
@@ -75,7 +84,7 @@ check-lef: $(VIEWS_DIR)/$(TOP).lef scripts/check_lef.py
 
 # A back-end stage is run again by removing its output and those after it,
 # e.g. 'make clean-backend-route route'.
-BACKEND_STAGES := stitched.odb cts.odb groute.odb route.odb eco.odb final.odb final.gds
+BACKEND_STAGES := stitched.odb cts.odb groute.odb route.odb eco.odb eco2.odb final.odb final.gds
 clean-backend-%:
 	rm -f $(wordlist $(shell echo $(BACKEND_STAGES) | tr ' ' '\n' | grep -n "^$*\." | cut -d: -f1),99,$(addprefix $(FLOW_DIR)/,$(BACKEND_STAGES)))
 

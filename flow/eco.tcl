@@ -1,14 +1,19 @@
 # ============================================================================
-# eco.tcl : setup and hold repair on the routed database
+# eco.tcl : one repair round on the routed database
 # ============================================================================
 
+# The round reads ECO_FROM (route, or the previous round) and writes ECO_TO:
+# its database, parasitics, router markers and clock report.
 source flow/backend.tcl
 source flow/port_registers.tcl
-load_corners $flow_dir/route.odb
+source flow/clock_leaves.tcl
+set from $::env(ECO_FROM)
+set to   $::env(ECO_TO)
+load_corners $flow_dir/$from.odb
 set ::clock_tree_built 1
 read_flow_constraints
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/route.spef
+  read_spef -corner $corner $flow_dir/$from.spef
 }
 
 set block [ord::get_db_block]
@@ -28,8 +33,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_si
 # The same margin as after the tree; a miss is a negative slack.
 set hold_margin 6
 
-report_figures routed
-clock_report routed $flow_dir/route_clock.rpt
+report_figures $from
+clock_report $from $flow_dir/${from}_clock.rpt
 set slack   [slack_figures]
 set misses  {}
 foreach corner {slow fast} {
@@ -49,13 +54,29 @@ set clock_nets [split_late_leaf_drivers clk 40]
 if {[llength $clock_nets]} { lappend misses "late port-path registers" }
 
 # ============================================================================
+# Clock leaf slew
+# ============================================================================
+
+# 55 ps at SS leaves room under the 60 ps that sign-off allows at TT: the
+# worst pin read 76.5 ps at SS here and 70.8 ps at TT in sign-off.
+set leaf_buffers [move_slow_leaf_buffers 55]
+if {[llength $leaf_buffers]} { lappend misses "clock leaf slew" }
+
+# ============================================================================
+# Input buffers
+# ============================================================================
+
+set port_nets [buffer_bare_inputs BUFx2_ASAP7_75t_L {clk pclk scan_en test_mode}]
+if {[llength $port_nets]} { lappend misses "inputs without a buffer" }
+
+# ============================================================================
 # Nothing to repair
 # ============================================================================
 
 if {![llength $misses]} {
-  puts "eco: no setup or hold miss at either corner; route.odb copied through"
-  file copy -force $flow_dir/route.odb $flow_dir/eco.odb
-  file copy -force $flow_dir/route.spef $flow_dir/eco.spef
+  puts "eco: nothing to repair; $from.odb copied through"
+  file copy -force $flow_dir/$from.odb $flow_dir/$to.odb
+  file copy -force $flow_dir/$from.spef $flow_dir/$to.spef
   exit
 }
 puts "eco: repairing [join $misses {, }]"
@@ -66,6 +87,7 @@ puts "eco: repairing [join $misses {, }]"
 
 set before $before_split
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_connect
@@ -136,7 +158,7 @@ proc neighbours_of {changed} {
 }
 
 set touched [signal_nets_of $changed]
-foreach net $clock_nets {
+foreach net [concat $clock_nets $port_nets] {
   dict set touched [$net getName] $net
 }
 set neighbours [neighbours_of $changed]
@@ -151,29 +173,29 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
-write_db $flow_dir/eco_placed.odb
+global_route -end_incremental -congestion_report_file $flow_dir/${to}_congestion.rpt
+write_db $flow_dir/${to}_placed.odb
 
 set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 detailed_route \
-  -output_drc            $flow_dir/eco_drc.rpt \
+  -output_drc            $flow_dir/${to}_drc.rpt \
   -droute_end_iter       $end_iter \
   -save_guide_updates \
   -verbose               1
 
-set channel    [open $flow_dir/eco_drc.rpt]
+set channel    [open $flow_dir/${to}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 puts "eco detailed route: $violations violations"
-write_db $flow_dir/eco_unchecked.odb
+write_db $flow_dir/${to}_unchecked.odb
 # A first pass may go on with violations (make ... ROUTE_ACCEPT_VIOLATIONS=1),
 # so that the whole sign-off run sees a routed layout; its routing and deck
 # checks then fail.
 if {$violations > 0} {
   if {[info exists ::env(ROUTE_ACCEPT_VIOLATIONS)] && $::env(ROUTE_ACCEPT_VIOLATIONS)} {
-    puts "WARNING: eco detailed route left $violations violations (see $flow_dir/eco_drc.rpt), accepted by ROUTE_ACCEPT_VIOLATIONS"
+    puts "WARNING: eco detailed route left $violations violations (see $flow_dir/${to}_drc.rpt), accepted by ROUTE_ACCEPT_VIOLATIONS"
   } else {
-    error "eco detailed route left $violations violations: see $flow_dir/eco_drc.rpt"
+    error "eco detailed route left $violations violations: see $flow_dir/${to}_drc.rpt"
   }
 }
 
@@ -182,10 +204,10 @@ if {$violations > 0} {
 # ============================================================================
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/eco.spef
+write_spef $flow_dir/$to.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/eco.spef
+  read_spef -corner $corner $flow_dir/$to.spef
 }
-report_figures eco
-clock_report eco $flow_dir/eco_clock.rpt
-file rename -force $flow_dir/eco_unchecked.odb $flow_dir/eco.odb
+report_figures $to
+clock_report $to $flow_dir/${to}_clock.rpt
+file rename -force $flow_dir/${to}_unchecked.odb $flow_dir/$to.odb

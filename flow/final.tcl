@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/backend.tcl
-load_design $flow_dir/eco.odb
+load_design $flow_dir/eco2.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -1,5 +1,5 @@
 # ============================================================================
-# port_registers.tcl : late port-path leaves on a driver of their own
+# port_registers.tcl : port buffers and late port-path register leaves
 # ============================================================================
 
 # Sign-off holds every register on a port path to within 50 ps of the mean
@@ -57,6 +57,12 @@ proc split_late_leaf_drivers {clock outer_ps} {
     set driver [$block findInst $driver_name]
     set input  [[$driver findITerm A] getNet]
     set output [[$driver findITerm Y] getNet]
+    set all    [llength [lsearch -all -exact [lmap iterm [$output getITerms] {$iterm getIoType}] INPUT]]
+    if {[dict size $leaves] >= $all} {
+      puts [format "  %s: all %d of its leaves are late (worst register %+.1f ps); a copy would change nothing" \
+        $driver_name $all [dict get $worst $driver_name]]
+      continue
+    }
     set copy   [odb::dbInst_create $block [$driver getMaster] clkbuf_port_split_$index]
     set net    [odb::dbNet_create $block clknet_port_split_$index]
     $net setSigType CLOCK
@@ -77,5 +83,46 @@ proc split_late_leaf_drivers {clock outer_ps} {
     incr index
   }
   puts "port registers: $index tree buffers split, [dict size $touched] clock nets changed"
+  return [dict values $touched]
+}
+
+# Sign-off wants a buffer or a pad between each switching input port and the
+# logic. Synthesis buffers only the inputs with a large fanout, so an input
+# that reaches a gate, a register or more than one load directly gets a
+# buffer, placed at the port and driving all of the port's loads; a single
+# buffer or hold buffer (HB) as the only load is enough. The test controls,
+# which case analysis holds in both modes, the clocks and the unread inputs
+# are left out. The procedure returns the nets whose pins changed.
+proc buffer_bare_inputs {buffer_cell skipped} {
+  set block   [ord::get_db_block]
+  set touched [dict create]
+  set index   0
+  foreach bterm [$block getBTerms] {
+    set name [string map {\\ ""} [$bterm getName]]
+    if {[$bterm getIoType] ne "INPUT" || $name in $skipped || [$bterm getNet] eq "NULL"} continue
+    set net   [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set pins [lmap iterm $loads {get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name==[[$iterm getMTerm] getName]"}]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+      -buffer_name port_buffer_$index -net_name port_buffer_net_$index
+    # insert_buffer may append a number to the names given: the new buffer
+    # is found as the driver of the first load's net
+    set buffer [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+    lassign [port_location $bterm] x y
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set touched [$net getName] $net
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] [$iterm getNet] }
+    }
+    puts [format "  %-24s %d loads, buffer %s" $name [llength $loads] [$buffer getName]]
+    incr index
+  }
+  puts "port buffers: $index inputs buffered"
   return [dict values $touched]
 }

@@ -56,6 +56,25 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# Scan ports in the functional mode carry no function; the SDC gives chain
+# 7 (pclk) the APB budget and chains 0 to 6 the front end's. The names
+# match bit 7 with '?', since brackets in a name pattern are a set.
+[[timing.port]]
+name      = "scan_in?7?"
+modes     = ["func"]
+input_ns  = [0.0, 4.5]
+
+[[timing.port]]
+name      = "scan_out?7?"
+modes     = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
@@ -101,7 +120,7 @@ reason = "the answer held on clk, read on pclk only under the synchronised ackno
 # power at the peak: the steady state of the throughput run, a sustained copy
 # with a redirect lookup every cycle, between the FIGUREs that the run prints
 [power]
-workload = "workload"
+workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
