@@ -4,10 +4,15 @@
 
 # The database judged, an optional SPEF for the clock check (ASAP7 has one
 # set of extraction rules, so one file serves both corners), and the
-# floorplan of the frozen netlist, from which the outline was sized
-ODB        ?= $(FLOW_DIR)/final.odb
-SPEF       ?=
-FREEZE_ODB ?= $(FLOW_DIR)/floorplan.odb
+# floorplan of the frozen netlist, from which the outline was sized. That
+# netlist is the one of the freeze commit (doc/plan.rst, section 11): later
+# RTL changes keep the outline but not the netlist, so it is synthesised
+# again from that commit's files (git archive; about a minute).
+ODB           ?= $(FLOW_DIR)/final.odb
+SPEF          ?=
+FREEZE_COMMIT := bf79be4
+FREEZE_DIR    := build/freeze
+FREEZE_ODB    ?= $(FREEZE_DIR)/flow/floorplan.odb
 
 CHECK_DIR     := build/checks
 CHECKS_SELFTEST_DIR  := $(CHECK_DIR)/selftest
@@ -35,7 +40,13 @@ endef
 
 OWN_CHECKS := vt util clock_slow clock_fast tracks
 
-own-checks: $(LIB_LVT) $(LIB_SLVT) $(LIB_LVT_FF) $(LIB_SLVT_FF)
+$(FREEZE_DIR)/flow/floorplan.odb:
+	rm -rf $(FREEZE_DIR)
+	mkdir -p $(FREEZE_DIR)/source
+	git archive $(FREEZE_COMMIT) | tar -x -C $(FREEZE_DIR)/source
+	$(MAKE) -C $(FREEZE_DIR)/source floorplan FLOW_DIR=$(abspath $(FREEZE_DIR))/flow THREADS=$(CHECK_THREADS)
+
+own-checks: $(LIB_LVT) $(LIB_SLVT) $(LIB_LVT_FF) $(LIB_SLVT_FF) $(FREEZE_ODB)
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/*.status
 	$(call own_check,vt,CHECK_ODB=$(ODB) $(CHECK_RUN) scripts/check_vt.tcl)
