@@ -47,7 +47,8 @@ are set by the make variables in the following table.
    Variable      Default                       Use
    ============  ============================  ==============================================
    ODB           build/flow/final.odb          the database judged
-   FREEZE_ODB    build/flow/floorplan.odb      the floorplan of the frozen netlist
+   FREEZE_ODB    build/freeze/flow/floorplan   the floorplan of the frozen netlist,
+                 .odb                          made from the freeze commit ``bf79be4``
    SPEF          none                          parasitics for the clock check; without it
                                                the wires are estimated from placement
    ============  ============================  ==============================================
@@ -83,7 +84,11 @@ The specification asks for a 1.6:1 rectangle with the long edge south, at
 cells and macros from the synthesised netlist and sizes the core so that
 they fill half of it. ``scripts/check_util.tcl`` therefore reads two
 databases, the one judged and the floorplan of the frozen netlist
-(``FREEZE_ODB``), and checks:
+(``FREEZE_ODB``), and checks the following. Since the MBIST change after
+freeze (``doc/plan.rst`` section 11) the present netlist is no longer the
+frozen one, so ``make own-checks`` synthesises the freeze commit's files
+again (``git archive bf79be4``, about a minute) for that floorplan.
+
 
 * The die is 1.6 times as wide as it is high, within half a site (27 nm)
   over the die height, because the die width is a whole number of sites.

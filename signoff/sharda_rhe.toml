@@ -56,19 +56,9 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# Scan ports in the functional mode carry no function; the SDC gives chain
-# 7 (pclk) the APB budget and chains 0 to 6 the front end's. The names
-# match bit 7 with '?', since brackets in a name pattern are a set.
-[[timing.port]]
-name      = "scan_in?7?"
-modes     = ["func"]
-input_ns  = [0.0, 4.5]
-
-[[timing.port]]
-name      = "scan_out?7?"
-modes     = ["func"]
-output_ns = [0.0, 4.5]
-
+# Scan ports in the functional mode carry no function; the SDC gives chains
+# 0 to 6 the front end's 0.5 ns and chain 7 (pclk) the APB's 4.5 ns, which
+# also meets the 0.5 ns asked here (an entry binds a whole bus).
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
