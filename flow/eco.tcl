@@ -167,6 +167,25 @@ puts [format "eco: %d cells new, resized or moved, on %d nets; %d cells beside t
   [llength $changed] [dict size $touched] [llength $neighbours] \
   [llength [lmap name [dict keys $near_nets] {expr {[dict exists $touched $name] ? [continue] : $name}}]]]
 set touched [dict merge $near_nets $touched]
+
+# Pins that stopped an earlier try of this round with DRT-1231 (no access
+# point), named by flow/eco_round.sh: every net of those cells and of the
+# cells beside them is routed again too.
+set stopped {}
+if {[info exists ::env(ECO_STOPPED_PINS)]} {
+  # split, not list parsing: the names hold backslashes before brackets
+  foreach pin_name [split [string trim $::env(ECO_STOPPED_PINS)]] {
+    if {$pin_name eq ""} continue
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "ECO_STOPPED_PINS names $pin_name, but there is no instance $inst_name"
+    }
+    lappend stopped $inst
+  }
+  set touched [dict merge [signal_nets_of [concat $stopped [neighbours_of $stopped]]] $touched]
+  puts "eco: [llength $stopped] cells whose pins stopped an earlier try: their nets are routed again"
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# ============================================================================
+# eco_round.sh : one ECO round, tried again after DRT-1231
+# ============================================================================
+
+# The detailed router can stop with DRT-1231 (a pin without an access
+# point) on a cell next to the round's edits. The round is then tried
+# again from its start, with the wires of every net of the cells so named
+# destroyed as well (ECO_STOPPED_PINS, which may also be given from the
+# start), up to three tries. Any other
+# failure ends the stage.
+# Usage: flow/eco_round.sh OPENROAD_COMMAND... (the log goes to $ECO_LOG)
+
+set -u
+log=$ECO_LOG
+export ECO_STOPPED_PINS="${ECO_STOPPED_PINS:-}"
+for try in 1 2 3; do
+  "$@" flow/eco.tcl 2>&1 | tee "$log"
+  status=${PIPESTATUS[0]}
+  if [ "$status" -eq 0 ]; then
+    exit 0
+  fi
+  pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$log")
+  if [ -z "$pins" ]; then
+    echo "eco_round: try $try failed without DRT-1231; the stage fails"
+    exit "$status"
+  fi
+  echo "eco_round: try $try stopped with DRT-1231 on: $pins"
+  cp "$log" "$log.try$try"
+  ECO_STOPPED_PINS="$ECO_STOPPED_PINS $pins"
+done
+echo "eco_round: three tries stopped with DRT-1231; the stage fails"
+exit 1
