@@ -32,7 +32,8 @@ The stages are listed in the following table.
    cts          flow/cts.tcl            cts.odb                 clock trees, repair at SS, FF
    groute       flow/groute.tcl         groute.odb              global route, repair, antennas
    route        flow/route.tcl          route.odb, route.spef   detailed route, extraction
-   eco          flow/eco.tcl            eco.odb, eco.spef       late port-path registers, repair
+   eco          flow/eco.tcl            eco.odb, eco.spef       repair round 1 on the routing
+   eco2         flow/eco.tcl            eco2.odb, eco2.spef     repair round 2, from round 1
    final        flow/final.tcl          final.odb, final.v      fill, supply check, netlist
    gds          flow/gds.py             final.gds               cells merged by KLayout
    views        flow/views.tcl          views/                  LEF, Liberty SS and FF, SDC
@@ -45,7 +46,14 @@ slack at both corners is above -50 ps. Each Liberty view is written in an
 OpenROAD session that loads only its own corner, since with both loaded the
 fast view takes the slow clock-to-output delays.
 
-``flow/eco.tcl`` works on the extracted routing. Where port-path registers
+``flow/eco.tcl`` works on the extracted routing, in two rounds, each routed
+and extracted again (``flow/eco_round.sh`` runs a round and tries it again
+if the router stops with DRT-1231). A round moves clock leaf buffers that
+were left far from their registers next to them, where a register's clock
+pin reads more than 55 ps of slew at SS (sign-off allows 60 ps at TT;
+``flow/clock_leaves.tcl``), puts a buffer on each input port that meets
+logic directly (``flow/port_registers.tcl``), and runs ``repair_design``
+before the setup and hold repair. Where port-path registers
 arrive more than 40 ps after the mean clock arrival (the limit is 50 ps),
 the tree buffer that drives their leaf buffers gets a copy at its place, fed
 from the same net, which takes over those leaves

@@ -28,7 +28,18 @@ this file.
    cts-2       clock tree    +9.1       0         -14.7 FF  not run    --      55.8% util  below
    groute-2    global route  -22.5      -22.5     +4.7 FF   0          --      56.3% util  route-3.rst
    route-3     detail route  --         --        --        --         26,112  --          route-3.rst
+   place-3     placement     +55.6      0         not run   not run    --      56,201      route-4.rst
+   cts-3       clock tree    +13.3      0         -25.5 FF  not run    --      55.4% util  route-4.rst
+   groute-3    global route  +14.6      0         +5.6 FF   0          --      55.6% util  route-4.rst
+   route-4     detail route  -86.5      -120.0    -19.6 FF  --         4       55.6% util  route-4.rst
+   eco-1       ECO round 1   -1.0       -1.0      -12.2 FF  --         2       55.8% util  route-4.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
+
+Pass 3 (runs place-3 to eco-2) rebuilt the block from synthesis after the
+RTL change after freeze that run route-3 called for (MBIST compare beside
+each macro), with the corrected grid; it is the first pass routed to a GDS
+and judged by a whole sign-off run (``runs/route-4.rst``,
+``runs/signoff-1.rst``, ``runs/signoff-2.rst``).
 
 Pass 2 (runs place-2 to route-3) rebuilt the flow from synthesis after two
 faults found in run route-2's time: the netlist written back from the layout
