@@ -1,46 +1,22 @@
 # ============================================================================
-# eco.tcl : setup and hold repair on the routed database
+# eco.tcl : one repair round on the routed database
 # ============================================================================
 
+# The round reads ECO_FROM (route, or the previous round) and writes ECO_TO:
+# its database, parasitics, router markers and clock report.
 source flow/backend.tcl
-load_corners $flow_dir/route.odb
+source flow/port_registers.tcl
+source flow/clock_leaves.tcl
+set from $::env(ECO_FROM)
+set to   $::env(ECO_TO)
+load_corners $flow_dir/$from.odb
 set ::clock_tree_built 1
 read_flow_constraints
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/route.spef
+  read_spef -corner $corner $flow_dir/$from.spef
 }
 
 set block [ord::get_db_block]
-
-set_dont_use [get_lib_cells $dont_use_patterns]
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-
-# The same margin as after the tree; a miss is a negative slack.
-set hold_margin 6
-
-report_figures routed
-set slack   [slack_figures]
-set misses  {}
-foreach corner {slow fast} {
-  if {[dict get $slack $corner wns] < 0} { lappend misses "setup at $corner" }
-  if {[dict get $slack $corner hold] < 0} { lappend misses "hold at $corner" }
-}
-
-# ============================================================================
-# Nothing to repair
-# ============================================================================
-
-if {![llength $misses]} {
-  puts "eco: no setup or hold miss at either corner; route.odb copied through"
-  file copy -force $flow_dir/route.odb $flow_dir/eco.odb
-  file copy -force $flow_dir/route.spef $flow_dir/eco.spef
-  exit
-}
-puts "eco: repairing [join $misses {, }]"
-
-# ============================================================================
-# Repair round
-# ============================================================================
 
 # Each instance's master and place, to find what the repair touches
 proc placement_state {} {
@@ -51,8 +27,67 @@ proc placement_state {} {
   return $state
 }
 
-set before [placement_state]
+set_dont_use [get_lib_cells $dont_use_patterns]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+
+# The same margin as after the tree; a miss is a negative slack.
+set hold_margin 6
+
+report_figures $from
+clock_report $from $flow_dir/${from}_clock.rpt
+set slack   [slack_figures]
+set misses  {}
+foreach corner {slow fast} {
+  if {[dict get $slack $corner wns] < 0} { lappend misses "setup at $corner" }
+  if {[dict get $slack $corner hold] < 0} { lappend misses "hold at $corner" }
+}
+
+# ============================================================================
+# Port-path registers
+# ============================================================================
+
+# On the extracted routing, port-path registers more than 40 ps after the
+# mean (10 ps inside the 50 ps limit) get a driver of their own; the nets
+# that this changes are routed again below, with those of the repair.
+set before_split [placement_state]
+set clock_nets [split_late_leaf_drivers clk 40]
+if {[llength $clock_nets]} { lappend misses "late port-path registers" }
+
+# ============================================================================
+# Clock leaf slew
+# ============================================================================
+
+# 55 ps at SS leaves room under the 60 ps that sign-off allows at TT: the
+# worst pin read 76.5 ps at SS here and 70.8 ps at TT in sign-off.
+set leaf_buffers [move_slow_leaf_buffers 55]
+if {[llength $leaf_buffers]} { lappend misses "clock leaf slew" }
+
+# ============================================================================
+# Input buffers
+# ============================================================================
+
+set port_nets [buffer_bare_inputs BUFx2_ASAP7_75t_L {clk pclk scan_en test_mode}]
+if {[llength $port_nets]} { lappend misses "inputs without a buffer" }
+
+# ============================================================================
+# Nothing to repair
+# ============================================================================
+
+if {![llength $misses]} {
+  puts "eco: nothing to repair; $from.odb copied through"
+  file copy -force $flow_dir/$from.odb $flow_dir/$to.odb
+  file copy -force $flow_dir/$from.spef $flow_dir/$to.spef
+  exit
+}
+puts "eco: repairing [join $misses {, }]"
+
+# ============================================================================
+# Repair round
+# ============================================================================
+
+set before $before_split
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_connect
@@ -71,18 +106,85 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires of every net on a new, resized or moved cell are routed again.
+# Wires of every net on a new, resized or moved cell are routed again, and
+# those of the cells beside them in the same and the adjacent rows: the
+# router's pin access of such a neighbour can change with the new cell, and
+# a pin whose old wire no longer fits its access points stopped the first
+# try of this stage with DRT-1231 (u_lock.entry_bucket[219]/SE, on a net
+# that no edit had touched).
 set after   [placement_state]
-set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  lappend changed $inst
+}
+
+proc signal_nets_of {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
     }
   }
+  return $nets
+}
+
+# Cells whose outline lies within one row height of a changed cell's
+proc neighbours_of {changed} {
+  set block  [ord::get_db_block]
+  set row_dy [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows   [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]} continue
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+  set found [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    foreach y [list [expr {[$box yMin] - $row_dy}] [$box yMin] [expr {[$box yMin] + $row_dy}]] {
+      if {![dict exists $rows $y]} continue
+      foreach other [dict get $rows $y] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $row_dy || [$other_box xMin] > [$box xMax] + $row_dy} continue
+        dict set found [$other getName] $other
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+set touched [signal_nets_of $changed]
+foreach net [concat $clock_nets $port_nets] {
+  dict set touched [$net getName] $net
+}
+set neighbours [neighbours_of $changed]
+set near_nets  [signal_nets_of $neighbours]
+puts [format "eco: %d cells new, resized or moved, on %d nets; %d cells beside them, on %d more nets" \
+  [llength $changed] [dict size $touched] [llength $neighbours] \
+  [llength [lmap name [dict keys $near_nets] {expr {[dict exists $touched $name] ? [continue] : $name}}]]]
+set touched [dict merge $near_nets $touched]
+
+# Pins that stopped an earlier try of this round with DRT-1231 (no access
+# point), named by flow/eco_round.sh: every net of those cells and of the
+# cells beside them is routed again too.
+set stopped {}
+if {[info exists ::env(ECO_STOPPED_PINS)]} {
+  # split, not list parsing: the names hold backslashes before brackets
+  foreach pin_name [split [string trim $::env(ECO_STOPPED_PINS)]] {
+    if {$pin_name eq ""} continue
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "ECO_STOPPED_PINS names $pin_name, but there is no instance $inst_name"
+    }
+    lappend stopped $inst
+  }
+  set touched [dict merge [signal_nets_of [concat $stopped [neighbours_of $stopped]]] $touched]
+  puts "eco: [llength $stopped] cells whose pins stopped an earlier try: their nets are routed again"
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -90,28 +192,29 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/${to}_congestion.rpt
+write_db $flow_dir/${to}_placed.odb
 
 set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 detailed_route \
-  -output_drc            $flow_dir/eco_drc.rpt \
+  -output_drc            $flow_dir/${to}_drc.rpt \
   -droute_end_iter       $end_iter \
   -save_guide_updates \
   -verbose               1
 
-set channel    [open $flow_dir/eco_drc.rpt]
+set channel    [open $flow_dir/${to}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 puts "eco detailed route: $violations violations"
-write_db $flow_dir/eco_unchecked.odb
+write_db $flow_dir/${to}_unchecked.odb
 # A first pass may go on with violations (make ... ROUTE_ACCEPT_VIOLATIONS=1),
 # so that the whole sign-off run sees a routed layout; its routing and deck
 # checks then fail.
 if {$violations > 0} {
   if {[info exists ::env(ROUTE_ACCEPT_VIOLATIONS)] && $::env(ROUTE_ACCEPT_VIOLATIONS)} {
-    puts "WARNING: eco detailed route left $violations violations (see $flow_dir/eco_drc.rpt), accepted by ROUTE_ACCEPT_VIOLATIONS"
+    puts "WARNING: eco detailed route left $violations violations (see $flow_dir/${to}_drc.rpt), accepted by ROUTE_ACCEPT_VIOLATIONS"
   } else {
-    error "eco detailed route left $violations violations: see $flow_dir/eco_drc.rpt"
+    error "eco detailed route left $violations violations: see $flow_dir/${to}_drc.rpt"
   }
 }
 
@@ -120,9 +223,10 @@ if {$violations > 0} {
 # ============================================================================
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/eco.spef
+write_spef $flow_dir/$to.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/eco.spef
+  read_spef -corner $corner $flow_dir/$to.spef
 }
-report_figures eco
-file rename -force $flow_dir/eco_unchecked.odb $flow_dir/eco.odb
+report_figures $to
+clock_report $to $flow_dir/${to}_clock.rpt
+file rename -force $flow_dir/${to}_unchecked.odb $flow_dir/$to.odb

@@ -56,6 +56,15 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# Scan ports in the functional mode carry no function; the SDC gives chains
+# 0 to 6 the front end's 0.5 ns and chain 7 (pclk) the APB's 4.5 ns, which
+# also meets the 0.5 ns asked here (an entry binds a whole bus).
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
@@ -77,13 +86,6 @@ modes  = ["func"]
 from   = ["presetn"]
 to     = ["u_apb.u_preset_sync.stage1"]
 reason = "asynchronous assertion of the APB reset into its two-stage synchroniser"
-
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n"]
-to     = ["u_apb.u_core_reset_sync.stage1"]
-reason = "test mode bypasses the core reset synchroniser, so rst_n reaches the APB side's copy of the core reset directly; the tester holds rst_n static while the chains shift"
 
 [[crossing]]
 scheme = "reset"
@@ -108,7 +110,7 @@ reason = "the answer held on clk, read on pclk only under the synchronised ackno
 # power at the peak: the steady state of the throughput run, a sustained copy
 # with a redirect lookup every cycle, between the FIGUREs that the run prints
 [power]
-workload = "workload"
+workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
