@@ -63,6 +63,42 @@ net changed, and every net of the cells beside them (same and adjacent
 rows) is routed again. Without the neighbours, the router stopped with
 DRT-1231 on a pin whose old wire no longer met its access points.
 
+A round starts the incremental global route before its first edit, so that
+every net that an edit makes or changes is routed globally at its end (in
+pass 3 the input buffers were placed before it started, and their eight
+nets were left open). The nets that the previous stage's router marker
+report names, and those of the cells within one row of each marker, are
+routed again. A tree buffer whose leaf buffers all drive late port-path
+registers, so that a copy would change nothing, is fed from the net one
+tree level up instead.
+
+The round also amends the supply grid (``flow/supply_eco.tcl``), by query
+and only where needed, so that a second round finds nothing to do:
+
+* a macro with own M6 pairs and less VDD M7 width over it than the three
+  0.544 um pairs that ``flow/pdn.tcl`` gives a low macro gets those three
+  pairs, joined to its own M6 straps and to the M8 straps above; the signal
+  nets with M7 wires on them or within 0.2 um are routed again. Sign-off
+  run 3 counted 9.5 mW at the bitmap macro (the workload's 5.5 mW from its
+  Liberty plus the 4.0 mW that the limits add), where ``flow/pdn.tcl`` had
+  sized its grid from the specification's 4 mW alone, and read 20.1 mV
+  there (limit 16.8 mV). A scratch analysis of the pass-3 final database,
+  with the instance power of sign-off run 3 and the bump points of
+  ``signoff/power_sources.toml``, read 20.05 mV there as it stood and
+  13.0 mV with the three pairs added; its worst point then moved to the
+  frame macro, at 16.4 mV. The next full pass is to size the macro grids
+  from the same figures in ``flow/pdn.tcl``.
+* the supply via stacks from M2 to M5 within two rail pitches of a marker
+  that names a supply net are taken out. The four M3 shorts of the pass-3
+  routing lay on the pads of one strap pair's stacks in the bottom rows,
+  3.8 um in front of the pin edge of ``u_copy.g_bank[1].u_high``; the rails
+  there are then fed by the strap 9.6 um to the west.
+
+A probe of the pass-3 routing found 151 of the 1,339 port pins on M3 and M5
+within 0.1 um of a full-height M5 supply strap, so that their wires must
+turn aside at once; the pin placement in ``flow/floorplan.tcl`` does not yet
+keep clear of the straps, and this is open.
+
 ``flow/libraries.tcl`` holds what every OpenROAD stage shares: the kit's
 views, the cells that are never placed and the signal layers.
 ``scripts/check_floorplan.tcl`` runs after ``place`` and ``ci-place``.

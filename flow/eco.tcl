@@ -7,6 +7,7 @@
 source flow/backend.tcl
 source flow/port_registers.tcl
 source flow/clock_leaves.tcl
+source flow/supply_eco.tcl
 set from $::env(ECO_FROM)
 set to   $::env(ECO_TO)
 load_corners $flow_dir/$from.odb
@@ -42,6 +43,12 @@ foreach corner {slow fast} {
   if {[dict get $slack $corner hold] < 0} { lappend misses "hold at $corner" }
 }
 
+# The incremental global route starts ahead of every edit: a net that an
+# edit creates or changes after this point is routed at its end. Started
+# after the edits, it left the eight input-buffer nets of the pass-3 second
+# round without a global route, and the detailed router left them open.
+global_route -start_incremental
+
 # ============================================================================
 # Port-path registers
 # ============================================================================
@@ -70,6 +77,20 @@ set port_nets [buffer_bare_inputs BUFx2_ASAP7_75t_L {clk pclk scan_en test_mode}
 if {[llength $port_nets]} { lappend misses "inputs without a buffer" }
 
 # ============================================================================
+# Supply grid
+# ============================================================================
+
+# Own M7 pairs over macros that lack them, and supply via stacks at the
+# previous stage's markers taken out (flow/supply_eco.tcl says why); the
+# grid is checked for connection once the cells are legal again.
+set supply_straps [add_macro_m7_pairs]
+set supply_vias   [clear_supply_vias_at_markers $flow_dir/${from}_drc.rpt]
+if {[llength $supply_straps] || [llength $supply_vias]} {
+  lappend misses "supply grid"
+}
+puts [format "eco: supply grid: %d M7 straps added, %d vias taken out" [llength $supply_straps] [llength $supply_vias]]
+
+# ============================================================================
 # Nothing to repair
 # ============================================================================
 
@@ -86,7 +107,6 @@ puts "eco: repairing [join $misses {, }]"
 # ============================================================================
 
 set before $before_split
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
@@ -105,6 +125,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Every supply shape and cell still reaches the grid, after the grid's own
+# amendments and with the new and moved cells legal
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # Wires of every net on a new, resized or moved cell are routed again, and
 # those of the cells beside them in the same and the adjacent rows: the
@@ -157,6 +182,47 @@ proc neighbours_of {changed} {
   return [dict values $found]
 }
 
+# Signal nets that a router marker report names, and those of the cells
+# within one row height of each marker; a missing report is an error.
+proc marked_nets {report} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set row_dy [[[lindex [$block getRows] 0] getSite] getHeight]
+  set channel [open $report]
+  set text    [read $channel]
+  close $channel
+  set nets    [dict create]
+  set markers 0
+  foreach {all srcs x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    incr markers
+    foreach src [regexp -all -inline {net:\S+} $srcs] {
+      set net [$block findNet [string range $src 4 end]]
+      if {$net eq "NULL"} {
+        error "$report names $src, which the database does not hold"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+    set x_low  [expr {round($x0 * $dbu) - $row_dy}]
+    set y_low  [expr {round($y0 * $dbu) - $row_dy}]
+    set x_high [expr {round($x1 * $dbu) + $row_dy}]
+    set y_high [expr {round($y1 * $dbu) + $row_dy}]
+    set near {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] < $x_low || [$box xMin] > $x_high || [$box yMax] < $y_low || [$box yMin] > $y_high} continue
+      lappend near $inst
+    }
+    set nets [dict merge $nets [signal_nets_of $near]]
+  }
+  if {$markers != [regexp -all -line {^\s*violation type} $text]} {
+    error "$report: [regexp -all -line {^\s*violation type} $text] violations, but $markers parsed"
+  }
+  return [dict create nets $nets markers $markers]
+}
+
 set touched [signal_nets_of $changed]
 foreach net [concat $clock_nets $port_nets] {
   dict set touched [$net getName] $net
@@ -186,6 +252,19 @@ if {[info exists ::env(ECO_STOPPED_PINS)]} {
   set touched [dict merge [signal_nets_of [concat $stopped [neighbours_of $stopped]]] $touched]
   puts "eco: [llength $stopped] cells whose pins stopped an earlier try: their nets are routed again"
 }
+# Nets that the previous stage's router left with a violation (its marker
+# report names them) are routed again, with the nets of the cells beside
+# their markers.
+set marked [marked_nets $flow_dir/${from}_drc.rpt]
+set touched [dict merge [dict get $marked nets] $touched]
+
+# Signal nets with M7 wires on or beside a new supply strap (0.2 um, more
+# than M7's spacing to a wide wire) are routed again.
+set strap_nets [nets_on_layer_within M7 $supply_straps [expr {round(0.2 * [$block getDbUnitsPerMicron])}]]
+set touched [dict merge $strap_nets $touched]
+puts "eco: [dict size $strap_nets] nets with M7 wires on or beside the new supply straps are routed again"
+puts "eco: [dict size [dict get $marked nets]] nets on or beside the [dict get $marked markers] markers of $from are routed again"
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

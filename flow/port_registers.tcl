@@ -58,13 +58,36 @@ proc split_late_leaf_drivers {clock outer_ps} {
     set input  [[$driver findITerm A] getNet]
     set output [[$driver findITerm Y] getNet]
     set all    [llength [lsearch -all -exact [lmap iterm [$output getITerms] {$iterm getIoType}] INPUT]]
+    # A driver whose leaves are all late gains nothing from a copy: it is
+    # fed from the net one tree level up instead, which takes one buffer
+    # and its net out of the path to all of its leaves (u_lock's
+    # front_claim_bucket[20] read +48.9 ps after the pass-3 first round,
+    # where the copy made in that round drove only late leaves).
     if {[dict size $leaves] >= $all} {
-      puts [format "  %s: all %d of its leaves are late (worst register %+.1f ps); a copy would change nothing" \
-        $driver_name $all [dict get $worst $driver_name]]
+      set upper [$input getFirstOutput]
+      if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+        puts [format "  %s: all %d of its leaves are late (worst register %+.1f ps), and no tree buffer drives it" \
+          $driver_name $all [dict get $worst $driver_name]]
+        continue
+      }
+      set upper_net [[[$upper getInst] findITerm A] getNet]
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $upper_net
+      foreach changed [list $input $upper_net] {
+        dict set touched [$changed getName] $changed
+      }
+      puts [format "  %s: all %d of its leaves are late (worst register %+.1f ps); fed from %s, ahead of %s" \
+        $driver_name $all [dict get $worst $driver_name] [$upper_net getName] [[$upper getInst] getName]]
+      incr index
       continue
     }
-    set copy   [odb::dbInst_create $block [$driver getMaster] clkbuf_port_split_$index]
-    set net    [odb::dbNet_create $block clknet_port_split_$index]
+    # a later round numbers its copies on from an earlier round's
+    set number 0
+    while {[$block findInst clkbuf_port_split_$number] ne "NULL" || [$block findNet clknet_port_split_$number] ne "NULL"} {
+      incr number
+    }
+    set copy   [odb::dbInst_create $block [$driver getMaster] clkbuf_port_split_$number]
+    set net    [odb::dbNet_create $block clknet_port_split_$number]
     $net setSigType CLOCK
     [$copy findITerm A] connect $input
     [$copy findITerm Y] connect $net
@@ -82,7 +105,7 @@ proc split_late_leaf_drivers {clock outer_ps} {
       $driver_name [dict size $leaves] [dict get $worst $driver_name] [$copy getName] [$input getName]]
     incr index
   }
-  puts "port registers: $index tree buffers split, [dict size $touched] clock nets changed"
+  puts "port registers: $index tree buffers split or fed from higher up, [dict size $touched] clock nets changed"
   return [dict values $touched]
 }
 
