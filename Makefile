@@ -137,6 +137,6 @@ scan-shift:
 signoff: gds views
 	status=0; \
 	$(MAKE) scan-shift ODB=$(FLOW_DIR)/final.odb || status=1; \
-	$(MAKE) own-checks ODB=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/eco2.spef || status=1; \
+	$(MAKE) own-checks ODB=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/$(ECO_LAST).spef || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status

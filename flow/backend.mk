@@ -67,7 +67,15 @@ $(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_round.sh flow/port_registers.tcl flo
 	@mkdir -p $(LOG_DIR)
 	ECO_LOG=$(LOG_DIR)/eco2.log flow/eco_round.sh $(OPENROAD)
 
-$(FLOW_DIR)/final.odb: flow/final.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco2.odb
+# The final stage reads the last ECO round taken: ECO_LAST. In pass 4 the
+# second round's detailed route did not converge (2,066 violations after
+# seven rounds, against 28,706 after the first; runs/route-5.rst), so it
+# was stopped and the final stage reads the first round. 'make eco2' still
+# runs the second round, and ECO_LAST=eco2 puts it in the chain.
+ECO_LAST ?= eco
+export ECO_LAST
+
+$(FLOW_DIR)/final.odb: flow/final.tcl $(BACKEND_TCL) $(FLOW_DIR)/$(ECO_LAST).odb
 	$(call backend_stage,flow/final.tcl,final)
 
 $(FLOW_DIR)/final.gds: flow/gds.py $(FLOW_DIR)/final.odb

@@ -3,7 +3,8 @@
 # ============================================================================
 
 source flow/backend.tcl
-load_design $flow_dir/eco2.odb
+# the last ECO round taken (flow/backend.mk, ECO_LAST)
+load_design $flow_dir/$::env(ECO_LAST).odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
