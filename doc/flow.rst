@@ -33,7 +33,7 @@ The stages are listed in the following table.
    groute       flow/groute.tcl         groute.odb              global route, repair, antennas
    route        flow/route.tcl          route.odb, route.spef   detailed route, extraction
    eco          flow/eco.tcl            eco.odb, eco.spef       repair round 1 on the routing
-   eco2         flow/eco.tcl            eco2.odb, eco2.spef     repair round 2, from round 1
+   eco2         flow/eco.tcl            eco2.odb, eco2.spef     repair round 2 (ECO_LAST=eco2)
    final        flow/final.tcl          final.odb, final.v      fill, supply check, netlist
    gds          flow/gds.py             final.gds               cells merged by KLayout
    views        flow/views.tcl          views/                  LEF, Liberty SS and FF, SDC
@@ -62,6 +62,12 @@ same round, and every net on a new, resized or moved cell, every clock
 net changed, and every net of the cells beside them (same and adjacent
 rows) is routed again. Without the neighbours, the router stopped with
 DRT-1231 on a pin whose old wire no longer met its access points.
+
+The final stage reads the last round taken, ``ECO_LAST`` in
+``flow/backend.mk`` (``eco`` by default): in pass 4 the second round's
+detailed route stopped converging at about 2,000 violations and was
+stopped (``runs/route-5.rst``), so the chain runs one round; ``make eco2``
+still runs the second, and ``ECO_LAST=eco2`` puts it in the chain.
 
 A round starts the incremental global route before its first edit, so that
 every net that an edit makes or changes is routed globally at its end (in

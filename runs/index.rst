@@ -33,7 +33,16 @@ this file.
    groute-3    global route  +14.6      0         +5.6 FF   0          --      55.6% util  route-4.rst
    route-4     detail route  -86.5      -120.0    -19.6 FF  --         4       55.6% util  route-4.rst
    eco-1       ECO round 1   -1.0       -1.0      -12.2 FF  --         2       55.8% util  route-4.rst
+   eco-2       ECO round 2   +3.1       0         -27.1 FF  --         1       55.9% util  signoff-2.rst
+   eco-3       ECO round 1   +3.3       0         -34.7 FF  --         0       55.8% util  route-5.rst
+   eco-4       ECO round 2   --         --        --        --         2,066   --          route-5.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
+
+Pass 4 (runs eco-3 and eco-4) ran the ECO stage again on the pass-3
+routing with the fixes that sign-off run 3 called for, the supply grid
+amendments among them; round 2 (eco-4) did not converge and was stopped
+after seven routing rounds, and the final stage reads round 1
+(``runs/route-5.rst``, ``runs/signoff-3.rst``).
 
 Pass 3 (runs place-3 to eco-2) rebuilt the block from synthesis after the
 RTL change after freeze that run route-3 called for (MBIST compare beside
