@@ -71,8 +71,13 @@ converge in detailed routing (``runs/route-5.rst`` section 3).
 3. Groups run again after the pending update
 ============================================
 
-See ``signoff/pending`` and section 4 of this file for the outcome of the
-run with ``--only routing,lvs,parasitics,clocks,slack,ir``.
+With the obsolete rows taken out of ``signoff/pending``, ``signoff run
+signoff/sharda_rhe.toml --only routing,lvs,parasitics,clocks,slack,ir -j 8``
+(its own ``--out``) on the same database read: routing PASS (6 of 6), lvs
+PASS (7 of 7), parasitics PASS (3 of 3); slack, ir and clocks OPEN, each
+miss under its pending row (``SIGNOFF PARTIAL``: 3 passed, 3 open). The
+whole run was not repeated after the update, so the recorded verdict of
+run 4 stays ``SIGNOFF FAIL``, 22 passed.
 
 4. Pictures and paths
 =====================
