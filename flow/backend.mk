@@ -57,17 +57,25 @@ $(FLOW_DIR)/route.odb: flow/route.tcl $(BACKEND_TCL) $(FLOW_DIR)/groute.odb
 # Two repair rounds on the routed database, each routed and extracted again
 $(FLOW_DIR)/eco.odb: export ECO_FROM := route
 $(FLOW_DIR)/eco.odb: export ECO_TO   := eco
-$(FLOW_DIR)/eco.odb: flow/eco.tcl flow/eco_round.sh flow/port_registers.tcl flow/clock_leaves.tcl $(BACKEND_TCL) $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco.odb: flow/eco.tcl flow/eco_round.sh flow/port_registers.tcl flow/clock_leaves.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/route.odb
 	@mkdir -p $(LOG_DIR)
 	ECO_LOG=$(LOG_DIR)/eco.log flow/eco_round.sh $(OPENROAD)
 
 $(FLOW_DIR)/eco2.odb: export ECO_FROM := eco
 $(FLOW_DIR)/eco2.odb: export ECO_TO   := eco2
-$(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_round.sh flow/port_registers.tcl flow/clock_leaves.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_round.sh flow/port_registers.tcl flow/clock_leaves.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco.odb
 	@mkdir -p $(LOG_DIR)
 	ECO_LOG=$(LOG_DIR)/eco2.log flow/eco_round.sh $(OPENROAD)
 
-$(FLOW_DIR)/final.odb: flow/final.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco2.odb
+# The final stage reads the last ECO round taken: ECO_LAST. In pass 4 the
+# second round's detailed route did not converge (2,066 violations after
+# seven rounds, against 28,706 after the first; runs/route-5.rst), so it
+# was stopped and the final stage reads the first round. 'make eco2' still
+# runs the second round, and ECO_LAST=eco2 puts it in the chain.
+ECO_LAST ?= eco
+export ECO_LAST
+
+$(FLOW_DIR)/final.odb: flow/final.tcl $(BACKEND_TCL) $(FLOW_DIR)/$(ECO_LAST).odb
 	$(call backend_stage,flow/final.tcl,final)
 
 $(FLOW_DIR)/final.gds: flow/gds.py $(FLOW_DIR)/final.odb
