@@ -61,7 +61,7 @@ $(FLOW_DIR)/floorplan.odb: flow/floorplan.tcl flow/libraries.tcl $(FLOW_DIR)/syn
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log; exit $${PIPESTATUS[0]}
 
-$(FLOW_DIR)/pdn.odb: flow/pdn.tcl flow/libraries.tcl $(FLOW_DIR)/floorplan.odb
+$(FLOW_DIR)/pdn.odb: flow/pdn.tcl flow/supply_eco.tcl flow/libraries.tcl $(FLOW_DIR)/floorplan.odb
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/pdn.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/scan.odb: flow/scan.tcl flow/libraries.tcl $(FLOW_DIR)/pdn.odb

@@ -48,7 +48,7 @@ $(FLOW_DIR)/stitched.odb: flow/stitch.tcl $(BACKEND_TCL) $(PLACED_ODB) $(SDC_FUN
 $(FLOW_DIR)/cts.odb: flow/cts.tcl $(BACKEND_TCL) $(FLOW_DIR)/stitched.odb $(SDC_FUNC) $(LIB_LVT_FF) $(LIB_SLVT_FF)
 	$(call backend_stage,flow/cts.tcl,cts)
 
-$(FLOW_DIR)/groute.odb: flow/groute.tcl $(BACKEND_TCL) $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/groute.odb: flow/groute.tcl flow/port_registers.tcl flow/clock_leaves.tcl $(BACKEND_TCL) $(FLOW_DIR)/cts.odb
 	$(call backend_stage,flow/groute.tcl,groute)
 
 $(FLOW_DIR)/route.odb: flow/route.tcl $(BACKEND_TCL) $(FLOW_DIR)/groute.odb

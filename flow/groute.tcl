@@ -3,6 +3,8 @@
 # ============================================================================
 
 source flow/backend.tcl
+source flow/port_registers.tcl
+source flow/clock_leaves.tcl
 load_corners $flow_dir/cts.odb
 set ::clock_tree_built 1
 read_flow_constraints
@@ -59,14 +61,31 @@ path_reports global
 # with the 6 ps margin used after the tree (cts.tcl). The changed nets are
 # routed again incrementally; detailed placement legalises the new and
 # resized cells in between.
+#
+# Ahead of the repair, the clock and port edits that the ECO round used to
+# make on the extracted routing (flow/port_registers.tcl,
+# flow/clock_leaves.tcl): port-path registers more than 40 ps after the
+# mean get a tree buffer of their own, leaf buffers with a register clock
+# pin over 55 ps at SS move to the middle of their registers, and inputs
+# without a buffer get one. In pass 4 the ECO round moved 38 leaf buffers
+# and then repaired hold on the parasitics from before the moves, and
+# sign-off run 4 read -34.7 ps of hold at FF on their registers. Made here,
+# the repair below and the detailed route see the clock as it will be; the
+# ECO round makes them again only where the extracted routing calls for it.
 set hold_margin 6
 global_route -start_incremental
+set clock_nets   [split_late_leaf_drivers clk 40]
+set leaf_buffers [move_slow_leaf_buffers 55]
+set port_nets    [buffer_bare_inputs BUFx2_ASAP7_75t_L {clk pclk scan_en test_mode}]
+puts [format "groute: %d clock nets changed for port-path registers, %d leaf buffers moved, %d input nets buffered" \
+  [llength $clock_nets] [llength $leaf_buffers] [llength $port_nets]]
 repair_design
 global_connect
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $flow_dir/groute_congestion_design.rpt
 estimate_parasitics -global_routing
 report_figures design
+clock_report design $flow_dir/groute_design_clock.rpt
 
 global_route -start_incremental
 repair_timing -setup -repair_tns 100

@@ -381,6 +381,17 @@ foreach master_name $macro_masters {
 
 pdngen
 
+# Own M7 pairs over each macro that has own M6 pairs and less VDD M7 over it
+# than a low macro gets (flow/supply_eco.tcl, amendment 1). The specification's
+# macro power above sizes the macro grids; sign-off draws more at the bitmap
+# macro (its Liberty's workload power and the limits' figure together, 9.5 mW
+# against 4 mW), and run 3 read 20.1 mV there without these pairs. Made here,
+# the pairs are in place before the signal routing, and the ECO round finds
+# none left to add.
+source flow/supply_eco.tcl
+set own_m7_straps [add_macro_m7_pairs]
+puts "macro grids: [llength $own_m7_straps] own M7 straps added by add_macro_m7_pairs"
+
 # ============================================================================
 # What was built
 # ============================================================================

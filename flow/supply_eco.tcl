@@ -5,7 +5,9 @@
 # Two amendments that the pass-3 routing and sign-off asked for, made in the
 # ECO round so that the signal nets in their way are routed again with the
 # round's own edits. Both find what they change by query, and both are
-# idempotent: a second round finds nothing left to do.
+# idempotent: a second round finds nothing left to do. Since pass 5,
+# pdn.tcl makes amendment 1 when it builds the grid, so that the ECO round
+# finds those pairs in place.
 #
 # 1. Own M7 pairs over a macro whose own M6 pairs reach M7 through less
 #    strap width than pdn.tcl gives a low macro of its own. Sign-off run 3
