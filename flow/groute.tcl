@@ -72,20 +72,32 @@ path_reports global
 # sign-off run 4 read -34.7 ps of hold at FF on their registers. Made here,
 # the repair below and the detailed route see the clock as it will be; the
 # ECO round makes them again only where the extracted routing calls for it.
+#
+# The input buffers come first: insert_buffer refuses to start (EST-0104,
+# inconsistent parasitics state) once the clock edits, made on the database
+# directly, have left nets without parasitics. The edited nets are routed
+# globally and the parasitics estimated again before the repair.
 set hold_margin 6
 global_route -start_incremental
+set port_nets    [buffer_bare_inputs BUFx2_ASAP7_75t_L {clk pclk scan_en test_mode}]
 set clock_nets   [split_late_leaf_drivers clk 40]
 set leaf_buffers [move_slow_leaf_buffers 55]
-set port_nets    [buffer_bare_inputs BUFx2_ASAP7_75t_L {clk pclk scan_en test_mode}]
 puts [format "groute: %d clock nets changed for port-path registers, %d leaf buffers moved, %d input nets buffered" \
   [llength $clock_nets] [llength $leaf_buffers] [llength $port_nets]]
+global_connect
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $flow_dir/groute_congestion_clock.rpt
+estimate_parasitics -global_routing
+report_figures clock
+clock_report clock $flow_dir/groute_clock_clock.rpt
+
+global_route -start_incremental
 repair_design
 global_connect
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $flow_dir/groute_congestion_design.rpt
 estimate_parasitics -global_routing
 report_figures design
-clock_report design $flow_dir/groute_design_clock.rpt
 
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
