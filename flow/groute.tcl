@@ -27,6 +27,37 @@ proc path_reports {tag} {
 }
 
 # ============================================================================
+# Clock edits ahead of the global route
+# ============================================================================
+
+# The clock edits that the ECO round used to make on the extracted routing:
+# port-path registers more than 40 ps after the mean get a tree buffer of
+# their own (flow/port_registers.tcl), and leaf buffers with a register
+# clock pin over 55 ps at SS move to the middle of their registers
+# (flow/clock_leaves.tcl). In pass 4 the ECO round moved 38 leaf buffers
+# and then repaired hold on the parasitics from before the moves, and
+# sign-off run 4 read -34.7 ps of hold at FF on their registers. Made here,
+# on placement parasitics, the global route, the repair below and the
+# detailed route see the clock as it will be; the ECO round makes them
+# again only where the extracted routing still calls for it.
+#
+# They come before the global route, not after it: after edits made on the
+# database directly inside an incremental global route, repair_design
+# refused to start (EST-0104, inconsistent parasitics state), even after
+# the parasitics were estimated again. The input buffers stay in the ECO
+# round: here insert_buffer crashed in the detailed placer's legal-position
+# search (Opendp::pointOffMacro, signal 8).
+estimate_parasitics -placement
+set clock_nets   [split_late_leaf_drivers clk 40]
+set leaf_buffers [move_slow_leaf_buffers 55]
+puts [format "groute: %d clock nets changed for port-path registers, %d leaf buffers moved" \
+  [llength $clock_nets] [llength $leaf_buffers]]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+clock_report clock $flow_dir/groute_clock.rpt
+
+# ============================================================================
 # Global route
 # ============================================================================
 
@@ -61,37 +92,7 @@ path_reports global
 # with the 6 ps margin used after the tree (cts.tcl). The changed nets are
 # routed again incrementally; detailed placement legalises the new and
 # resized cells in between.
-#
-# Ahead of the repair, the clock edits that the ECO round used to make on
-# the extracted routing: port-path registers more than 40 ps after the mean
-# get a tree buffer of their own (flow/port_registers.tcl), and leaf buffers
-# with a register clock pin over 55 ps at SS move to the middle of their
-# registers (flow/clock_leaves.tcl). In pass 4 the ECO round moved 38 leaf
-# buffers and then repaired hold on the parasitics from before the moves,
-# and sign-off run 4 read -34.7 ps of hold at FF on their registers. Made
-# here, the repair below and the detailed route see the clock as it will
-# be; the ECO round makes them again only where the extracted routing calls
-# for it. The edited nets are routed globally and the parasitics estimated
-# again before the repair, since repair_design refuses to start (EST-0104,
-# inconsistent parasitics state) after edits made on the database directly.
-#
-# The input buffers (buffer_bare_inputs) stay in the ECO round: here
-# insert_buffer crashed in the detailed placer's legal-position search
-# (Opendp::pointOffMacro, signal 8) before any detailed placement had run
-# in the session.
 set hold_margin 6
-global_route -start_incremental
-set clock_nets   [split_late_leaf_drivers clk 40]
-set leaf_buffers [move_slow_leaf_buffers 55]
-puts [format "groute: %d clock nets changed for port-path registers, %d leaf buffers moved" \
-  [llength $clock_nets] [llength $leaf_buffers]]
-global_connect
-detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $flow_dir/groute_congestion_clock.rpt
-estimate_parasitics -global_routing
-report_figures clock
-clock_report clock $flow_dir/groute_clock_clock.rpt
-
 global_route -start_incremental
 repair_design
 global_connect
