@@ -46,6 +46,18 @@ slack at both corners is above -50 ps. Each Liberty view is written in an
 OpenROAD session that loads only its own corner, since with both loaded the
 fast view takes the slow clock-to-output delays.
 
+``flow/groute.tcl`` makes the clock edits of ``flow/port_registers.tcl``
+and ``flow/clock_leaves.tcl`` (below) on placement parasitics before its
+global route, so that the route, the repair on its parasitics and the
+detailed route all see the clock as it will be. Until pass 4 only the ECO
+round made them, after the routing, and repaired hold on the parasitics
+from before its leaf moves: sign-off run 4 read -34.7 ps of hold at FF on
+the moved leaves' registers. Made after the global route instead, inside
+its incremental mode, they left ``repair_design`` refusing to start
+(EST-0104, inconsistent parasitics state); the input buffers stay in the
+ECO round, since ``insert_buffer`` crashed in the global-route stage
+(``Opendp::pointOffMacro``, signal 8).
+
 ``flow/eco.tcl`` works on the extracted routing, in two rounds, each routed
 and extracted again (``flow/eco_round.sh`` runs a round and tries it again
 if the router stops with DRT-1231). A round moves clock leaf buffers that
@@ -79,7 +91,9 @@ registers, so that a copy would change nothing, is fed from the net one
 tree level up instead.
 
 The round also amends the supply grid (``flow/supply_eco.tcl``), by query
-and only where needed, so that a second round finds nothing to do:
+and only where needed, so that a second round finds nothing to do. Since
+pass 5, ``flow/pdn.tcl`` makes the first amendment when it builds the grid,
+and the round finds the pairs in place:
 
 * a macro with own M6 pairs and less VDD M7 width over it than the three
   0.544 um pairs that ``flow/pdn.tcl`` gives a low macro gets those three
@@ -92,8 +106,8 @@ and only where needed, so that a second round finds nothing to do:
   with the instance power of sign-off run 3 and the bump points of
   ``signoff/power_sources.toml``, read 20.05 mV there as it stood and
   13.0 mV with the three pairs added; its worst point then moved to the
-  frame macro, at 16.4 mV. The next full pass is to size the macro grids
-  from the same figures in ``flow/pdn.tcl``.
+  frame macro, at 16.4 mV. ``flow/pdn.tcl`` still sizes the macro grids
+  from the specification's figures and then adds these pairs.
 * the supply via stacks from M2 to M5 within two rail pitches of a marker
   that names a supply net are taken out. The four M3 shorts of the pass-3
   routing lay on the pads of one strap pair's stacks in the bottom rows,

@@ -41,6 +41,15 @@ proc path_reports {tag} {
 # detailed route see the clock as it will be; the ECO round makes them
 # again only where the extracted routing still calls for it.
 #
+# The estimate here takes the platform's wire RC for clock nets (about
+# 51 ohm/um), not the M5 figure that cts.tcl sets for building the tree,
+# so it reads the long leaf wires pessimistically: on the pass-5 database
+# it found 421 register clock pins over 55 ps on 47 leaf buffers, where
+# global-route parasitics read 6 pins on one buffer, and the extracted
+# pass-3 routing called for 38 buffers in the pass-4 ECO round. The
+# buffers it moves are those that the tree builder left 40 to 65 um from
+# their registers (u_trk.g_slot[*].frame, as in pass 4).
+#
 # They come before the global route, not after it: after edits made on the
 # database directly inside an incremental global route, repair_design
 # refused to start (EST-0104, inconsistent parasitics state), even after
