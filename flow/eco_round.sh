@@ -9,13 +9,16 @@
 # destroyed as well (ECO_STOPPED_PINS, which may also be given from the
 # start), up to three tries. Any other
 # failure ends the stage.
-# Usage: flow/eco_round.sh OPENROAD_COMMAND... (the log goes to $ECO_LOG)
+# Usage: flow/eco_round.sh OPENROAD_COMMAND... (the log goes to $ECO_LOG;
+# ECO_SCRIPT names the round's script, flow/eco.tcl unless given)
 
 set -u
 log=$ECO_LOG
+# the round's script: the repair round, or the hold round at one corner
+script=${ECO_SCRIPT:-flow/eco.tcl}
 export ECO_STOPPED_PINS="${ECO_STOPPED_PINS:-}"
 for try in 1 2 3; do
-  "$@" flow/eco.tcl 2>&1 | tee "$log"
+  "$@" "$script" 2>&1 | tee "$log"
   status=${PIPESTATUS[0]}
   if [ "$status" -eq 0 ]; then
     exit 0
