@@ -33,6 +33,7 @@ The stages are listed in the following table.
    groute       flow/groute.tcl         groute.odb              global route, repair, antennas
    route        flow/route.tcl          route.odb, route.spef   detailed route, extraction
    eco          flow/eco.tcl            eco.odb, eco.spef       repair round 1 on the routing
+   eco_hold     flow/eco_hold.tcl       eco_hold.odb, .spef     hold round at FF alone
    eco2         flow/eco.tcl            eco2.odb, eco2.spef     repair round 2 (ECO_LAST=eco2)
    final        flow/final.tcl          final.odb, final.v      fill, supply check, netlist
    gds          flow/gds.py             final.gds               cells merged by KLayout
@@ -80,6 +81,24 @@ The final stage reads the last round taken, ``ECO_LAST`` in
 detailed route stopped converging at about 2,000 violations and was
 stopped (``runs/route-5.rst``), so the chain runs one round; ``make eco2``
 still runs the second, and ``ECO_LAST=eco2`` puts it in the chain.
+Likewise ``make eco_hold`` runs the hold round below on the first round,
+and ``ECO_LAST=eco_hold`` puts it in the chain.
+
+``flow/eco_hold.tcl`` is a hold round at the fast corner alone. The port
+budgets of ``constraints/func.sdc`` count from the register nearest the
+mean clock arrival (``at_mean_arrival``). Sign-off times one corner at a
+time and chooses that register for each corner; a session with both
+corners loaded chooses one register for both. In pass 5 the ECO round
+read +3.3 ps of hold at FF, while sign-off run 5 read -4.2 ps on 25
+input-port paths (``runs/signoff-4.rst``), and a session with the fast
+corner alone read -3.2 ps on 18. The round loads that corner alone,
+repairs hold with the 6 ps margin, and routes the changed nets and those
+of the cells beside them again, but not the neighbours' clock nets: its
+first try routed those too and read -6.4 ps of hold at FF on 46
+endpoints afterwards, the worst on a register path with 78 ps between its
+launch and capture clocks
+(``runs/route-6.rst`` section 4). Setup is not judged in that session; the
+sign-off run judges it on the result.
 
 A round starts the incremental global route before its first edit, so that
 every net that an edit makes or changes is routed globally at its end (in

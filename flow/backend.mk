@@ -82,9 +82,11 @@ $(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_nets.tcl flow/eco_round.sh flow/port
 # was stopped and the final stage reads the first round. 'make eco2' still
 # runs the second round, and ECO_LAST=eco2 puts it in the chain.
 #
-# Since pass 5 the chain ends with the hold round at the fast corner alone
-# (eco_hold), which copies its input through when hold is met there.
-ECO_LAST ?= eco_hold
+# The hold round at the fast corner alone (eco_hold, flow/eco_hold.tcl)
+# copies its input through when hold is met there; its first try in pass 5
+# left hold at FF worse than it found it (runs/route-6.rst), so the chain
+# still ends with the ECO round, and ECO_LAST=eco_hold puts it in.
+ECO_LAST ?= eco
 export ECO_LAST
 
 $(FLOW_DIR)/final.odb: flow/final.tcl $(BACKEND_TCL) $(FLOW_DIR)/$(ECO_LAST).odb

@@ -85,7 +85,11 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Wires of every net on a new or moved cell, and of the cells beside them,
-# are routed again (eco.tcl says why the neighbours too).
+# are routed again (eco.tcl says why the neighbours too), except the
+# neighbours' clock nets: the first try of this round routed those again
+# as well and read -6.4 ps of hold at FF afterwards (46 endpoints, where
+# the round began with 18), the worst on a register path with 78 ps
+# between its launch and capture clocks.
 set after   [placement_state]
 set changed {}
 foreach inst [$block getInsts] {
@@ -95,7 +99,13 @@ foreach inst [$block getInsts] {
 }
 set touched    [signal_nets_of $changed]
 set neighbours [neighbours_of $changed]
-set touched    [dict merge [signal_nets_of $neighbours] $touched]
+set near       [signal_nets_of $neighbours]
+foreach name [dict keys $near] {
+  if {[[dict get $near $name] getSigType] eq "CLOCK" && ![dict exists $touched $name]} {
+    dict unset near $name
+  }
+}
+set touched    [dict merge $near $touched]
 if {[info exists ::env(ECO_STOPPED_PINS)]} {
   set stopped {}
   foreach pin_name [split [string trim $::env(ECO_STOPPED_PINS)]] {

@@ -36,7 +36,21 @@ this file.
    eco-2       ECO round 2   +3.1       0         -27.1 FF  --         1       55.9% util  signoff-2.rst
    eco-3       ECO round 1   +3.3       0         -34.7 FF  --         0       55.8% util  route-5.rst
    eco-4       ECO round 2   --         --        --        --         2,066   --          route-5.rst
+   place-5     placement     --         --        not run   not run    --      56,243      route-6.rst
+   cts-5       clock tree    +5.6       0         -33.6 FF  not run    --      73,353      route-6.rst
+   groute-5    global route  +8.0       0         +5.8 FF   0          --      55.4% util  route-6.rst
+   route-5     detail route  -39.5      -80.8     -25.1 SS  --         0       55.4% util  route-6.rst
+   eco-5       ECO round     +1.5       0         +3.3 FF   --         0       55.5% util  route-6.rst
+   hold-5a     FF hold       --         --        -6.4 FF   --         0       --          route-6.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
+
+Pass 5 (runs place-5 to hold-5a) rebuilt the block from synthesis on a
+new machine, with the macros' own M7 pairs made in the grid stage and the
+clock edits made before the global route; the ECO round found nothing to
+do on the clock or the grid, and sign-off run 5 failed only on hold at FF
+(-4.2 ps on 25 input-port paths; ``runs/route-6.rst``,
+``runs/signoff-4.rst``). Run hold-5a is the first try of the hold round
+at the fast corner alone (``flow/eco_hold.tcl``), figures at FF alone.
 
 Pass 4 (runs eco-3 and eco-4) ran the ECO stage again on the pass-3
 routing with the fixes that sign-off run 3 called for, the supply grid
