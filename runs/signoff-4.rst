@@ -58,6 +58,12 @@ register chosen for both and read +3.3 ps (``runs/route-6.rst`` section 4).
 The worst setup path at SS (+1.5 ps) runs from ``u_trk.post_slot[1]`` to
 ``cpl_trk_data[50]``.
 
+With the hold row in ``signoff/pending``, ``signoff run
+signoff/sharda_rhe.toml --only slack -j 3`` (its own ``--out``) on the
+same database read slack OPEN, both misses under the row (``SIGNOFF
+PARTIAL``). The whole run was not repeated after the update, so the
+recorded verdict of run 5 stays ``SIGNOFF FAIL``, 27 passed.
+
 3. Pictures and paths
 =====================
 
