@@ -95,10 +95,11 @@ corner alone read -3.2 ps on 18. The round loads that corner alone,
 repairs hold with the 6 ps margin, and routes the changed nets and those
 of the cells beside them again, but not the neighbours' clock nets: its
 first try routed those too and read -6.4 ps of hold at FF on 46
-endpoints afterwards, the worst on a register path with 78 ps between its
-launch and capture clocks
-(``runs/route-6.rst`` section 4). Setup is not judged in that session; the
-sign-off run judges it on the result.
+endpoints afterwards. The second, without them, read -5.8 ps on 38: both
+left new misses on register paths into ``dram_wr_data[*]`` that the
+repair did not touch, for a reason not found (``runs/route-6.rst``
+section 4), so the round is not in the chain. Setup is not judged in that
+session.
 
 A round starts the incremental global route before its first edit, so that
 every net that an edit makes or changes is routed globally at its end (in

@@ -83,8 +83,8 @@ $(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_nets.tcl flow/eco_round.sh flow/port
 # runs the second round, and ECO_LAST=eco2 puts it in the chain.
 #
 # The hold round at the fast corner alone (eco_hold, flow/eco_hold.tcl)
-# copies its input through when hold is met there; its first try in pass 5
-# left hold at FF worse than it found it (runs/route-6.rst), so the chain
+# copies its input through when hold is met there; both of its tries in
+# pass 5 left hold at FF worse than they found it (runs/route-6.rst), so the chain
 # still ends with the ECO round, and ECO_LAST=eco_hold puts it in.
 ECO_LAST ?= eco
 export ECO_LAST

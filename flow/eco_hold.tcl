@@ -89,7 +89,9 @@ check_power_grid -net VSS
 # neighbours' clock nets: the first try of this round routed those again
 # as well and read -6.4 ps of hold at FF afterwards (46 endpoints, where
 # the round began with 18), the worst on a register path with 78 ps
-# between its launch and capture clocks.
+# between its launch and capture clocks. The second try, with them left
+# as they were, still read -5.8 ps on 38 endpoints (runs/route-6.rst), so
+# the clock nets were not the cause, and the round stays out of the chain.
 set after   [placement_state]
 set changed {}
 foreach inst [$block getInsts] {

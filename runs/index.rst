@@ -42,6 +42,7 @@ this file.
    route-5     detail route  -39.5      -80.8     -25.1 SS  --         0       55.4% util  route-6.rst
    eco-5       ECO round     +1.5       0         +3.3 FF   --         0       55.5% util  route-6.rst
    hold-5a     FF hold       --         --        -6.4 FF   --         0       --          route-6.rst
+   hold-5b     FF hold       --         --        -5.8 FF   --         0       --          route-6.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
 
 Pass 5 (runs place-5 to hold-5a) rebuilt the block from synthesis on a
@@ -49,8 +50,10 @@ new machine, with the macros' own M7 pairs made in the grid stage and the
 clock edits made before the global route; the ECO round found nothing to
 do on the clock or the grid, and sign-off run 5 failed only on hold at FF
 (-4.2 ps on 25 input-port paths; ``runs/route-6.rst``,
-``runs/signoff-4.rst``). Run hold-5a is the first try of the hold round
-at the fast corner alone (``flow/eco_hold.tcl``), figures at FF alone.
+``runs/signoff-4.rst``). Runs hold-5a and hold-5b are two tries of the
+hold round at the fast corner alone (``flow/eco_hold.tcl``), figures at
+FF alone; both ended worse than they began (-3.2 ps), and the chain ends
+with the ECO round.
 
 Pass 4 (runs eco-3 and eco-4) ran the ECO stage again on the pass-3
 routing with the fixes that sign-off run 3 called for, the supply grid

@@ -117,11 +117,19 @@ worst path, ``cwr_data[219]`` to ``dram_wr_data[219]``, is a register
 path with 78 ps between its launch clock (173.8 ps) and its capture clock
 (252.2 ps). The round had also routed the clock nets of the cells beside
 its edits again, which can change the arrival at every register on them;
-that is the likely cause, not shown. A second try leaves those clock nets
-as they were; this record was written while it ran, and the
-chain ends with the ECO round (``ECO_LAST=eco``) until a sign-off run
-shows a hold round that helps. The first try's database and log are not
-kept in the repository.
+that was the first guess. The second try (run hold-5b) left those clock
+nets as they were: the same 35 hold buffers, 2,152 nets routed again
+(with ``bwr_data[62]``'s cell given from the start), 8,623 violations
+after the first round and none after round 33, in about 70 minutes. It
+read -5.8 ps on 38 endpoints at FF, the worst from
+``u_dram.wr_skid_data[242]`` to ``dram_wr_data[242]`` (launch clock
+185.3 ps, capture 251.4 ps), with ``cwr_data[149]`` to
+``dram_wr_data[149]`` next. So the clock nets were not the cause: both
+tries leave new misses on the register paths into ``dram_wr_data[*]``,
+which the round's repair did not touch, and why is not found. The chain
+ends with the ECO round (``ECO_LAST=eco``), and neither try's database
+went to sign-off; their databases and logs are not kept in the
+repository.
 
 5. Pictures
 ===========
