@@ -22,14 +22,13 @@ GDS_ALLOW_EMPTY := fake.*
 
 export LIB_LVT_FF LIB_SLVT_FF PLACED_ODB VIEWS_DIR GDS_CELLS GDS_MACROS GDS_ALLOW_EMPTY
 
-.PHONY: stitch cts groute route eco eco_hold eco2 final gds views check-lef
+.PHONY: stitch cts groute route eco eco2 final gds views check-lef
 
 stitch: $(FLOW_DIR)/stitched.odb
 cts:    $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route:  $(FLOW_DIR)/route.odb
 eco:    $(FLOW_DIR)/eco.odb
-eco_hold: $(FLOW_DIR)/eco_hold.odb
 eco2:   $(FLOW_DIR)/eco2.odb
 final:  $(FLOW_DIR)/final.odb
 gds:    $(FLOW_DIR)/final.gds
@@ -58,21 +57,13 @@ $(FLOW_DIR)/route.odb: flow/route.tcl $(BACKEND_TCL) $(FLOW_DIR)/groute.odb
 # Two repair rounds on the routed database, each routed and extracted again
 $(FLOW_DIR)/eco.odb: export ECO_FROM := route
 $(FLOW_DIR)/eco.odb: export ECO_TO   := eco
-$(FLOW_DIR)/eco.odb: flow/eco.tcl flow/eco_nets.tcl flow/eco_round.sh flow/port_registers.tcl flow/clock_leaves.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco.odb: flow/eco.tcl flow/eco_nets.tcl flow/port_budgets.tcl flow/eco_round.sh flow/port_registers.tcl flow/clock_leaves.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/route.odb
 	@mkdir -p $(LOG_DIR)
 	ECO_LOG=$(LOG_DIR)/eco.log flow/eco_round.sh $(OPENROAD)
 
-# Hold at the fast corner alone, as sign-off times it (flow/eco_hold.tcl)
-$(FLOW_DIR)/eco_hold.odb: export ECO_FROM   := eco
-$(FLOW_DIR)/eco_hold.odb: export ECO_TO     := eco_hold
-$(FLOW_DIR)/eco_hold.odb: export ECO_SCRIPT := flow/eco_hold.tcl
-$(FLOW_DIR)/eco_hold.odb: flow/eco_hold.tcl flow/eco_nets.tcl flow/eco_round.sh $(BACKEND_TCL) $(FLOW_DIR)/eco.odb
-	@mkdir -p $(LOG_DIR)
-	ECO_LOG=$(LOG_DIR)/eco_hold.log flow/eco_round.sh $(OPENROAD)
-
 $(FLOW_DIR)/eco2.odb: export ECO_FROM := eco
 $(FLOW_DIR)/eco2.odb: export ECO_TO   := eco2
-$(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_nets.tcl flow/eco_round.sh flow/port_registers.tcl flow/clock_leaves.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_nets.tcl flow/port_budgets.tcl flow/eco_round.sh flow/port_registers.tcl flow/clock_leaves.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco.odb
 	@mkdir -p $(LOG_DIR)
 	ECO_LOG=$(LOG_DIR)/eco2.log flow/eco_round.sh $(OPENROAD)
 
@@ -81,11 +72,7 @@ $(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_nets.tcl flow/eco_round.sh flow/port
 # seven rounds, against 28,706 after the first; runs/route-5.rst), so it
 # was stopped and the final stage reads the first round. 'make eco2' still
 # runs the second round, and ECO_LAST=eco2 puts it in the chain.
-#
-# The hold round at the fast corner alone (eco_hold, flow/eco_hold.tcl)
-# copies its input through when hold is met there; both of its tries in
-# pass 5 left hold at FF worse than they found it (runs/route-6.rst), so the chain
-# still ends with the ECO round, and ECO_LAST=eco_hold puts it in.
+
 ECO_LAST ?= eco
 export ECO_LAST
 
@@ -108,7 +95,7 @@ check-lef: $(VIEWS_DIR)/$(TOP).lef scripts/check_lef.py
 
 # A back-end stage is run again by removing its output and those after it,
 # e.g. 'make clean-backend-route route'.
-BACKEND_STAGES := stitched.odb cts.odb groute.odb route.odb eco.odb eco_hold.odb eco2.odb final.odb final.gds
+BACKEND_STAGES := stitched.odb cts.odb groute.odb route.odb eco.odb eco2.odb final.odb final.gds
 clean-backend-%:
 	rm -f $(wordlist $(shell echo $(BACKEND_STAGES) | tr ' ' '\n' | grep -n "^$*\." | cut -d: -f1),99,$(addprefix $(FLOW_DIR)/,$(BACKEND_STAGES)))
 

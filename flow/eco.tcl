@@ -9,14 +9,28 @@ source flow/port_registers.tcl
 source flow/clock_leaves.tcl
 source flow/supply_eco.tcl
 source flow/eco_nets.tcl
+source flow/port_budgets.tcl
 set from $::env(ECO_FROM)
 set to   $::env(ECO_TO)
 load_corners $flow_dir/$from.odb
 set ::clock_tree_built 1
+
+# The SPEF is read ahead of the SDC, so that at_mean_arrival picks its
+# register on the extracted clock arrivals rather than on estimates (on
+# the pass-5 ECO database the estimates picked alloc_id[0], 17.9 ps after
+# the extracted SS mean), and read again after it, since the SDC's
+# set_load is timed only once the SPEF is read again.
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/$from.spef
+}
 read_flow_constraints
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/$from.spef
 }
+
+# Port budgets also count from the register that each corner alone would
+# take, as in sign-off (flow/port_budgets.tcl).
+add_corner_budgets {slow fast} $flow_dir/${to}_session.sdc
 
 set block [ord::get_db_block]
 
@@ -145,8 +159,19 @@ set touched [signal_nets_of $changed]
 foreach net [concat $clock_nets $port_nets] {
   dict set touched [$net getName] $net
 }
+# The neighbours' clock nets are left as they are routed: the pass-6 first
+# try routed them again with the rest, and the net
+# clknet_4_1__leaf_clk_regs came back longer, so that the leaf buffer
+# clkbuf_leaf_187_clk_regs, 50.3 ps from it before, took 70.4 ps, and
+# cbeat_data[35] and its neighbours were clocked 20 ps later at FF
+# (hold -16.3 ps at FF, setup -4.6 ps at SS after the round;
+# runs/route-7.rst section 2). A changed cell's own clock net is still
+# routed again.
 set neighbours [neighbours_of $changed]
-set near_nets  [signal_nets_of $neighbours]
+set near_all   [signal_nets_of $neighbours]
+set near_nets  [without_clock_nets $near_all]
+puts [format "eco: %d clock nets of the cells beside the edits left as they are" \
+  [expr {[dict size $near_all] - [dict size $near_nets]}]]
 puts [format "eco: %d cells new, resized or moved, on %d nets; %d cells beside them, on %d more nets" \
   [llength $changed] [dict size $touched] [llength $neighbours] \
   [llength [lmap name [dict keys $near_nets] {expr {[dict exists $touched $name] ? [continue] : $name}}]]]
@@ -167,7 +192,7 @@ if {[info exists ::env(ECO_STOPPED_PINS)]} {
     }
     lappend stopped $inst
   }
-  set touched [dict merge [signal_nets_of [concat $stopped [neighbours_of $stopped]]] $touched]
+  set touched [dict merge [signal_nets_of $stopped] [without_clock_nets [signal_nets_of [neighbours_of $stopped]]] $touched]
   puts "eco: [llength $stopped] cells whose pins stopped an earlier try: their nets are routed again"
 }
 # Nets that the previous stage's router left with a violation (its marker

@@ -2,8 +2,7 @@
 # eco_nets.tcl : what an ECO round changed, and the nets to route again
 # ============================================================================
 
-# Shared by the repair round (eco.tcl) and the hold round at one corner
-# (eco_hold.tcl).
+# Used by the repair round (eco.tcl).
 
 # Each instance's master and place, to find what the repair touches
 proc placement_state {} {
@@ -25,6 +24,12 @@ proc signal_nets_of {insts} {
     }
   }
   return $nets
+}
+
+# The nets of a dict that are not clock nets (the tree's nets are marked
+# CLOCK in the database)
+proc without_clock_nets {nets} {
+  return [dict filter $nets script {name net} {expr {[$net getSigType] ne "CLOCK"}}]
 }
 
 # Cells whose outline lies within one row height of a changed cell's
