@@ -33,7 +33,6 @@ The stages are listed in the following table.
    groute       flow/groute.tcl         groute.odb              global route, repair, antennas
    route        flow/route.tcl          route.odb, route.spef   detailed route, extraction
    eco          flow/eco.tcl            eco.odb, eco.spef       repair round 1 on the routing
-   eco_hold     flow/eco_hold.tcl       eco_hold.odb, .spef     hold round at FF alone
    eco2         flow/eco.tcl            eco2.odb, eco2.spef     repair round 2 (ECO_LAST=eco2)
    final        flow/final.tcl          final.odb, final.v      fill, supply check, netlist
    gds          flow/gds.py             final.gds               cells merged by KLayout
@@ -73,33 +72,44 @@ from the same net, which takes over those leaves
 (``flow/port_registers.tcl``); setup and hold misses are repaired in the
 same round, and every net on a new, resized or moved cell, every clock
 net changed, and every net of the cells beside them (same and adjacent
-rows) is routed again. Without the neighbours, the router stopped with
-DRT-1231 on a pin whose old wire no longer met its access points.
+rows) is routed again, except the neighbours' clock nets. Without the
+neighbours, the router stopped with DRT-1231 on a pin whose old wire no
+longer met its access points. Their clock nets are left as routed since
+pass 6: routed again, the net from ``clkbuf_4_1__f_clk_regs`` to its
+leaf buffers came back with 5.4 fF more, and ``cbeat_data[35]`` was
+clocked 21 ps later at FF (``runs/route-7.rst`` section 2). The router
+can still rip up a routed clock net while it repairs the region of the
+edits; nothing in the flow prevents that yet.
 
 The final stage reads the last round taken, ``ECO_LAST`` in
 ``flow/backend.mk`` (``eco`` by default): in pass 4 the second round's
 detailed route stopped converging at about 2,000 violations and was
 stopped (``runs/route-5.rst``), so the chain runs one round; ``make eco2``
-still runs the second, and ``ECO_LAST=eco2`` puts it in the chain.
-Likewise ``make eco_hold`` runs the hold round below on the first round,
-and ``ECO_LAST=eco_hold`` puts it in the chain.
+still runs the second, and ``ECO_LAST=eco2`` puts it in the chain. The
+second round of pass 6 did not converge either (2,544 violations after
+five rounds; ``runs/route-7.rst``).
 
-``flow/eco_hold.tcl`` is a hold round at the fast corner alone. The port
-budgets of ``constraints/func.sdc`` count from the register nearest the
-mean clock arrival (``at_mean_arrival``). Sign-off times one corner at a
-time and chooses that register for each corner; a session with both
-corners loaded chooses one register for both. In pass 5 the ECO round
-read +3.3 ps of hold at FF, while sign-off run 5 read -4.2 ps on 25
-input-port paths (``runs/signoff-4.rst``), and a session with the fast
-corner alone read -3.2 ps on 18. The round loads that corner alone,
-repairs hold with the 6 ps margin, and routes the changed nets and those
-of the cells beside them again, but not the neighbours' clock nets: its
-first try routed those too and read -6.4 ps of hold at FF on 46
-endpoints afterwards. The second, without them, read -5.8 ps on 38: both
-left new misses on register paths into ``dram_wr_data[*]`` that the
-repair did not touch, for a reason not found (``runs/route-6.rst``
-section 4), so the round is not in the chain. Setup is not judged in that
-session.
+The port budgets of ``constraints/func.sdc`` count from the register whose
+clock arrival lies nearest the mean (``at_mean_arrival``), and the SDC
+picks that register when it is read. Sign-off reads the extracted layout
+and times one corner at a time, so it takes the register nearest the mean
+at each corner. Until pass 5 the ECO round read its SDC before its SPEF,
+so the register was picked on wire estimates: on the pass-5 ECO database
+that was ``alloc_id[0]``, whose extracted clock arrives 17.9 ps after the
+SS mean and 8.3 ps after the FF mean. The round then read +3.3 ps of hold
+at FF where sign-off run 5 read -4.2 ps on 25 input-port paths
+(``runs/signoff-4.rst``). With the SPEF read first, the same database
+read -4.3 ps at FF in the flow, and with the copies below -4.2 ps on 25
+endpoints, sign-off's figure (``runs/route-7.rst`` section 1).
+
+Since pass 6 the round reads the SPEF, then the SDC, then the SPEF again
+(the SDC's ``set_load`` is timed only once the SPEF is read after it), and
+``flow/port_budgets.tcl`` gives every port delay with a reference
+register a copy (``-add_delay``) counted from the register nearest the
+mean at each corner alone. The timer keeps the worst of them, which
+includes the one that sign-off takes at each corner; the SDC itself is
+not changed. The hold round at FF alone that pass 5 tried
+(``flow/eco_hold.tcl``, removed) also read its SDC before its SPEF.
 
 A round starts the incremental global route before its first edit, so that
 every net that an edit makes or changes is routed globally at its end (in

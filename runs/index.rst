@@ -43,9 +43,23 @@ this file.
    eco-5       ECO round     +1.5       0         +3.3 FF   --         0       55.5% util  route-6.rst
    hold-5a     FF hold       --         --        -6.4 FF   --         0       --          route-6.rst
    hold-5b     FF hold       --         --        -5.8 FF   --         0       --          route-6.rst
+   eco-6a      ECO round     -4.6       -4.6      -16.3 FF  --         0       55.6% util  route-7.rst
+   eco-6b      ECO round     -4.7       -4.7      -8.7 FF   --         0       55.6% util  route-7.rst
+   eco2-6      ECO round 2   --         --        --        --         2,544   --          route-7.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
 
-Pass 5 (runs place-5 to hold-5a) rebuilt the block from synthesis on a
+Pass 6 (runs eco-6a to eco2-6) ran the ECO round again on the pass-5
+detailed route, with its SDC read after its SPEF and every port budget
+also counted from the register that each corner alone takes
+(``flow/port_budgets.tcl``); on the pass-5 ECO database the flow then read
+sign-off run 5's -4.2 ps. Run eco-6a routed the neighbours' clock nets
+again and clocked ``cbeat_data[*]`` up to 21 ps later; run eco-6b left
+them, but the router still ripped up clock nets in the region of the new
+hold buffers, and a second round (eco2-6) did not converge and was
+stopped. The chain ends with the first round, and the pass-5 layout stays
+the result (``runs/route-7.rst``).
+
+Pass 5 (runs place-5 to hold-5b) rebuilt the block from synthesis on a
 new machine, with the macros' own M7 pairs made in the grid stage and the
 clock edits made before the global route; the ECO round found nothing to
 do on the clock or the grid, and sign-off run 5 failed only on hold at FF
