@@ -45,6 +45,7 @@ this file.
    hold-5b     FF hold       --         --        -5.8 FF   --         0       --          route-6.rst
    eco-6a      ECO round     -4.6       -4.6      -16.3 FF  --         0       55.6% util  route-7.rst
    eco-6b      ECO round     -4.7       -4.7      -8.7 FF   --         0       55.6% util  route-7.rst
+   eco-6c      ECO round     -4.7       -4.7      -8.7 FF   --         0       55.6% util  route-7.rst
    eco2-6      ECO round 2   --         --        --        --         2,544   --          route-7.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
 
@@ -55,8 +56,8 @@ also counted from the register that each corner alone takes
 sign-off run 5's -4.2 ps. Run eco-6a routed the neighbours' clock nets
 again and clocked ``cbeat_data[*]`` up to 21 ps later; run eco-6b left
 them, but the router still ripped up clock nets in the region of the new
-hold buffers, and a second round (eco2-6) did not converge and was
-stopped. The chain ends with the first round, and the pass-5 layout stays
+hold buffers; marking those nets FIXED during the route (eco-6c) changed
+nothing, and a second round (eco2-6) did not converge and was stopped. The chain ends with the first round, and the pass-5 layout stays
 the result (``runs/route-7.rst``).
 
 Pass 5 (runs place-5 to hold-5b) rebuilt the block from synthesis on a

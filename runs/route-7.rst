@@ -47,10 +47,11 @@ Changes, in ``flow/eco.tcl`` and ``flow/port_budgets.tcl``:
 * ``flow/eco_hold.tcl``, the hold round at FF alone, is removed; it too
   read its SDC before its SPEF.
 
-All runs used 12 threads and started from the pass-5 detailed route
-(``route.odb`` of ``runs/route-6.rst``).
+All runs used 12 threads; the first rounds (eco-6a to eco-6c) started
+from the pass-5 detailed route (``route.odb`` of ``runs/route-6.rst``),
+and the second round (eco2-6) from eco-6b.
 
-2. ECO round, three tries
+2. ECO round, four tries
 =========================
 
 .. table:: Pass-6 ECO rounds (flow figures, extracted; SS and FF)
@@ -62,16 +63,18 @@ All runs used 12 threads and started from the pass-5 detailed route
                                       -16.3 FF        11,576 nets routed again; 0 violations
    eco-6b      75,171    -4.7         +7.7 SS,        as eco-6a, with 566 clock nets of the
                                       -8.7 FF         neighbours left; 11,010 nets; 0 violations
+   eco-6c      75,171    -4.7         +7.7 SS,        as eco-6b, with 2,190 routed clock nets
+                                      -8.7 FF         marked FIXED during the detailed route
    eco2-6      --        --           --              on eco-6b: 420 hold buffers on 337
                                                       endpoints; stopped, 2,544 violations
    ==========  ========  ===========  ==============  ==========================================
 
-Both first rounds made the same edits: no clock edit, no change to the
+The three first rounds made the same edits: no clock edit, no change to the
 grid, 24 input buffers, 8 buffers for slew, 12 cells resized for setup and
 1,178 hold buffers (996 in pass 5, whose budgets counted from
-``alloc_id[0]``). Their detailed routes read 29,830 and 28,760
-violations after the first round and none after round 17, in 25 and 30
-minutes.
+``alloc_id[0]``). The detailed routes of eco-6a and eco-6b read 29,830
+and 28,760 violations after the first round and none after round 17, in
+25 and 30 minutes.
 
 Run eco-6a clocked ``cbeat_data[35]`` 21.3 ps later at FF than the pass-5
 round had (272.1 ps against 250.8 ps): the net from
@@ -90,8 +93,17 @@ destroyed, yet ``clknet_4_0__leaf_clk_regs`` came back with 24.1 fF
 against 16.9 fF in the detailed route's SPEF: the router itself had
 ripped it up and routed it again while it repaired the region of the new
 hold buffers, where the input-port paths into ``cbeat_data[*]`` each
-carry up to seven. The flow has no way yet to keep the router off a
-routed clock net; this is listed as a weakness.
+carry up to seven.
+
+Run eco-6c tried to keep the router off them: a scratch change to
+``flow/eco.tcl`` marked the 2,190 routed clock nets that the round did
+not destroy as FIXED (``setWireType``) while the detailed router ran, and
+ROUTED again after it. The router read the same violation counts after
+each of its 17 rounds as in eco-6b, and the round ended with the same
+figures to the tenth of a picosecond, so this build's detailed router
+does not keep a regular net's FIXED wiring out of its repair. The change
+was not kept. The flow has no way yet to keep the router off a routed
+clock net; this is listed as a weakness.
 
 A second round on eco-6b (eco2-6, ``make eco2``) found 337 endpoints
 below the 6 ps hold margin and inserted 420 hold buffers, one buffer for
