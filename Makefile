@@ -124,7 +124,7 @@ early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.odb
 
 # what CI runs on every landing
-ci: model-test lint xcheck xcheck-selftest power-selftest own-checks-selftest congestion-selftest bench early
+ci: model-test lint xcheck xcheck-selftest power-selftest own-checks-selftest congestion-selftest vt-selftest bench early
 
 # flush of every scan chain on the gate-level netlist (ODB=... for another database)
 .PHONY: scan-shift
@@ -137,6 +137,6 @@ scan-shift:
 signoff: gds views
 	status=0; \
 	$(MAKE) scan-shift ODB=$(FLOW_DIR)/final.odb || status=1; \
-	$(MAKE) own-checks ODB=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/$(ECO_LAST).spef || status=1; \
+	$(MAKE) own-checks ODB=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/vt.spef || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status

@@ -68,7 +68,8 @@ holds more than 28% of them, the specification's limit. LVT and RVT are not
 limited. Taps (LEF class ``CORE WELLTAP``), fill (``CORE SPACER``) and
 macros are left out of the count. Taps and fill carry no logic and exist
 only in LVT here, so counting them would lower the share as the fill grows.
-Leaving them out makes the limit harder to meet. The script also prints the
+Leaving them out makes the limit harder to meet. (Since pass 7 the final
+stage also places RVT and SLVT fill beside cells of those flavours.) The script also prints the
 share over all instances, and a cell without a known flavour fails the
 check.
 
@@ -288,7 +289,19 @@ printed are listed in the following table.
                          eight extra BUFx2 cells         of 1000 ps, at least 30)``
    layers                ``bad_tracks.def``: a grid      ``FAIL supply-only 1 signal shapes on M8, M9: stray on
                          with a signal wire on M8        M8``
+   Vt twins              a run-time copy of the kit's    ``Error: vt_selftest.tcl, 19 vt: BUFx2_ASAP7_75t_L
+   (``flow/rvt.tcl``)    RVT LEF with the first shape    BUFx2_ASAP7_75t_R differ in size or pin shapes``
+                         of pin A of
+                         ``BUFx2_ASAP7_75t_R`` moved
+                         by 0.001 um
    ====================  ==============================  ===========================================================
+
+The twin check belongs to the swap stage of the flow (``flow/vt.tcl``),
+which stops when a pair of threshold-voltage twins differs in size, pin
+shapes or obstructions on a routing or cut layer. ``make vt-selftest``,
+which CI runs, checks ``BUFx2_ASAP7_75t_L`` against the kit's RVT twin
+(15 shapes each, passes) and against the moved copy, written by
+``scripts/move_lef_pin.py`` under ``build/`` (fails with the line above).
 
 The clock inputs are timed with ``tests/cases/bad_clock.sdc`` at the slow
 corner, because they lack the block's ports. At the fast corner the late

@@ -13,7 +13,10 @@ The block is built by the project's own Yosys and OpenROAD scripts, one
 script per stage, each writing a checkpoint under ``build/flow/``. Make
 runs the stages in order and reruns a stage only when one of its inputs has
 changed; ``make clean-STAGE`` removes a checkpoint and every later one, so a
-run can restart from any stage. OpenROAD runs with 8 threads in every stage.
+run can restart from any stage. OpenROAD runs with ``THREADS`` threads in
+every stage (8 unless given). The detailed router's result depends on the
+thread count, so a layout is rebuilt with the count it was built with: the
+runs since pass 5 used ``THREADS=12``.
 
 The stages are listed in the following table.
 
@@ -34,6 +37,8 @@ The stages are listed in the following table.
    route        flow/route.tcl          route.odb, route.spef   detailed route, extraction
    eco          flow/eco.tcl            eco.odb, eco.spef       repair round 1 on the routing
    eco2         flow/eco.tcl            eco2.odb, eco2.spef     repair round 2 (ECO_LAST=eco2)
+   reroute      flow/reroute.tcl        reroute.odb, .spef      nets of flow/reroute.txt again
+   vt           flow/vt.tcl             vt.odb, vt.spef         Vt swaps for hold and setup
    final        flow/final.tcl          final.odb, final.v      fill, supply check, netlist
    gds          flow/gds.py             final.gds               cells merged by KLayout
    views        flow/views.tcl          views/                  LEF, Liberty SS and FF, SDC
@@ -81,7 +86,7 @@ clocked 21 ps later at FF (``runs/route-7.rst`` section 2). The router
 can still rip up a routed clock net while it repairs the region of the
 edits; nothing in the flow prevents that yet.
 
-The final stage reads the last round taken, ``ECO_LAST`` in
+The chain goes on from the last round taken, ``ECO_LAST`` in
 ``flow/backend.mk`` (``eco`` by default): in pass 4 the second round's
 detailed route stopped converging at about 2,000 violations and was
 stopped (``runs/route-5.rst``), so the chain runs one round; ``make eco2``
@@ -110,6 +115,39 @@ mean at each corner alone. The timer keeps the worst of them, which
 includes the one that sign-off takes at each corner; the SDC itself is
 not changed. The hold round at FF alone that pass 5 tried
 (``flow/eco_hold.tcl``, removed) also read its SDC before its SPEF.
+
+After the round, two stages finish the routed database without a new
+cell:
+
+* ``flow/reroute.tcl`` destroys the wires of the nets that
+  ``flow/reroute.txt`` lists and routes them again (incremental global
+  route, then the detailed router). Each line of the list names the
+  sign-off report that named the net: the ECO round's own detailed route
+  can read no violation where sign-off's routing check finds one, as on
+  the pass-6 layout (one corner-spacing violation on M3). Like the ECO
+  round, it writes its database before ``extract_parasitics``, which
+  rewrites every wire it reads without the router's patches (the short
+  pieces of metal at vias and line ends): written after it, the first
+  pass-7 try held 1,468 patches where the ECO round's database held
+  154,473, and sign-off run 6 read thousands of corner-spacing and
+  via-enclosure markers (``runs/signoff-5.rst``).
+* ``flow/vt.tcl`` changes the threshold voltage of cells in place. The
+  driver of each pin over the slew limit becomes SLVT (the pass-6 ECO
+  round left two pins 0.7 ps over the SDC's 320 ps at SS); cells on
+  paths within 5 ps of a setup miss at SS become SLVT; buffers, then AO
+  and OA cells, on paths below the 6 ps hold margin at any corner become
+  RVT, as long as every setup path through the cell keeps 20 ps and the
+  worst slew and capacitance slack over the design stay above 5 ps and
+  0.1 fF. The
+  twins of a swap must have the same size and pin shapes (the stage stops
+  otherwise), so placement and wires stay as routed and the round's
+  parasitics still hold. A new hold buffer needs a new route, and in
+  pass 6 the router that routed 1,178 of them ripped up clock nets beside
+  them and clocked 320 registers up to 13.5 ps later
+  (``runs/route-7.rst``); a swap moves no clock arrival. The swaps are
+  listed in ``build/flow/vt_swaps.rpt``; the RVT views are read only from
+  this stage on (``flow/rvt.tcl``), so no earlier stage can place RVT
+  cells.
 
 A round starts the incremental global route before its first edit, so that
 every net that an edit makes or changes is routed globally at its end (in

@@ -247,7 +247,13 @@ accepted only when the engine is idle.
 
 Flip-flops and clock buffers are LVT. Logic is mapped to LVT, with SLVT
 available to the timing repair. The specification allows SLVT on at most 28%
-of the instances.
+of the instances, and LVT without limit; it does not name RVT. Since pass 7,
+the last stage on the routed database (``flow/vt.tcl``, ``doc/flow.rst``
+section 1) turns buffers and AO and OA cells on short paths into their RVT
+twins, which are slower at every corner and have the same layout apart from
+the implant layers, so that hold misses are repaired without a new cell or a
+new wire; it also turns cells on paths near a setup miss into SLVT. No
+earlier stage reads the RVT views.
 
 10. Drivers and loads at the ports
 ==================================

@@ -8,6 +8,15 @@ LIB_LVT_FF  := $(foreach group,$(LIB_GROUPS),$(FLOW_DIR)/lib/asap7sc7p5t_$(subst
 LIB_SLVT_FF := $(foreach group,$(LIB_GROUPS),$(FLOW_DIR)/lib/asap7sc7p5t_$(subst SS,FF,$(subst %,SLVT,$(group))).lib) \
                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib
 
+# RVT views of the buffers and inverters and of the AO and OA families,
+# read by the stages from the threshold-voltage swaps on (flow/rvt.tcl).
+# The SIMPLE family is left out: the kit ships two FF views of it, and
+# their XOR and half-adder arcs do not match its SS view.
+RVT_GROUPS  := AO_RVT_%_nldm_211120 INVBUF_RVT_%_nldm_220122 OA_RVT_%_nldm_211120
+LIB_RVT     := $(foreach group,$(RVT_GROUPS),$(FLOW_DIR)/lib/asap7sc7p5t_$(subst %,SS,$(group)).lib)
+LIB_RVT_FF  := $(foreach group,$(RVT_GROUPS),$(FLOW_DIR)/lib/asap7sc7p5t_$(subst %,FF,$(group)).lib)
+LEF_RVT     := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
 # The placed database; PLACED_ODB may name a copy taken while the front
 # end is rebuilt.
 PLACED_ODB  ?= $(FLOW_DIR)/placed.odb
@@ -16,13 +25,14 @@ VIEWS_DIR   := $(FLOW_DIR)/views
 # Cell and macro layouts. The platform ships no layout for any of the five
 # macros (fakeram and fakeregfile alike), so they stay empty cells, black
 # boxes to the decks; GDS_MACROS picks up any that a later kit adds.
-GDS_CELLS       := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_CELLS       := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 GDS_MACROS      := $(wildcard $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds*))
 GDS_ALLOW_EMPTY := fake.*
 
-export LIB_LVT_FF LIB_SLVT_FF PLACED_ODB VIEWS_DIR GDS_CELLS GDS_MACROS GDS_ALLOW_EMPTY
+export LIB_LVT_FF LIB_SLVT_FF LIB_RVT LIB_RVT_FF LEF_RVT PLACED_ODB VIEWS_DIR GDS_CELLS GDS_MACROS GDS_ALLOW_EMPTY
 
-.PHONY: stitch cts groute route eco eco2 final gds views check-lef
+.PHONY: stitch cts groute route eco eco2 reroute vt final gds views check-lef
 
 stitch: $(FLOW_DIR)/stitched.odb
 cts:    $(FLOW_DIR)/cts.odb
@@ -30,6 +40,8 @@ groute: $(FLOW_DIR)/groute.odb
 route:  $(FLOW_DIR)/route.odb
 eco:    $(FLOW_DIR)/eco.odb
 eco2:   $(FLOW_DIR)/eco2.odb
+reroute: $(FLOW_DIR)/reroute.odb
+vt:     $(FLOW_DIR)/vt.odb
 final:  $(FLOW_DIR)/final.odb
 gds:    $(FLOW_DIR)/final.gds
 views:  $(VIEWS_DIR)/$(TOP).lef check-lef
@@ -67,16 +79,29 @@ $(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_nets.tcl flow/port_budgets.tcl flow/
 	@mkdir -p $(LOG_DIR)
 	ECO_LOG=$(LOG_DIR)/eco2.log flow/eco_round.sh $(OPENROAD)
 
-# The final stage reads the last ECO round taken: ECO_LAST. In pass 4 the
+# The swap stage (vt) reads the last ECO round taken: ECO_LAST. In pass 4 the
 # second round's detailed route did not converge (2,066 violations after
 # seven rounds, against 28,706 after the first; runs/route-5.rst), so it
-# was stopped and the final stage reads the first round. 'make eco2' still
+# was stopped and the chain goes on from the first round. 'make eco2' still
 # runs the second round, and ECO_LAST=eco2 puts it in the chain.
 
 ECO_LAST ?= eco
 export ECO_LAST
 
-$(FLOW_DIR)/final.odb: flow/final.tcl $(BACKEND_TCL) $(FLOW_DIR)/$(ECO_LAST).odb
+# Nets that sign-off's routing check named on the last round's layout,
+# routed again (flow/reroute.tcl, flow/reroute.txt); flow/eco_round.sh
+# tries the stage again if the router stops with DRT-1231.
+$(FLOW_DIR)/reroute.odb: export ECO_SCRIPT := flow/reroute.tcl
+$(FLOW_DIR)/reroute.odb: flow/reroute.tcl flow/reroute.txt flow/eco_nets.tcl flow/eco_round.sh $(BACKEND_TCL) $(FLOW_DIR)/$(ECO_LAST).odb
+	@mkdir -p $(LOG_DIR)
+	ECO_LOG=$(LOG_DIR)/reroute.log flow/eco_round.sh $(OPENROAD)
+
+# Threshold-voltage swaps on that database, with no change to placement
+# or wiring (flow/vt.tcl); the final stage reads them.
+$(FLOW_DIR)/vt.odb: flow/vt.tcl flow/rvt.tcl flow/port_budgets.tcl $(BACKEND_TCL) $(FLOW_DIR)/reroute.odb $(LIB_RVT) $(LIB_RVT_FF) $(LIB_LVT_FF) $(LIB_SLVT_FF)
+	$(call backend_stage,flow/vt.tcl,vt)
+
+$(FLOW_DIR)/final.odb: flow/final.tcl flow/rvt.tcl $(BACKEND_TCL) $(FLOW_DIR)/vt.odb
 	$(call backend_stage,flow/final.tcl,final)
 
 $(FLOW_DIR)/final.gds: flow/gds.py $(FLOW_DIR)/final.odb
@@ -84,7 +109,7 @@ $(FLOW_DIR)/final.gds: flow/gds.py $(FLOW_DIR)/final.odb
 	klayout -b -zz -r flow/gds.py 2>&1 | tee $(LOG_DIR)/gds.log; exit $${PIPESTATUS[0]}
 
 # Each corner's timing view in a session of its own
-$(VIEWS_DIR)/$(TOP).lef: flow/views.tcl $(BACKEND_TCL) $(FLOW_DIR)/final.odb
+$(VIEWS_DIR)/$(TOP).lef: flow/views.tcl $(BACKEND_TCL) $(FLOW_DIR)/final.odb $(LIB_RVT) $(LIB_RVT_FF)
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
 	VIEW_CORNER=none $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views.log; exit $${PIPESTATUS[0]}
 	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_slow.log; exit $${PIPESTATUS[0]}
@@ -95,7 +120,7 @@ check-lef: $(VIEWS_DIR)/$(TOP).lef scripts/check_lef.py
 
 # A back-end stage is run again by removing its output and those after it,
 # e.g. 'make clean-backend-route route'.
-BACKEND_STAGES := stitched.odb cts.odb groute.odb route.odb eco.odb eco2.odb final.odb final.gds
+BACKEND_STAGES := stitched.odb cts.odb groute.odb route.odb eco.odb eco2.odb reroute.odb vt.odb final.odb final.gds
 clean-backend-%:
 	rm -f $(wordlist $(shell echo $(BACKEND_STAGES) | tr ' ' '\n' | grep -n "^$*\." | cut -d: -f1),99,$(addprefix $(FLOW_DIR)/,$(BACKEND_STAGES)))
 
@@ -103,3 +128,18 @@ clean-backend-%:
 .PHONY: layout-picture
 layout-picture: $(FLOW_DIR)/final.gds
 	klayout -b -zz -r scripts/layout_picture.py -rd gds=$(FLOW_DIR)/final.gds -rd out=$(or $(OUT),$(FLOW_DIR)/layout.png)
+
+# The twin check of the threshold-voltage swaps, seen to pass on the kit's
+# RVT LEF and to fail on a copy with one pin of BUFx2_ASAP7_75t_R moved by
+# 0.001 um (written at run time under build/)
+VT_SELFTEST_DIR := build/vt_selftest
+.PHONY: vt-selftest
+vt-selftest:
+	@mkdir -p $(VT_SELFTEST_DIR)
+	python3 scripts/move_lef_pin.py $(LEF_RVT) $(VT_SELFTEST_DIR)/moved_pin_R.lef BUFx2_ASAP7_75t_R A
+	VT_RVT_LEF=$(LEF_RVT) openroad -exit -no_init -no_splash -threads 1 scripts/vt_selftest.tcl 2>&1 | tee $(VT_SELFTEST_DIR)/good.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || { echo "vt-selftest: the kit's twins failed the check"; exit 1; }
+	VT_RVT_LEF=$(VT_SELFTEST_DIR)/moved_pin_R.lef openroad -exit -no_init -no_splash -threads 1 scripts/vt_selftest.tcl 2>&1 | tee $(VT_SELFTEST_DIR)/moved.log; \
+	  test $${PIPESTATUS[0]} -ne 0 || { echo "vt-selftest: a moved pin passed the check"; exit 1; }
+	grep -q "differ in size or pin shapes" $(VT_SELFTEST_DIR)/moved.log || { echo "vt-selftest: the moved pin failed for another reason"; exit 1; }
+	@echo "vt-selftest: the kit's twins passed, the moved pin failed the check"

@@ -46,7 +46,7 @@ $(FREEZE_DIR)/flow/floorplan.odb:
 	git archive $(FREEZE_COMMIT) | tar -x -C $(FREEZE_DIR)/source
 	$(MAKE) -C $(FREEZE_DIR)/source floorplan FLOW_DIR=$(abspath $(FREEZE_DIR))/flow THREADS=$(CHECK_THREADS)
 
-own-checks: $(LIB_LVT) $(LIB_SLVT) $(LIB_LVT_FF) $(LIB_SLVT_FF) $(FREEZE_ODB)
+own-checks: $(LIB_LVT) $(LIB_SLVT) $(LIB_LVT_FF) $(LIB_SLVT_FF) $(LIB_RVT) $(LIB_RVT_FF) $(FREEZE_ODB)
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/*.status
 	$(call own_check,vt,CHECK_ODB=$(ODB) $(CHECK_RUN) scripts/check_vt.tcl)
@@ -86,7 +86,7 @@ define expect_failure
 	fi
 endef
 
-own-checks-selftest: $(foreach case,$(CASES),$(CHECKS_SELFTEST_DIR)/$(case).odb) $(LIB_LVT) $(LIB_SLVT)
+own-checks-selftest: $(foreach case,$(CASES),$(CHECKS_SELFTEST_DIR)/$(case).odb) $(LIB_LVT) $(LIB_SLVT) $(LIB_RVT) $(LIB_RVT_FF)
 	$(call expect_failure,vt,CHECK_ODB=$(CHECKS_SELFTEST_DIR)/bad_vt.odb $(CASE_RUN) scripts/check_vt.tcl,vt)
 	$(call expect_failure,util,CHECK_ODB=$(CHECKS_SELFTEST_DIR)/bad_util.odb CHECK_FREEZE_ODB=$(CHECKS_SELFTEST_DIR)/util_freeze.odb $(CASE_RUN) scripts/check_util.tcl,utilisation)
 	$(call expect_failure,clock,CHECK_ODB=$(CHECKS_SELFTEST_DIR)/bad_clock_open.odb CHECK_SDC=tests/cases/bad_clock.sdc CHECK_CORNER=slow $(CASE_RUN) scripts/check_clock.tcl,clocked)

@@ -14,7 +14,7 @@
 
 set -u
 log=$ECO_LOG
-# the round's script: the repair round, or the hold round at one corner
+# the script: the repair round, or the reroute stage (flow/reroute.tcl)
 script=${ECO_SCRIPT:-flow/eco.tcl}
 export ECO_STOPPED_PINS="${ECO_STOPPED_PINS:-}"
 for try in 1 2 3; do

@@ -3,8 +3,11 @@
 # ============================================================================
 
 source flow/backend.tcl
-# the last ECO round taken (flow/backend.mk, ECO_LAST)
-load_design $flow_dir/$::env(ECO_LAST).odb
+source flow/rvt.tcl
+# the threshold-voltage swaps on the last ECO round (flow/vt.tcl), which
+# hold RVT cells too
+load_design $flow_dir/vt.odb
+read_rvt_liberty slow
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -13,8 +16,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Fill
 # ============================================================================
 
-# Plain fillers of both flavours of the design (LVT and SLVT), since the
-# placer fills each gap with cells of its neighbours' implant; decap cells
+# Plain fillers of every flavour in the design (LVT, SLVT and RVT), since
+# the placer fills each gap with cells of its neighbours' implant; decap cells
 # would add M1 shapes beside finished wires. The taps stay where they are.
 set fillers {}
 foreach lib [[ord::get_db] getLibs] {

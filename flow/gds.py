@@ -11,7 +11,8 @@ import pya
 FLOW_DIR = os.environ["FLOW_DIR"]
 PLATFORM_DIR = os.environ["PLATFORM_DIR"]
 TOP = os.environ["TOP"]
-LEF_FILES = os.environ["LEF_FILES"].split()
+# The RVT LEF too: the threshold-voltage swaps (flow/vt.tcl) place RVT cells.
+LEF_FILES = os.environ["LEF_FILES"].split() + [os.environ["LEF_RVT"]]
 GDS_FILES = os.environ["GDS_CELLS"].split() + os.environ.get("GDS_MACROS", "").split()
 ALLOW_EMPTY = re.compile(os.environ["GDS_ALLOW_EMPTY"])
 

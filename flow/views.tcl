@@ -120,8 +120,8 @@ if {$corner eq "none"} {
 # One corner a session: with both loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top.
 set liberty [dict create \
-  slow [concat $::env(LIB_LVT) $::env(LIB_SLVT) $::env(LIB_MACROS)] \
-  fast [concat $::env(LIB_LVT_FF) $::env(LIB_SLVT_FF) $::env(LIB_MACROS)]]
+  slow [concat $::env(LIB_LVT) $::env(LIB_SLVT) $::env(LIB_RVT) $::env(LIB_MACROS)] \
+  fast [concat $::env(LIB_LVT_FF) $::env(LIB_SLVT_FF) $::env(LIB_RVT_FF) $::env(LIB_MACROS)]]
 read_db $flow_dir/final.odb
 suppress_message STA 1212
 foreach lib [dict get $liberty $corner] {

@@ -47,7 +47,18 @@ this file.
    eco-6b      ECO round     -4.7       -4.7      -8.7 FF   --         0       55.6% util  route-7.rst
    eco-6c      ECO round     -4.7       -4.7      -8.7 FF   --         0       55.6% util  route-7.rst
    eco2-6      ECO round 2   --         --        --        --         2,544   --          route-7.rst
+   reroute-7   reroute       -4.7       -4.7      -9.0 FF   --         0       55.6% util  route-8.rst
+   vt-7        Vt swaps      +5.1       0         +0.2 FF   --         0       55.6% util  route-8.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
+
+Pass 7 (runs reroute-7 and vt-7) kept the chain up to eco-6b and added
+two stages without new cells: the two nets that sign-off's routing check
+named on eco-6b routed again (``flow/reroute.tcl``), and threshold-voltage
+swaps in place (``flow/vt.tcl``: one slew driver and five setup cells to
+SLVT, 879 cells on short paths to RVT). Sign-off run 7 passed on it
+(``runs/route-8.rst``, ``runs/signoff-5.rst``); run 6, on the first
+version of these stages, failed on patches that the extraction had
+dropped and on two pins 0.7 ps over the slew limit.
 
 Pass 6 (runs eco-6a to eco2-6) ran the ECO round again on the pass-5
 detailed route, with its SDC read after its SPEF and every port budget
@@ -57,8 +68,9 @@ sign-off run 5's -4.2 ps. Run eco-6a routed the neighbours' clock nets
 again and clocked ``cbeat_data[*]`` up to 21 ps later; run eco-6b left
 them, but the router still ripped up clock nets in the region of the new
 hold buffers; marking those nets FIXED during the route (eco-6c) changed
-nothing, and a second round (eco2-6) did not converge and was stopped. The chain ends with the first round, and the pass-5 layout stays
-the result (``runs/route-7.rst``).
+nothing, and a second round (eco2-6) did not converge and was stopped. The
+chain goes on from the first round, on which pass 7 built
+(``runs/route-7.rst``).
 
 Pass 5 (runs place-5 to hold-5b) rebuilt the block from synthesis on a
 new machine, with the macros' own M7 pairs made in the grid stage and the

@@ -18,8 +18,8 @@ foreach file [concat $odb_file $sdc_file $spef_file] {
 # Each corner is loaded in a session of its own, so that no figure of one
 # corner can come from the other's Liberty.
 set corner_views [dict create \
-  slow [concat $::env(LIB_LVT) $::env(LIB_SLVT) $::env(LIB_MACROS)] \
-  fast [concat $::env(LIB_LVT_FF) $::env(LIB_SLVT_FF) $::env(LIB_MACROS)]]
+  slow [concat $::env(LIB_LVT) $::env(LIB_SLVT) $::env(LIB_RVT) $::env(LIB_MACROS)] \
+  fast [concat $::env(LIB_LVT_FF) $::env(LIB_SLVT_FF) $::env(LIB_RVT_FF) $::env(LIB_MACROS)]]
 if {![dict exists $corner_views $corner]} {
   error "CHECK_CORNER is '$corner', not one of [dict keys $corner_views]"
 }
