@@ -290,8 +290,8 @@ printed are listed in the following table.
    layers                ``bad_tracks.def``: a grid      ``FAIL supply-only 1 signal shapes on M8, M9: stray on
                          with a signal wire on M8        M8``
    Vt twins              a run-time copy of the kit's    ``Error: vt_selftest.tcl, 19 vt: BUFx2_ASAP7_75t_L
-   (``flow/rvt.tcl``)    RVT LEF with the first shape    BUFx2_ASAP7_75t_R differ in size or pin shapes``
-                         of pin A of
+                         RVT LEF with the first shape    BUFx2_ASAP7_75t_R differ in size or pin shapes``
+                         of pin A of                     (``check_twins`` of ``flow/rvt.tcl``)
                          ``BUFx2_ASAP7_75t_R`` moved
                          by 0.001 um
    ====================  ==============================  ===========================================================
