@@ -25,6 +25,24 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # ============================================================================
+# Transition limits
+# ============================================================================
+
+# Derived in doc/plan.rst, section on transition limits. Data: a quarter
+# of the 1,000 ps core period, 250 ps, inside the range in which the
+# kit's tables are characterised (5 to 320 ps of input transition; the
+# Liberty limit is their top, 320 ps). Clock: the 60 ps that the block
+# allows at a register clock pin at the typical corner, times 1.45, the
+# ratio of the slow to the typical output transition of the clock
+# buffers (BUFx12 in LVT, 1.43 to 1.46 over the loads the tree drives),
+# rounded down to 85 ps; it binds at the slow corner, where the flow
+# repairs. The same nets are timed in both modes, so both SDCs set the
+# functional figures.
+set_max_transition 250 [current_design]
+set_max_transition 250 -data_path  [all_clocks]
+set_max_transition 85  -clock_path [all_clocks]
+
+# ============================================================================
 # Drivers, loads and derates
 # ============================================================================
 

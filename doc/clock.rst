@@ -58,6 +58,93 @@ the extraction rules' maximum RC; fast: FF cells). The margin covers the 4 to
 leaves ``scan_en`` free, so the chains' shift paths are timed and repaired
 too. Detailed placement follows.
 
+1.1 Skew plan
+-------------
+
+The tree stage builds ``clk`` to the targets below, and every later stage
+only reports the clock: the port-path driver split and the leaf moves that
+the global-route stage and the ECO round made until pass 7 are made here,
+on the tree as built (``flow/cts.tcl``, ``flow/port_leaves.tcl``,
+``flow/port_registers.tcl``, ``flow/clock_leaves.tcl``). The figures are
+read by ``clock_report`` at each stage (``build/flow/cts_clock.rpt``, and
+``cts_tree_clock.rpt`` and ``cts_balanced_clock.rpt`` before and after the
+edits of the stage).
+
+.. table:: Skew plan of clk
+
+   ==============================  ==========================  ====================================================
+   Target                          Value (SS and FF)           Derivation
+   ==============================  ==========================  ====================================================
+   port-path registers             within 30 ps of the mean    sign-off allows 50 ps (5% of the period, ASAP7);
+                                   after the tree stage,       routing and extraction moved port-path registers
+                                   each group aimed at 10 ps   by up to 20 ps between the tree and sign-off in
+                                                               passes 5 and 6 (runs/route-6.rst, route-7.rst), so
+                                                               30 ps at the tree keeps the limit at sign-off and
+                                                               leaves the top's tree the rest of the window
+   register arrival spread         no wider than the builder's the edits of the stage must not widen it: 117 ps
+                                   own, about 120 ps at SS     at SS and 97 ps at FF on the pass-5 placement with
+                                   and 100 ps at FF            balanced gated branches (doc/clock.rst, section 3)
+   macro clock pins                on the register tree        each macro's buffer is driven from the input of the
+                                                               nearest free leaf buffer, so the macro sees the
+                                                               arrival of the registers around it
+   gated branches                  each gate's registers       the step of one BUFx4 delay buffer ahead of the
+                                   within 12 ps of the mean    gate's clock pin (about 12 ps at FF)
+                                   at FF
+   scan hops                       one leaf, except at a       the chains are stitched again in tree order, so a
+                                   leaf boundary               QN-to-SI hop sees no skew inside a leaf
+   ==============================  ==========================  ====================================================
+
+The port-path registers of each bus (``cbeat_data[*]`` through the
+``dram_rd_data_data`` inputs, ``dram_wr_data[*]``, the command, lock and
+redirect registers, and the other port registers; 1,635 registers on
+42 pairs of bus and tree net on the pass-5 placement) are taken off the
+builder's leaves and grouped by place, at most 16 within 40 um as the
+builder clusters, on leaf buffers of their own, placed among them and fed
+from the tree net above their old leaves, which is the depth of the
+mean. A tree buffer whose port leaves are then more than 10 ps late is
+copied at its place for those leaves alone, so that each net is shorter
+and lighter, and fed from one level higher if all its leaves are late; a
+group more than 10 ps early gets BUFx4 delay buffers ahead of its leaf.
+Feeding late groups from the net one level up, without a copy, was tried
+first and made them later still (the upper nets are longer; ``cmd_data``
+went from +20 to +32 ps).
+
+1.2 Before and after
+--------------------
+
+The table compares the tree stage of pass 5 (``build/flow/logs/cts.log`` of
+that pass, the builder's tree with balanced gated branches, chains in
+placement order) with the same stage built to the skew plan (port leaves,
+chains stitched again by clock leaf, the transition limits of
+``doc/plan.rst`` section 5.2) on the same pass-5 stitched database, run at
+8 threads as a probe (``build/cts_probe/logs/cts.log``, flow of this
+commit). Both read placement estimates; the clean rebuild's figures replace
+them in ``runs/`` once it has run.
+
+.. table:: Tree stage before and after the skew plan (placement estimates)
+
+   ================================  =================  =================
+   Figure                            pass 5             skew plan (probe)
+   ================================  =================  =================
+   clk spread, SS / FF               117.3 / 97.5 ps    121.3 / 98.0 ps
+   clk insertion (mean), SS / FF     351.4 / 209.9 ps   353.1 / 211.1 ps
+   farthest port-path register,      +66.8 / +63.0 ps   +26.3 / +22.0 ps
+   SS / FF
+   hold buffers                      14,772             8,349
+   of them on scan hops              8,607              118
+   instances after the stage         73,353             67,196
+   setup at SS after repair          +5.6 ps            +9.6 ps
+   hold at FF after repair           -33.6 ps           +3.7 ps
+   ================================  =================  =================
+
+The hold buffers of the pass-5 tree stage and of the probe were counted by
+class with ``flow/hold_classes.tcl`` (pass 5 on its ``cts.odb``: 8,607 scan
+hops, 379 macro inputs, 2,772 port inputs, 3,014 register to register;
+probe: 118, 578, 3,256 and 4,397). The scan hops were the largest class;
+stitched in tree order, a hop joins two flops of one leaf except at a leaf
+boundary. The chains' flop-to-flop distance rose from 23,549 um to
+50,197 um.
+
 2. Limits
 =========
 

@@ -3,6 +3,11 @@
 # ============================================================================
 
 source flow/backend.tcl
+source flow/clock_leaves.tcl
+source flow/port_leaves.tcl
+source flow/port_registers.tcl
+source flow/scan_chains.tcl
+source flow/hold_classes.tcl
 load_corners $flow_dir/stitched.odb
 read_flow_constraints
 
@@ -129,6 +134,20 @@ global_connect
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_figures tree
+clock_report tree $flow_dir/cts_tree_clock.rpt
+
+# ============================================================================
+# Leaf buffers far from their registers
+# ============================================================================
+
+# Sign-off holds the slew at every register clock pin to 60 ps at TT; the
+# tree builder leaves some leaf buffers of gated branches beside their
+# gate, up to 70 um from their registers (flow/clock_leaves.tcl). A leaf
+# with a clock pin over 55 ps at SS moves to the middle of its registers,
+# here in the tree stage, so that every later stage sees the tree as built.
+set moved_leaves [move_slow_leaf_buffers 55]
+puts "leaf buffers moved beside their registers: [llength $moved_leaves]"
+estimate_parasitics -placement
 
 # ============================================================================
 # Gated branches
@@ -186,9 +205,55 @@ for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -placement
 }
 global_connect
+estimate_parasitics -placement
+
+# ============================================================================
+# Port-path registers on leaves of their own
+# ============================================================================
+
+# doc/clock.rst, section 1: the registers of each port bus on leaf buffers
+# of their own, placed among them and fed from the tree net above their old
+# leaves (flow/port_leaves.tcl). Where a group is still late, the tree
+# buffer that feeds it is copied at its place for the late leaves alone
+# (split_late_leaf_drivers, flow/port_registers.tcl), in up to two rounds:
+# each net is then shorter and lighter. Feeding late groups from the net one
+# level up instead made them later still on the pass-5 placement (+20 to
+# +32 ps for cmd_data), since the upper nets are longer. A group earlier
+# than 10 ps, half the 20 ps window of the plan, then gets delay buffers
+# ahead of its leaf, in two rounds, the second correcting the first's
+# estimate of a buffer's delay.
+set port_leaves [group_port_registers clk]
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  if {![llength [split_late_leaf_drivers clk 10.0]]} break
+}
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  if {![delay_early_port_leaves clk $port_leaves 10.0 $delay_cell 18.0 $buffer_step]} break
+}
+estimate_parasitics -placement
+lassign [port_leaf_offsets clk $port_leaves] group_offsets worst_group
+puts [format "port leaves: worst group %.1f ps from the mean after balancing" $worst_group]
+global_connect
+estimate_parasitics -placement
+
+# ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+
+# The chains are stitched again in the order of the tree (flow/scan_chains.tcl),
+# so that a QN-to-SI hop joins two flops of one leaf, with no skew between
+# them, except at a leaf boundary. The buffers that the stitch stage's
+# repair put on the old hops lose their loads and go.
+set ordered [chains_by_leaf]
+stitch_chains $ordered
+puts "buffers of the old hops removed: [remove_unloaded_buffers]"
+
+global_connect
 detailed_placement
 estimate_parasitics -placement
 report_figures balanced
+clock_report balanced $flow_dir/cts_balanced_clock.rpt
 
 # ============================================================================
 # Constraints again, port budgets from the tree
@@ -218,6 +283,7 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_figures repaired
+hold_buffer_classes cts
 
 # ============================================================================
 # Reports

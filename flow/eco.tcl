@@ -6,7 +6,6 @@
 # its database, parasitics, router markers and clock report.
 source flow/backend.tcl
 source flow/port_registers.tcl
-source flow/clock_leaves.tcl
 source flow/supply_eco.tcl
 source flow/eco_nets.tcl
 source flow/port_budgets.tcl
@@ -57,24 +56,13 @@ foreach corner {slow fast} {
 global_route -start_incremental
 
 # ============================================================================
-# Port-path registers
+# Clock
 # ============================================================================
 
-# On the extracted routing, port-path registers more than 40 ps after the
-# mean (10 ps inside the 50 ps limit) get a driver of their own; the nets
-# that this changes are routed again below, with those of the repair.
-set before_split [placement_state]
-set clock_nets [split_late_leaf_drivers clk 40]
-if {[llength $clock_nets]} { lappend misses "late port-path registers" }
-
-# ============================================================================
-# Clock leaf slew
-# ============================================================================
-
-# 55 ps at SS leaves room under the 60 ps that sign-off allows at TT: the
-# worst pin read 76.5 ps at SS here and 70.8 ps at TT in sign-off.
-set leaf_buffers [move_slow_leaf_buffers 55]
-if {[llength $leaf_buffers]} { lappend misses "clock leaf slew" }
+# The clock is built and edited in the tree stage only (flow/cts.tcl). The
+# report above gives the port-path registers' offsets from the mean; one
+# beyond the 50 ps limit is a miss of the tree stage and is left to it.
+set before_placement [placement_state]
 
 # ============================================================================
 # Input buffers
@@ -105,6 +93,9 @@ if {![llength $misses]} {
   puts "eco: nothing to repair; $from.odb copied through"
   file copy -force $flow_dir/$from.odb $flow_dir/$to.odb
   file copy -force $flow_dir/$from.spef $flow_dir/$to.spef
+  # the router's report of the copied layout goes with it, for the
+  # reroute stage (flow/reroute.tcl)
+  file copy -force $flow_dir/${from}_drc.rpt $flow_dir/${to}_drc.rpt
   exit
 }
 puts "eco: repairing [join $misses {, }]"
@@ -113,7 +104,7 @@ puts "eco: repairing [join $misses {, }]"
 # Repair round
 # ============================================================================
 
-set before $before_split
+set before $before_placement
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
@@ -152,11 +143,8 @@ foreach inst [$block getInsts] {
   lappend changed $inst
 }
 
-
-
-
 set touched [signal_nets_of $changed]
-foreach net [concat $clock_nets $port_nets] {
+foreach net $port_nets {
   dict set touched [$net getName] $net
 }
 # The neighbours' clock nets are left as they are routed: the pass-6 first

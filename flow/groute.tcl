@@ -3,8 +3,6 @@
 # ============================================================================
 
 source flow/backend.tcl
-source flow/port_registers.tcl
-source flow/clock_leaves.tcl
 load_corners $flow_dir/cts.odb
 set ::clock_tree_built 1
 read_flow_constraints
@@ -27,42 +25,15 @@ proc path_reports {tag} {
 }
 
 # ============================================================================
-# Clock edits ahead of the global route
+# Clock as built
 # ============================================================================
 
-# The clock edits that the ECO round used to make on the extracted routing:
-# port-path registers more than 40 ps after the mean get a tree buffer of
-# their own (flow/port_registers.tcl), and leaf buffers with a register
-# clock pin over 55 ps at SS move to the middle of their registers
-# (flow/clock_leaves.tcl). In pass 4 the ECO round moved 38 leaf buffers
-# and then repaired hold on the parasitics from before the moves, and
-# sign-off run 4 read -34.7 ps of hold at FF on their registers. Made here,
-# on placement parasitics, the global route, the repair below and the
-# detailed route see the clock as it will be; the ECO round makes them
-# again only where the extracted routing still calls for it.
-#
-# The estimate here takes the platform's wire RC for clock nets (about
-# 51 ohm/um), not the M5 figure that cts.tcl sets for building the tree,
-# so it reads the long leaf wires pessimistically: on the pass-5 database
-# it found 421 register clock pins over 55 ps on 47 leaf buffers, where
-# global-route parasitics read 6 pins on one buffer, and the extracted
-# pass-3 routing called for 38 buffers in the pass-4 ECO round. The
-# buffers it moves are those that the tree builder left 40 to 65 um from
-# their registers (u_trk.g_slot[*].frame, as in pass 4).
-#
-# They come before the global route, not after it: after edits made on the
-# database directly inside an incremental global route, repair_design
-# refused to start (EST-0104, inconsistent parasitics state), even after
-# the parasitics were estimated again. The input buffers stay in the ECO
-# round: here insert_buffer crashed in the detailed placer's legal-position
-# search (Opendp::pointOffMacro, signal 8).
-estimate_parasitics -placement
-set clock_nets   [split_late_leaf_drivers clk 40]
-set leaf_buffers [move_slow_leaf_buffers 55]
-puts [format "groute: %d clock nets changed for port-path registers, %d leaf buffers moved" \
-  [llength $clock_nets] [llength $leaf_buffers]]
-global_connect
-detailed_placement
+# The tree stage makes every clock edit (flow/cts.tcl: port-path registers
+# on leaves of their own, leaf buffers beside their registers, gated
+# branches balanced); this stage and the later ones only report the clock.
+# Until pass 7 the port-path driver split and the leaf moves were made here
+# and again in the ECO round, each on other parasitics than the repair
+# that followed (runs/route-4.rst, runs/route-7.rst).
 estimate_parasitics -placement
 clock_report clock $flow_dir/groute_clock.rpt
 

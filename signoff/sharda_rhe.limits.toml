@@ -105,3 +105,10 @@ min = 100
 [[goal]]
 figure = "bench_redirect_latency_max_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: a 1.6:1 die, long edge south, sized for 50%
+# utilisation of the frozen netlist: 263.520 um x 164.700 um = 43,401.7 um2.
+[[goal]]
+figure = "die_area_um2"
+min = 43400.0
+max = 43403.0

@@ -1,0 +1,301 @@
+# ============================================================================
+# scan_chains.tcl : scan chain order and stitching, shared by the stages
+# ============================================================================
+
+# flow/stitch.tcl stitches the chains by location after placement, so that
+# placement and the tree see them; flow/cts.tcl stitches them again by clock
+# leaf once the tree is built, before hold repair. Both use the procedures
+# below. Chains 0 to 6 hold the clk flops, chain 7 the pclk flops.
+
+set core_chains 7
+
+# Each flop's clock, traced from the clock port through clock gates and
+# any buffers or inverters on the way
+proc flops_of_clock {clock_port} {
+  set flops   {}
+  set pending [list [[port $clock_port] getNet]]
+  set seen    [dict create]
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $inst
+      } elseif {[string match ICG* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $flops
+}
+
+# The flops of each clock; every scan flop must be on one of the two
+proc scan_domains {} {
+  set block   [ord::get_db_block]
+  set domains [dict create clk [flops_of_clock clk] pclk [flops_of_clock pclk]]
+  set all_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr all_flops }
+  }
+  set traced [expr {[llength [dict get $domains clk]] + [llength [dict get $domains pclk]]}]
+  puts "scan flops: $all_flops; on clk [llength [dict get $domains clk]], on pclk [llength [dict get $domains pclk]]"
+  if {$traced != $all_flops} {
+    error "[expr {$all_flops - $traced}] scan flops are on neither clock"
+  }
+  return $domains
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ============================================================================
+# Synchroniser first stages
+# ============================================================================
+
+# A first stage is followed in its chain by its own second stage, so that
+# no chain ends on it and its output meets only its synchroniser.
+# The second stage is the flop whose D the first stage drives, directly or
+# through one inverter; synthesis renames it, so it is found by connection.
+proc second_stage {first} {
+  set nets [list [[$first findITerm QN] getNet]]
+  foreach iterm [[lindex $nets 0] getITerms] {
+    if {[string match INV* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ne $first && [string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        return $inst
+      }
+    }
+  }
+  error "no second stage for [$first getName]"
+}
+
+# The list with each first stage's second stage moved right after it
+proc follow_first_stages {flops} {
+  set moved 0
+  foreach inst $flops {
+    if {![string match *sync.stage1* [$inst getName]]} continue
+    set second [second_stage $inst]
+    if {[lsearch -exact $flops $second] < 0} {
+      error "[$second getName] is not in the list of [$inst getName]"
+    }
+    set flops [lsearch -all -inline -not -exact $flops $second]
+    set flops [linsert $flops [expr {[lsearch -exact $flops $inst] + 1}] $second]
+    puts "  [$inst getName] -> [$second getName]"
+    incr moved
+  }
+  puts "synchroniser first stages followed by their second stage: $moved"
+  return $flops
+}
+
+proc check_chain_ends {ordered} {
+  set chain 0
+  foreach flops $ordered {
+    if {[string match *sync.stage1* [[lindex $flops end] getName]]} {
+      error "chain $chain ends on a synchroniser's first stage"
+    }
+    incr chain
+  }
+}
+
+# ============================================================================
+# Stitch
+# ============================================================================
+
+# Each SI leaves its old net for the QN of the flop before it; the chain's
+# first SI takes scan_in. scan_out is driven by a buffer on the last QN:
+# the first stitch creates it (scan_out_buffer_N on net scan_out_N, which
+# leaves the RTL's tie-low net), a later one moves its input and its place.
+# The chain list and order go to scan_chains.txt and scan_order.txt in the
+# flow folder, which flow/final.tcl and scripts/scan_shift.py read.
+proc stitch_chains {ordered} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set out_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set report [open $::flow_dir/scan_chains.txt w]
+  set order  [open $::flow_dir/scan_order.txt w]
+  puts $report [format "%-6s %-7s %-5s %-11s %-60s %-60s" chain length clock inversions first last]
+  set wire_um 0.0
+  set chain 0
+  foreach flops $ordered {
+    set clock [expr {$chain < $::core_chains ? "clk" : "pclk"}]
+    set previous    [[port "scan_in\[$chain\]"] getNet]
+    set previous_xy [port_location [port "scan_in\[$chain\]"]]
+    foreach inst $flops {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      set xy [centre $inst]
+      set wire_um [expr {$wire_um + (abs([lindex $xy 0] - [lindex $previous_xy 0]) + abs([lindex $xy 1] - [lindex $previous_xy 1])) / double($dbu)}]
+      set previous_xy $xy
+      puts $order "$chain [$inst getName]"
+    }
+    set buffer [$block findInst "scan_out_buffer_$chain"]
+    if {$buffer eq "NULL"} {
+      set output [port "scan_out\[$chain\]"]
+      $output disconnect
+      set output_net [odb::dbNet_create $block "scan_out_$chain"]
+      $output connect $output_net
+      set buffer [odb::dbInst_create $block $out_master "scan_out_buffer_$chain"]
+      [$buffer findITerm Y] connect $output_net
+    } else {
+      [$buffer findITerm A] disconnect
+    }
+    [$buffer findITerm A] connect $previous
+    $buffer setLocation {*}$previous_xy
+    $buffer setPlacementStatus PLACED
+
+    # Each SDFH stores SI and shows it inverted on QN.
+    set length [llength $flops]
+    puts $report [format "%-6d %-7d %-5s %-11d %-60s %-60s" $chain $length $clock $length \
+      [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    incr chain
+  }
+  close $report
+  close $order
+  global_connect
+  puts [format "scan chains stitched: %.0f um of flop-to-flop distance" $wire_um]
+  puts [exec cat $::flow_dir/scan_chains.txt]
+}
+
+# ============================================================================
+# Order by clock leaf
+# ============================================================================
+
+# The flops of a clock in the order of its tree: a walk from the clock port
+# down through buffers, inverters and clock gates, which at each net takes
+# next the branch or flop nearest to where the walk stands. The flops of
+# one leaf net are then consecutive, and one leaf follows a neighbour in
+# the tree, so a scan hop crosses leaves only at a leaf boundary, between
+# branches that the tree balances against each other.
+proc tree_order_flops {clock_port} {
+  set order {}
+  set here  [port_location [port $clock_port]]
+  set stack [list [[port $clock_port] getNet]]
+  set seen  [dict create]
+  while {[llength $stack]} {
+    set net   [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set flops    {}
+    set branches {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $inst
+      } elseif {[string match ICG* $master]} {
+        lappend branches [list $inst [[$inst findITerm GCLK] getNet]]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend branches [list $inst [[$inst findITerm Y] getNet]]
+      }
+    }
+    # the flops of this net, nearest first from where the walk stands
+    while {[llength $flops]} {
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach inst $flops {
+        set xy [centre $inst]
+        set distance [expr {abs([lindex $xy 0] - [lindex $here 0]) + abs([lindex $xy 1] - [lindex $here 1])}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set inst  [lindex $flops $best]
+      set flops [lreplace $flops $best $best]
+      lappend order $inst
+      set here [centre $inst]
+    }
+    # the branches, nearest first, pushed so that the nearest is walked next
+    set sorted {}
+    set from $here
+    while {[llength $branches]} {
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach branch $branches {
+        set xy [centre [lindex $branch 0]]
+        set distance [expr {abs([lindex $xy 0] - [lindex $from 0]) + abs([lindex $xy 1] - [lindex $from 1])}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set branch   [lindex $branches $best]
+      set branches [lreplace $branches $best $best]
+      lappend sorted [lindex $branch 1]
+      set from [centre [lindex $branch 0]]
+    }
+    foreach branch_net [lreverse $sorted] {
+      lappend stack $branch_net
+    }
+  }
+  return $order
+}
+
+# The clk flops in tree order, synchroniser stages kept together, cut into
+# core_chains pieces of equal length (a cut after a first stage moves one
+# flop on). Each piece is matched to an input port from left to right by
+# its mean x, and runs from the end nearer its port. The pclk flops form
+# the last chain.
+proc chains_by_leaf {} {
+  set clk_flops [follow_first_stages [tree_order_flops clk]]
+  set count [llength $clk_flops]
+  set pieces {}
+  set first 0
+  for {set chain 0} {$chain < $::core_chains} {incr chain} {
+    set last [expr {($chain + 1) * $count / $::core_chains - 1}]
+    if {$chain < $::core_chains - 1 && [string match *sync.stage1* [[lindex $clk_flops $last] getName]]} {
+      incr last
+    }
+    lappend pieces [lrange $clk_flops $first $last]
+    set first [expr {$last + 1}]
+  }
+  set keyed {}
+  foreach piece $pieces {
+    set xs [lmap inst $piece {lindex [centre $inst] 0}]
+    lappend keyed [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $piece]
+  }
+  set input_x {}
+  for {set chain 0} {$chain < $::core_chains} {incr chain} {
+    lappend input_x [list [lindex [port_location [port "scan_in\[$chain\]"]] 0] $chain]
+  }
+  set ordered [lrepeat [expr {$::core_chains + 1}] {}]
+  foreach item [lsort -real -index 0 $keyed] port_item [lsort -integer -index 0 $input_x] {
+    set piece [lindex $item 1]
+    set chain [lindex $port_item 1]
+    set start [port_location [port "scan_in\[$chain\]"]]
+    set head  [centre [lindex $piece 0]]
+    set tail  [centre [lindex $piece end]]
+    set to_head [expr {abs([lindex $head 0] - [lindex $start 0]) + abs([lindex $head 1] - [lindex $start 1])}]
+    set to_tail [expr {abs([lindex $tail 0] - [lindex $start 0]) + abs([lindex $tail 1] - [lindex $start 1])}]
+    if {$to_tail < $to_head} {
+      # reversed, each first stage must still be followed by its second
+      set piece [follow_first_stages [lreverse $piece]]
+    }
+    lset ordered $chain $piece
+  }
+  lset ordered $::core_chains [follow_first_stages [tree_order_flops pclk]]
+  check_chain_ends $ordered
+  return $ordered
+}
