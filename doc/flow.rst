@@ -32,12 +32,14 @@ The stages are listed in the following table.
    place        flow/place.tcl          placed.odb              placement and repair
    ci-place     flow/place.tcl          global_place.odb        global placement only, for CI
    stitch       flow/stitch.tcl         stitched.odb            scan chains by location
-   cts          flow/cts.tcl            cts.odb                 clock trees, repair at SS, FF
+   cts          flow/cts.tcl            cts.odb                 clock trees to the skew plan,
+                                                                chains by leaf, repair SS, FF
    groute       flow/groute.tcl         groute.odb              global route, repair, antennas
    route        flow/route.tcl          route.odb, route.spef   detailed route, extraction
    eco          flow/eco.tcl            eco.odb, eco.spef       repair round 1 on the routing
    eco2         flow/eco.tcl            eco2.odb, eco2.spef     repair round 2 (ECO_LAST=eco2)
-   reroute      flow/reroute.tcl        reroute.odb, .spef      nets of flow/reroute.txt again
+   reroute      flow/reroute.tcl        reroute.odb, .spef      nets of the ECO router's
+                                                                markers again, or a copy
    vt           flow/vt.tcl             vt.odb, vt.spef         Vt swaps for hold and setup
    final        flow/final.tcl          final.odb, final.v      fill, supply check, netlist
    gds          flow/gds.py             final.gds               cells merged by KLayout
@@ -51,32 +53,22 @@ slack at both corners is above -50 ps. Each Liberty view is written in an
 OpenROAD session that loads only its own corner, since with both loaded the
 fast view takes the slow clock-to-output delays.
 
-``flow/groute.tcl`` makes the clock edits of ``flow/port_registers.tcl``
-and ``flow/clock_leaves.tcl`` (below) on placement parasitics before its
-global route, so that the route, the repair on its parasitics and the
-detailed route all see the clock as it will be. Until pass 4 only the ECO
-round made them, after the routing, and repaired hold on the parasitics
-from before its leaf moves: sign-off run 4 read -34.7 ps of hold at FF on
-the moved leaves' registers. Made after the global route instead, inside
-its incremental mode, they left ``repair_design`` refusing to start
-(EST-0104, inconsistent parasitics state); the input buffers stay in the
-ECO round, since ``insert_buffer`` crashed in the global-route stage
-(``Opendp::pointOffMacro``, signal 8).
+Since pass 8 every clock edit is made in the tree stage (``doc/clock.rst``,
+section 1.1): the port-path registers on leaf buffers of their own, the
+split of late port-path drivers (``flow/port_registers.tcl``), the moves
+of leaf buffers beside their registers (``flow/clock_leaves.tcl``) and
+the balancing of gated branches. The global-route stage and the ECO round
+only report the clock. Until pass 7 they made the split and the leaf moves
+again, each on other parasitics than the repair that followed.
 
 ``flow/eco.tcl`` works on the extracted routing, in two rounds, each routed
 and extracted again (``flow/eco_round.sh`` runs a round and tries it again
-if the router stops with DRT-1231). A round moves clock leaf buffers that
-were left far from their registers next to them, where a register's clock
-pin reads more than 55 ps of slew at SS (sign-off allows 60 ps at TT;
-``flow/clock_leaves.tcl``), puts a buffer on each input port that meets
-logic directly (``flow/port_registers.tcl``), and runs ``repair_design``
-before the setup and hold repair. Where port-path registers
-arrive more than 40 ps after the mean clock arrival (the limit is 50 ps),
-the tree buffer that drives their leaf buffers gets a copy at its place, fed
-from the same net, which takes over those leaves
-(``flow/port_registers.tcl``); setup and hold misses are repaired in the
-same round, and every net on a new, resized or moved cell, every clock
-net changed, and every net of the cells beside them (same and adjacent
+if the router stops with DRT-1231). A round puts a buffer on each input
+port that meets logic directly (``flow/port_registers.tcl``), and runs
+``repair_design`` before the setup and hold repair; it reports the clock
+but no longer edits it (until pass 7 it also moved leaf buffers and split
+late port-path drivers). Setup and hold misses are repaired in the
+same round, and every net on a new, resized or moved cell, and every net of the cells beside them (same and adjacent
 rows) is routed again, except the neighbours' clock nets. Without the
 neighbours, the router stopped with DRT-1231 on a pin whose old wire no
 longer met its access points. Their clock nets are left as routed since
@@ -107,6 +99,12 @@ at FF where sign-off run 5 read -4.2 ps on 25 input-port paths
 read -4.3 ps at FF in the flow, and with the copies below -4.2 ps on 25
 endpoints, sign-off's figure (``runs/route-7.rst`` section 1).
 
+Since pass 8 ``flow/route.tcl`` also reads its SPEF, then its SDC, then
+the SPEF again, so its report picks the reference register on extracted
+arrivals. On the pass-5 routed database this moved the route stage's own
+hold figure from -20.8 to -29.5 ps at FF and from -25.1 to -43.2 ps at
+SS; the routed layout is the same, only the report changes.
+
 Since pass 6 the round reads the SPEF, then the SDC, then the SPEF again
 (the SDC's ``set_load`` is timed only once the SPEF is read after it), and
 ``flow/port_budgets.tcl`` gives every port delay with a reference
@@ -119,18 +117,21 @@ not changed. The hold round at FF alone that pass 5 tried
 After the round, two stages finish the routed database without a new
 cell:
 
-* ``flow/reroute.tcl`` destroys the wires of the nets that
-  ``flow/reroute.txt`` lists and routes them again (incremental global
-  route, then the detailed router). Each line of the list names the
-  sign-off report that named the net: the ECO round's own detailed route
-  can read no violation where sign-off's routing check finds one, as on
-  the pass-6 layout (one corner-spacing violation on M3). Like the ECO
-  round, it writes its database before ``extract_parasitics``, which
-  rewrites every wire it reads without the router's patches (the short
-  pieces of metal at vias and line ends): written after it, the first
-  pass-7 try held 1,468 patches where the ECO round's database held
+* ``flow/reroute.tcl`` destroys the wires of the nets that the last ECO
+  round's detailed router named in its own marker report
+  (``eco_drc.rpt``, written on the same database) and routes them again
+  (incremental global route, then the detailed router); when that report
+  lists no marker, the stage copies the database through. An unparsed
+  line of the report fails the stage. Until pass 7 the stage read a
+  committed list of nets named by a sign-off report on one layout. Like
+  the ECO round, it writes its database before ``extract_parasitics``,
+  which rewrites every wire it reads without the router's patches (the
+  short pieces of metal at vias and line ends): written after it, the
+  first pass-7 try held 1,468 patches where the ECO round's database held
   154,473, and sign-off run 6 read thousands of corner-spacing and
-  via-enclosure markers (``runs/signoff-5.rst``).
+  via-enclosure markers (``runs/signoff-5.rst``). When the router stops
+  with DRT-1231, ``flow/eco_round.sh`` tries the stage again with the
+  pins named in that try's own log.
 * ``flow/vt.tcl`` changes the threshold voltage of cells in place. The
   driver of each pin over the slew limit becomes SLVT (the pass-6 ECO
   round left two pins 0.7 ps over the SDC's 320 ps at SS); cells on

@@ -54,13 +54,13 @@ define backend_stage
 	$(OPENROAD) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log; exit $${PIPESTATUS[0]}
 endef
 
-$(FLOW_DIR)/stitched.odb: flow/stitch.tcl $(BACKEND_TCL) $(PLACED_ODB) $(SDC_FUNC) $(LIB_LVT) $(LIB_SLVT)
+$(FLOW_DIR)/stitched.odb: flow/stitch.tcl flow/scan_chains.tcl $(BACKEND_TCL) $(PLACED_ODB) $(SDC_FUNC) $(LIB_LVT) $(LIB_SLVT)
 	$(call backend_stage,flow/stitch.tcl,stitch)
 
-$(FLOW_DIR)/cts.odb: flow/cts.tcl $(BACKEND_TCL) $(FLOW_DIR)/stitched.odb $(SDC_FUNC) $(LIB_LVT_FF) $(LIB_SLVT_FF)
+$(FLOW_DIR)/cts.odb: flow/cts.tcl flow/clock_leaves.tcl flow/port_leaves.tcl flow/port_registers.tcl flow/scan_chains.tcl flow/hold_classes.tcl $(BACKEND_TCL) $(FLOW_DIR)/stitched.odb $(SDC_FUNC) $(LIB_LVT_FF) $(LIB_SLVT_FF)
 	$(call backend_stage,flow/cts.tcl,cts)
 
-$(FLOW_DIR)/groute.odb: flow/groute.tcl flow/port_registers.tcl flow/clock_leaves.tcl $(BACKEND_TCL) $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/groute.odb: flow/groute.tcl $(BACKEND_TCL) $(FLOW_DIR)/cts.odb
 	$(call backend_stage,flow/groute.tcl,groute)
 
 $(FLOW_DIR)/route.odb: flow/route.tcl $(BACKEND_TCL) $(FLOW_DIR)/groute.odb
@@ -69,13 +69,13 @@ $(FLOW_DIR)/route.odb: flow/route.tcl $(BACKEND_TCL) $(FLOW_DIR)/groute.odb
 # Two repair rounds on the routed database, each routed and extracted again
 $(FLOW_DIR)/eco.odb: export ECO_FROM := route
 $(FLOW_DIR)/eco.odb: export ECO_TO   := eco
-$(FLOW_DIR)/eco.odb: flow/eco.tcl flow/eco_nets.tcl flow/port_budgets.tcl flow/eco_round.sh flow/port_registers.tcl flow/clock_leaves.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco.odb: flow/eco.tcl flow/eco_nets.tcl flow/port_budgets.tcl flow/eco_round.sh flow/port_registers.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/route.odb
 	@mkdir -p $(LOG_DIR)
 	ECO_LOG=$(LOG_DIR)/eco.log flow/eco_round.sh $(OPENROAD)
 
 $(FLOW_DIR)/eco2.odb: export ECO_FROM := eco
 $(FLOW_DIR)/eco2.odb: export ECO_TO   := eco2
-$(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_nets.tcl flow/port_budgets.tcl flow/eco_round.sh flow/port_registers.tcl flow/clock_leaves.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_nets.tcl flow/port_budgets.tcl flow/eco_round.sh flow/port_registers.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco.odb
 	@mkdir -p $(LOG_DIR)
 	ECO_LOG=$(LOG_DIR)/eco2.log flow/eco_round.sh $(OPENROAD)
 
@@ -88,11 +88,12 @@ $(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_nets.tcl flow/port_budgets.tcl flow/
 ECO_LAST ?= eco
 export ECO_LAST
 
-# Nets that sign-off's routing check named on the last round's layout,
-# routed again (flow/reroute.tcl, flow/reroute.txt); flow/eco_round.sh
-# tries the stage again if the router stops with DRT-1231.
+# Nets of the markers that the last round's detailed router left, routed
+# again (flow/reroute.tcl), or that round's database copied through when
+# its report lists none; flow/eco_round.sh tries the stage again if the
+# router stops with DRT-1231.
 $(FLOW_DIR)/reroute.odb: export ECO_SCRIPT := flow/reroute.tcl
-$(FLOW_DIR)/reroute.odb: flow/reroute.tcl flow/reroute.txt flow/eco_nets.tcl flow/eco_round.sh $(BACKEND_TCL) $(FLOW_DIR)/$(ECO_LAST).odb
+$(FLOW_DIR)/reroute.odb: flow/reroute.tcl flow/eco_nets.tcl flow/eco_round.sh $(BACKEND_TCL) $(FLOW_DIR)/$(ECO_LAST).odb $(FLOW_DIR)/$(ECO_LAST)_drc.rpt
 	@mkdir -p $(LOG_DIR)
 	ECO_LOG=$(LOG_DIR)/reroute.log flow/eco_round.sh $(OPENROAD)
 
@@ -143,3 +144,10 @@ vt-selftest:
 	  test $${PIPESTATUS[0]} -ne 0 || { echo "vt-selftest: a moved pin passed the check"; exit 1; }
 	grep -q "differ in size or pin shapes" $(VT_SELFTEST_DIR)/moved.log || { echo "vt-selftest: the moved pin failed for another reason"; exit 1; }
 	@echo "vt-selftest: the kit's twins passed, the moved pin failed the check"
+
+# The marker report that the last ECO round's detailed route writes beside
+# its database. A round that finds nothing to repair copies its input
+# through and writes no report (flow/eco.tcl), and the reroute stage then
+# stops here.
+$(FLOW_DIR)/$(ECO_LAST)_drc.rpt: $(FLOW_DIR)/$(ECO_LAST).odb
+	@test -f $@ || { echo "$@: no marker report beside $(ECO_LAST).odb; the reroute stage needs the one its router wrote"; exit 1; }

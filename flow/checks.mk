@@ -67,7 +67,7 @@ own-checks: $(LIB_LVT) $(LIB_SLVT) $(LIB_LVT_FF) $(LIB_SLVT_FF) $(LIB_RVT) $(LIB
 # Each check seen to fail on a bad input
 # ============================================================================
 
-CASES := bad_vt util_freeze bad_util bad_tracks bad_clock_late bad_clock_open
+CASES := bad_vt util_freeze bad_util bad_tracks bad_clock_late bad_clock_open floorplan_pin_on_strap floorplan_pin_clear
 
 $(CHECKS_SELFTEST_DIR)/%.odb: tests/cases/%.def tests/cases/make_case_odb.tcl
 	@mkdir -p $(@D)
@@ -92,4 +92,9 @@ own-checks-selftest: $(foreach case,$(CASES),$(CHECKS_SELFTEST_DIR)/$(case).odb)
 	$(call expect_failure,clock,CHECK_ODB=$(CHECKS_SELFTEST_DIR)/bad_clock_open.odb CHECK_SDC=tests/cases/bad_clock.sdc CHECK_CORNER=slow $(CASE_RUN) scripts/check_clock.tcl,clocked)
 	$(call expect_failure,port_spread,CHECK_ODB=$(CHECKS_SELFTEST_DIR)/bad_clock_late.odb CHECK_SDC=tests/cases/bad_clock.sdc CHECK_CORNER=slow $(CASE_RUN) scripts/check_clock.tcl,port-spread)
 	$(call expect_failure,tracks,CHECK_ODB=$(CHECKS_SELFTEST_DIR)/bad_tracks.odb $(CASE_RUN) scripts/check_tracks.tcl,supply-only)
+	$(call expect_failure,pin_straps,CHECK_ODB=$(CHECKS_SELFTEST_DIR)/floorplan_pin_on_strap.odb CHECK_ONLY=pin-straps $(CASE_RUN) scripts/check_floorplan.tcl,pin-straps)
+	@CHECK_ODB=$(CHECKS_SELFTEST_DIR)/floorplan_pin_clear.odb CHECK_ONLY=pin-straps $(CASE_RUN) scripts/check_floorplan.tcl > $(CHECKS_SELFTEST_DIR)/pin_straps_clear.log 2>&1 \
+	  && grep -q '^ok   pin-straps ' $(CHECKS_SELFTEST_DIR)/pin_straps_clear.log \
+	  && echo "pin_straps: passes on pins clear of the straps: $$(grep -m1 '^ok   pin-straps' $(CHECKS_SELFTEST_DIR)/pin_straps_clear.log)" \
+	  || { echo "pin_straps: failed on pins clear of the straps; log $(CHECKS_SELFTEST_DIR)/pin_straps_clear.log:"; tail -5 $(CHECKS_SELFTEST_DIR)/pin_straps_clear.log; exit 1; }
 	@echo "own checks: each failed on its bad input"

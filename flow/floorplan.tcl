@@ -234,79 +234,11 @@ tapcell \
 # Pins
 # ============================================================================
 
-proc bit_order {ports} {
-  set keyed {}
-  foreach port $ports {
-    set name [get_full_name $port]
-    set bit 0
-    regexp {\[(\d+)\]$} $name -> bit
-    lappend keyed [list [regsub {\[\d+\]$} $name {}] $bit $name]
-  }
-  return [lmap item [lsort -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
-}
-
-proc ports_of {patterns} {
-  return [bit_order [get_ports $patterns]]
-}
-
-# A row of pins on one edge, centred on a point, one every few tracks
-suppress_message PPL 70
-
-proc place_row {names edge layer centre spacing} {
-  set count  [llength $names]
-  set first  [expr {$centre - ($count - 1) * $spacing / 2.0}]
-  set index  0
-  set depth  0.24
-  foreach name $names {
-    set along [expr {$first + $index * $spacing}]
-    switch $edge {
-      south { set location [list $along 0]; set size [list 0.024 $depth] }
-      north { set location [list $along $::die_height]; set size [list 0.024 $depth] }
-      west  { set location [list 0 $along]; set size [list $depth 0.024] }
-    }
-    if {$layer eq "M3"} {
-      set size [list 0.018 $depth]
-    }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
-    incr index
-  }
-}
-
-set m5_pitch 0.048
-set m3_pitch 0.036
-set m4_pitch 0.048
-
-# South: each half's data in bit order under its channel, read data on M5
-# and write data on M3 at two tracks each; control between the halves
-proc bits_of {bus low high} {
-  return [lmap bit [lsort -integer -unique [lmap port [get_ports $bus*] {regexp -inline {\d+} [get_full_name $port]}]] {
-    expr {$bit >= $low && $bit <= $high ? "$bus\[$bit\]" : [continue]}
-  }]
-}
-
-foreach half {0 1} center [list $channel_a $channel_b] {
-  set low  [expr {256 * $half}]
-  set high [expr {256 * $half + 255}]
-  place_row [bits_of dram_rd_data_data $low $high] south M5 $center [expr {2 * $m5_pitch}]
-  place_row [bits_of dram_wr_data $low $high]      south M3 $center [expr {2 * $m3_pitch}]
-}
-set dram_control [ports_of {dram_rd_req_* dram_rd_data_valid dram_rd_data_tag* dram_rd_credit dram_wr_valid dram_wr_ready dram_wr_addr*}]
-place_row $dram_control south M5 $centre [expr {2 * $m5_pitch}]
-
-# North: command queue, redirect pipeline with clk and rst_n at the middle,
-# lock table
-set redirect [ports_of redir_*]
-set half_redirect [expr {[llength $redirect] / 2}]
-set north_middle [concat [lrange $redirect 0 [expr {$half_redirect - 1}]] clk rst_n [lrange $redirect $half_redirect end]]
-place_row [ports_of cmd_*]  north M5 [expr {$core_x0 + $core_width / 4.0}] [expr {4 * $m5_pitch}]
-place_row $north_middle     north M5 $centre [expr {4 * $m5_pitch}]
-place_row [ports_of lock_*] north M5 [expr {$core_x0 + 3.0 * $core_width / 4.0}] [expr {4 * $m5_pitch}]
-
-# West: APB with its clock and reset, then the test ports below
-set apb  [concat pclk presetn [ports_of apb_*]]
-set test [concat test_mode scan_en [ports_of {scan_in* scan_out*}]]
-place_row $apb  west M4 [expr {$core_y0 + 0.70 * $core_height}] [expr {4 * $m4_pitch}]
-place_row $test west M4 [expr {$core_y0 + 0.45 * $core_height}] [expr {4 * $m4_pitch}]
+# Pin rows by edge and bus (flow/pins.tcl). The supply grid is not built
+# yet, so no strap is known here: the grid stage places the same rows
+# again with its M5 straps kept clear.
+source flow/pins.tcl
+place_port_pins {}
 
 # ============================================================================
 # M7 reservation for the top level

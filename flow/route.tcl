@@ -5,8 +5,6 @@
 source flow/backend.tcl
 load_corners $flow_dir/groute.odb
 set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -93,6 +91,17 @@ if {$violations > 0} {
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/route.spef
+
+# The SDC is read only now, between two reads of the SPEF, as in the ECO
+# round: at_mean_arrival picks its reference register on the clock
+# arrivals it sees when the SDC is read, so it must see the extracted
+# ones rather than estimates. The second read times the SDC's set_load,
+# which counts only once the SPEF is read again.
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/route.spef
+}
+read_flow_constraints
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/route.spef
 }

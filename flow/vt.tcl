@@ -17,7 +17,7 @@
 source flow/backend.tcl
 source flow/rvt.tcl
 source flow/port_budgets.tcl
-# the last ECO round with the nets of flow/reroute.txt routed again
+# the last ECO round, with the nets of its router's markers routed again
 set from reroute
 load_corners $flow_dir/$from.odb
 read_rvt_lef

@@ -34,6 +34,78 @@ regexp {top_supply_layer\s*=\s*"(\w+)"} $limits -> top_supply_layer
 puts "checking $odb_file"
 
 # ============================================================================
+# Port pins clear of the M5 supply straps
+# ============================================================================
+
+# Every M5 port pin shape against every M5 shape of VDD and VSS, edge to
+# edge in x. A pin's wire leaves it along its own M5 column, so a strap
+# anywhere in that column is in its way, even one that stops short of the
+# die edge. 0.1 um is the 0.072 um that the kit's M5 spacing table asks
+# beside a wire wider than 0.025 um, with room for the 0.024 um wire that
+# leaves the pin, rounded up.
+set strap_clearance 0.1
+set m5 [$tech findLayer M5]
+set straps {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m5} continue
+      lappend straps [list [$box xMin] [$box xMax] $net_name]
+    }
+  }
+}
+set port_count  0
+set pins_on_m5  0
+set nearest_gap 1e9
+set crowded     {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr port_count
+  set name [string map {\\ {}} [$bterm getName]]
+  set pin_gap 1e9
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box getTechLayer] ne $m5} continue
+      foreach strap $straps {
+        lassign $strap x0 x1 net_name
+        set gap [expr {max($x0 - [$box xMax], [$box xMin] - $x1)}]
+        if {$gap < $pin_gap} {
+          set pin_gap $gap
+          set pin_strap [format "%s strap at x %.3f to %.3f um" $net_name [um $x0] [um $x1]]
+        }
+      }
+    }
+  }
+  if {$pin_gap == 1e9} continue
+  incr pins_on_m5
+  set nearest_gap [expr {min($nearest_gap, $pin_gap)}]
+  if {[um $pin_gap] < $strap_clearance} {
+    lappend crowded [format "%s %.3f um from the %s" $name [um $pin_gap] $pin_strap]
+  }
+}
+foreach line $crowded {
+  puts "     pin near a strap: $line"
+}
+# No pin or no strap on M5 means the check saw nothing, which is no pass.
+judge pin-straps [expr {$pins_on_m5 > 0 && [llength $straps] > 0 && ![llength $crowded]}] \
+  [format "%d of %d port pins on M5 checked against %d M5 shapes of VDD and VSS; nearest %.3f um (%.1f um allowed, negative is an overlap); %d closer" \
+    $pins_on_m5 $port_count [llength $straps] [expr {$pins_on_m5 && [llength $straps] ? [um $nearest_gap] : 0}] \
+    $strap_clearance [llength $crowded]]
+
+# A test database of a few pins and straps (tests/cases, make
+# own-checks-selftest) is judged on this check alone, which is why it
+# comes first.
+if {[info exists ::env(CHECK_ONLY)] && $::env(CHECK_ONLY) eq "pin-straps"} {
+  if {[llength $failures]} {
+    error "floorplan check failed: [join $failures {, }]"
+  }
+  puts "floorplan check passed (pin-straps only)"
+  exit
+}
+
+# ============================================================================
 # Outline and utilisation
 # ============================================================================
 
