@@ -57,11 +57,11 @@ $(FLOW_DIR)/synth.v: flow/synth.tcl $(RTL_FILES) $(LIB_LVT) design.json
 	yosys -q -l $(LOG_DIR)/synth.log -c flow/synth.tcl
 	@grep -A3 "Number of cells" $(FLOW_DIR)/synth_stat.rpt | tail -4
 
-$(FLOW_DIR)/floorplan.odb: flow/floorplan.tcl flow/libraries.tcl $(FLOW_DIR)/synth.v $(LIB_SLVT) $(SDC_FUNC)
+$(FLOW_DIR)/floorplan.odb: flow/floorplan.tcl flow/pins.tcl flow/libraries.tcl $(FLOW_DIR)/synth.v $(LIB_SLVT) $(SDC_FUNC)
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log; exit $${PIPESTATUS[0]}
 
-$(FLOW_DIR)/pdn.odb: flow/pdn.tcl flow/supply_eco.tcl flow/libraries.tcl $(FLOW_DIR)/floorplan.odb
+$(FLOW_DIR)/pdn.odb: flow/pdn.tcl flow/pins.tcl flow/supply_eco.tcl flow/libraries.tcl $(FLOW_DIR)/floorplan.odb
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/pdn.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/scan.odb: flow/scan.tcl flow/libraries.tcl $(FLOW_DIR)/pdn.odb
@@ -103,6 +103,7 @@ include flow/checks.mk
 include tb/xcheck.mk
 include flow/power.mk
 include flow/congestion.mk
+include flow/handoff.mk
 
 # lint of the whole RTL; the clock-gate model is a local stand-in for the kit cell
 lint:
@@ -124,7 +125,7 @@ early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.odb
 
 # what CI runs on every landing
-ci: model-test lint xcheck xcheck-selftest power-selftest own-checks-selftest congestion-selftest vt-selftest bench early
+ci: model-test lint xcheck xcheck-selftest power-selftest own-checks-selftest congestion-selftest vt-selftest handoff-selftest bench early
 
 # flush of every scan chain on the gate-level netlist (ODB=... for another database)
 .PHONY: scan-shift

@@ -70,17 +70,18 @@ def overlap(span, boxes):
     return total
 
 
-def main(lef_path, def_path):
+def judge_m7(lef_path, def_path, report=print):
+    """Reserved strips open, the block's own M7 obstructed; the failures."""
     die, strips = def_strips(def_path)
     size, boxes = lef_obstructions(lef_path)
     if size is None:
-        sys.exit(f"check_lef: FAIL, {lef_path} has no SIZE")
+        return [f"{lef_path} has no SIZE"]
     if not strips:
-        sys.exit(f"check_lef: FAIL, {def_path} has no {LAYER} blockages")
+        return [f"{def_path} has no {LAYER} blockages"]
     height = size[1]
     short = [box for box in boxes if box[3] - box[1] < height - 0.001]
-    print(f"check_lef: block {size[0]:.3f} x {size[1]:.3f} um, {len(boxes)} {LAYER} obstructions, "
-          f"{len(strips)} reserved strips in {def_path}")
+    report(f"check_lef: block {size[0]:.3f} x {size[1]:.3f} um, {len(boxes)} {LAYER} obstructions, "
+           f"{len(strips)} reserved strips in {def_path}")
 
     failures = []
     open_total = 0.0
@@ -88,8 +89,8 @@ def main(lef_path, def_path):
         width = strip[1] - strip[0]
         blocked = overlap(strip, boxes)
         open_total += width - blocked
-        print(f"  strip {index}: x {strip[0]:9.3f} .. {strip[1]:9.3f}, width {width:6.3f} um, "
-              f"obstructed {blocked:6.3f}, open {width - blocked:6.3f}")
+        report(f"  strip {index}: x {strip[0]:9.3f} .. {strip[1]:9.3f}, width {width:6.3f} um, "
+               f"obstructed {blocked:6.3f}, open {width - blocked:6.3f}")
         if blocked > 0.001:
             failures.append(f"strip {index} obstructed over {blocked:.3f} um")
 
@@ -103,13 +104,21 @@ def main(lef_path, def_path):
         own.append((left, size[0]))
     own_width = sum(high - low for low, high in own)
     own_blocked = sum(overlap(span, boxes) for span in own)
-    print(f"  block's own {LAYER}: {own_width:.3f} um wide ({100 * own_width / size[0]:.1f}% of the block), "
-          f"obstructed {own_blocked:.3f} um; open in the strips {open_total:.3f} um")
+    report(f"  block's own {LAYER}: {own_width:.3f} um wide ({100 * own_width / size[0]:.1f}% of the block), "
+           f"obstructed {own_blocked:.3f} um; open in the strips {open_total:.3f} um "
+           f"({100 * open_total / size[0]:.1f}% of the width)")
     if own_blocked < own_width - 0.001:
         failures.append(f"the block's own {LAYER} is open over {own_width - own_blocked:.3f} um")
+    # the specification leaves one third of the tracks to the top level
+    if open_total < size[0] / 3 - 0.001:
+        failures.append(f"{open_total:.3f} um of {LAYER} left open, less than a third of {size[0]:.3f} um")
     if short:
         failures.append(f"{len(short)} {LAYER} obstructions stop short of the block's height")
+    return failures
 
+
+def main(lef_path, def_path):
+    failures = judge_m7(lef_path, def_path)
     if failures:
         for failure in failures:
             print(f"check_lef: FAIL, {failure}")
