@@ -170,6 +170,36 @@ routed flat. Its flat timing, with the parasitics extracted from its own
 layout, is therefore the block's own timing, and no separate flat run across
 a hierarchy exists at this level.
 
+5.2 Transition limits
+---------------------
+
+Both SDCs set a transition limit for data and one for clock nets, and every
+repair of the flow (``repair_design`` after the stitch, the tree, the global
+route and in the ECO round) works to them; the kit's Liberty limit of
+320 ps stays in force beside them.
+
+.. table:: Transition limits in constraints/func.sdc and constraints/shift.sdc
+
+   =========  ========  ===========================================================
+   Nets       Limit     Derivation
+   =========  ========  ===========================================================
+   data       250 ps    a quarter of the 1,000 ps core period; it lies inside the
+                        range over which the kit's delay and constraint tables are
+                        characterised (input transition 5 to 320 ps, with table
+                        points at 160 and 320 ps), so no delay is taken from the
+                        top end of a table
+   clock      85 ps     the 60 ps that the block allows at a register clock pin at
+                        the typical corner, times 1.45, the ratio of the slow to
+                        the typical output transition of BUFx12 in LVT over the
+                        loads that the tree drives (1.43 to 1.46 in the kit's
+                        tables), rounded down; the flow repairs at the slow
+                        corner, where this binds
+   =========  ========  ===========================================================
+
+The shift mode runs at 100 MHz, where a quarter of the period would be
+2.5 ns, beyond the tables. The same nets are timed in both modes, so the
+shift SDC sets the functional figures.
+
 6. Floorplan
 ============
 
@@ -314,15 +344,4 @@ from freeze on.
 12. Integration notes
 =====================
 
-* Reset the DRAM controller and the front end together with the engine
-  (``rst_n``). The engine forgets held locks, read credits and reads in
-  flight.
-* The front end writes a bucket, and has that write accepted by the DRAM
-  controller, before it releases the bucket's lock.
-* The front end shares a frame up to a count of 254, so that the engine's
-  extra reference during a move fits in the 8-bit count.
-* The controller orders a write ahead of any later read of the same line.
-* Place each copy of the block with its origin on the 100 um lattice of VDD
-  bumps, so that every copy meets the same bump pattern.
-* The block leaves the reserved third of M7 open to the top level's crossing
-  buses; the other two thirds of M7 over the block are its own.
+The integration notes for the top level are in ``doc/integration.rst``.

@@ -130,6 +130,13 @@ clean-backend-%:
 layout-picture: $(FLOW_DIR)/final.gds
 	klayout -b -zz -r scripts/layout_picture.py -rd gds=$(FLOW_DIR)/final.gds -rd out=$(or $(OUT),$(FLOW_DIR)/layout.png)
 
+# Overview picture for the README: macros, cell rows coloured by kind,
+# the south channels and the reserved M7 strips, with M8 and M9 left out
+.PHONY: layout-overview
+layout-overview: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).lef
+	klayout -b -zz -r scripts/layout_overview.py -rd gds=$(FLOW_DIR)/final.gds -rd lef=$(VIEWS_DIR)/$(TOP).lef \
+	  -rd out=$(or $(OUT),$(FLOW_DIR)/layout_overview.png) $(if $(LABEL),-rd "label=$(LABEL)")
+
 # The twin check of the threshold-voltage swaps, seen to pass on the kit's
 # RVT LEF and to fail on a copy with one pin of BUFx2_ASAP7_75t_R moved by
 # 0.001 um (written at run time under build/)

@@ -1,0 +1,607 @@
+.. ==========================================================================
+.. integration.rst : integration datasheet of sharda_rhe for the top level
+.. ==========================================================================
+
+=============================================
+Sharda-RHE integration notes (``sharda_rhe``)
+=============================================
+
+1. Design
+=========
+
+``sharda_rhe`` is the dedup rehoming engine of one DDR5-8000 channel of the
+CXL memory expander. It moves deduplicated 4 KB frames one 64-byte line per
+cycle each way at 1.0 GHz and answers host redirect lookups while a frame
+moves. The expander has four channels, so the block is hardened once and
+placed four times, one copy per channel, beside that channel's DRAM
+controller. Its function, ports and registers are specified in
+``doc/interface.rst``, and its implementation in ``doc/plan.rst``.
+
+The figures below come from sign-off run 7, the whole run on the layout
+of pass 7, which read ``SIGNOFF PASS``
+(``runs/signoff-5.rst``, ``runs/route-8.rst``, ``runs/signoff.csv`` and the
+run's outputs in ``build/signoff/sharda_rhe/``). Each table of figures is
+preceded by a comment in the source that names the run it comes from, and
+is refreshed from the next release run. Figures that rest on the kit's
+typical-only SRAM views are estimates (section 11).
+
+2. Hand-off views
+=================
+
+``make handoff`` (``flow/handoff.mk``) gathers the views of the final
+database into ``build/handoff/``, writes ``MANIFEST.txt`` with the size and
+checksum of each file, and runs the hand-off checks of
+``doc/handoff_checks.rst`` on them. Each file is listed in the following
+table with the target that builds its source. ``make gds views`` builds the
+layout and the views from a clean checkout (several hours).
+
+.. table:: Hand-off views in build/handoff/
+
+   ========================  ======================  ==========  ============================================
+   File                      Built by                Corner      Use at the top level
+   ========================  ======================  ==========  ============================================
+   ``sharda_rhe.gds``        ``make gds``            none        stream-out; the 11 SRAM macros are empty
+                                                                 cells, since the kit has no layout for them
+   ``sharda_rhe.lef``        ``make views``          none        placement and routing; M7 obstructed except
+                                                                 in the reserved strips (section 5)
+   ``sharda_rhe_slow.lib``   ``make views``          SS, 0.63 V  setup at the top level (library
+                                                     100 C       ``sharda_rhe_slow``)
+   ``sharda_rhe_fast.lib``   ``make views``          FF          hold at the top level (library
+                                                                 ``sharda_rhe_fast``)
+   ``sharda_rhe.v``          ``make views``          none        top-level netlist and simulation; fill and
+                                                                 tap cells left out, scan chains stitched
+   ``sharda_rhe_slow.spef``  ``make views``          SS          flat timing of the top with the block's
+                                                                 wires
+   ``sharda_rhe_fast.spef``  ``make views``          FF          as above
+   ``sharda_rhe_func.sdc``   ``make handoff``        all         functional budgets and exceptions, with
+                                                                 the reference registers written out
+   ``sharda_rhe_shift.sdc``  ``make handoff``        all         scan shift at 100 MHz, written out alike
+   ``ir_map.png``            ``make handoff``        TT          peak static drop of each rail
+                             (``make ir-map``)
+   ``track_share.txt``       ``make handoff``        none        supply's share of the tracks of M1 to M9
+                             (``check_tracks.tcl``)
+   ``MANIFEST.txt``          ``make handoff``        none        file, size and sha256 of each file above
+   ========================  ======================  ==========  ============================================
+
+Each Liberty view is written in an OpenROAD session of its own, with only
+that corner's cell libraries loaded, because with both loaded the fast view
+takes the slow clock-to-output and hides hold misses at the top. The views
+are written from a copy of ``constraints/func.sdc`` without
+``set_driving_cell``, because ``write_timing_model`` would count the clock
+port's driving cell into every arc. The top gives its own drivers.
+
+ASAP7 has one set of extraction rules, so the slow and fast SPEF hold the
+same parasitics, and the two files of pass 7 differ only in their date line.
+The committed SDCs source ``/opt/signoff/sdc.tcl`` to count port budgets
+from the mean clock arrival (section 7). The SDCs of the hand-off do not
+need it, because their reference registers are written out.
+
+The hand-off checks on the views of pass 7 passed the abstract and the SPEF
+and failed the timing views: the clock-to-output of every output is later
+in the views than in flat timing, by up to 41.9 ps (late) and 54.6 ps
+(early) at SS and 19.1 and 27.1 ps at FF (``doc/handoff_checks.rst``
+section 3). Until the views carry the flat figures, the top times the
+block's outputs flat, with the netlist and SPEF, for hold.
+
+3. Placement
+============
+
+3.1 Outline and copies
+----------------------
+
+The block is a rectangle with the long edge south. Its size is fixed since
+RTL freeze (``doc/plan.rst`` section 11) and is a sign-off goal. Its figures
+are given in the following table.
+
+.. Figures: sign-off run 7 (build/signoff/sharda_rhe/report.json, placement check). Refresh from the next release run.
+
+.. table:: Outline (sign-off run 7)
+
+   ==============================  =======================================
+   Figure                          Value
+   ==============================  =======================================
+   die                             263.52 x 164.70 um (43,401.7 um2)
+   core                            261.36 x 162.54 um, 1.08 um inside
+                                   each die edge
+   standard-cell instances         75,171, cell area 10,872.3 um2
+   macros                          11, 12,515.3 um2
+   utilisation of the core         55.6% (fill left out)
+   ==============================  =======================================
+
+Four copies take 4 x 43,401.7 = 173,606.9 um2 of the expander's die.
+``runs/route-8-overview.png`` shows the layout of pass 7 with M8 and M9
+hidden: the macros, the standard cells by kind, the two south channels and
+the reserved M7 strips (``scripts/layout_overview.py`` on
+``build/flow/final.gds`` and the hand-off LEF).
+
+3.2 Origin on the bump lattice
+------------------------------
+
+VDD and VSS bumps alternate in a checkerboard on a 50 um pitch over the
+expander. The bump at (50 i, 50 j) um is VDD when i + j is even. The block's
+grid and its IR analysis assume that the block's own origin, the corner at
+(0, 0) in its LEF, stands on a VDD bump (``doc/power.rst`` section 1), so
+that the bumps over it are those that ``signoff/power_sources.toml`` feeds:
+12 pads of each rail in columns 0 to 5 and rows 0 to 3. Every point whose
+coordinates are both multiples of 100 um is a VDD bump.
+
+Placed in orientation R0 (N), the origin is the placement point, so the
+placement point of each copy must be a VDD bump. The nearest such points
+that leave the copies apart are 300 um apart east to west and 200 um apart
+north to south, since 263.52 and 164.70 um round up to 300 and 200. Four
+copies in a row at (0, 0), (300, 0), (600, 0) and (900, 0) um are one such
+placement, with 36.48 um between neighbouring copies.
+
+The orientations are listed in the following table. The checkerboard is
+symmetric about every bump, so a mirrored or rotated copy meets the same
+pattern when its own origin, which is then another corner, stands on a VDD
+bump.
+
+.. table:: Orientations
+
+   ============  =========================  ===========================================
+   Orientation   Bump pattern               Other effect
+   ============  =========================  ===========================================
+   R0 (N)        kept, with the placement   the orientation that sign-off judged
+                 point on a VDD bump
+   MY (FN)       kept only with the lower   APB and test ports move to the east edge;
+                 right corner on a VDD      the M7 strips map onto each other; not
+                 bump, that is a placement  analysed
+                 point 263.52 um west of
+                 one
+   MX (FS),      kept only with the own     the DRAM ports move to the north edge,
+   R180 (S)      origin on a VDD bump       against the specification's edges
+   R90, R270     kept only with the own     the block's vertical M7, M9 and reserved
+   and their     origin on a VDD bump       strips would run across the top's layer
+   mirrors                                  directions; not usable
+   ============  =========================  ===========================================
+
+3.3 Edges and halos
+-------------------
+
+The following table gives, at each edge, how far the block's shapes reach
+and where the bump pattern stands around it. It is taken from the LEF of
+pass 7, from ``signoff/power_sources.toml`` and from ``doc/power.rst``.
+
+.. Figures: hand-off LEF of pass 7 (make views) and signoff/power_sources.toml. Refresh from the next release run.
+
+.. table:: Block edges (pass 7)
+
+   ======  ==============  ===============  ==============================================
+   Edge    Cells start     M9 straps end    Bump pads of the pattern
+   ======  ==============  ===============  ==============================================
+   west    1.08 um inside  2.34 um inside   column 0 centred on the edge, each pad
+                                            reaching 8 um beyond it
+   south   1.08 um inside  1.071 um inside  row 0 centred on the edge, each pad reaching
+                                            8 um beyond it
+   east    1.08 um inside  2.30 um inside   next column at x = 300 um, its pads from
+                                            28.48 um beyond the edge
+   north   1.08 um inside  1.071 um inside  next row at y = 200 um, its pads from
+                                            27.30 um beyond the edge
+   ======  ==============  ===============  ==============================================
+
+The pads of column 0 and row 0 lie half over the block. The block's
+analysis fed them only through its own straps, and the outer half of each
+is fed by the top's grid (``doc/power.rst`` section 2). The top therefore
+keeps a halo of 8 um outside the west and south edges of each copy for its
+own M8 and M9 under those half pads. On the east and north edges the
+supply needs no halo, since the next pads stand more than 27 um away. Four
+copies at a pitch of 300 um leave 36.48 um between neighbours, which holds
+the 8 um halo. At every edge the top's wires keep the kit's spacing to the
+block's shapes at the distances above. No top-level placement beside the
+block has been checked, and the top's own DRC run covers the abutment.
+
+4. Pins
+=======
+
+Every signal pin is on a die edge, on M3, M4 or M5, 0.24 um deep. Each bus
+is placed in bit order, bit 0 at the west end of a north or south group and
+at the south end of a west group. The ports' function is specified in
+``doc/interface.rst`` section 2, and the pin groups are listed in the
+following table.
+
+.. Figures: hand-off LEF of pass 7 (make views). Refresh from the next release run.
+
+.. table:: Pin groups (LEF of pass 7)
+
+   ======  ===========================================  =====  ==================  ======
+   Edge    Ports, west to east or                       Layer  Span along the      Pitch
+           south to north                                      edge (um)           (um)
+   ======  ===========================================  =====  ==================  ======
+   south   ``dram_rd_data_data[255:0]``                 M5     54.204 to 78.684    0.096
+   south   ``dram_wr_data[255:0]``                      M3     57.249 to 75.609    0.072
+   south   ``dram_rd_credit``, ``dram_rd_data_tag``,    M5     127.500 to 136.044  0.096
+           ``dram_rd_data_valid``, ``dram_rd_req_*``,
+           ``dram_wr_addr``, ``dram_wr_ready``,
+           ``dram_wr_valid``
+   south   ``dram_rd_data_data[511:256]``               M5     184.860 to 209.340  0.096
+   south   ``dram_wr_data[511:256]``                    M3     187.929 to 206.289  0.072
+   north   ``cmd_data``, ``cmd_ready``, ``cmd_valid``   M5     57.132 to 75.756    0.192
+   north   ``redir_req_*``, ``clk``, ``rst_n``,         M5     124.764 to 138.780  0.192
+           ``redir_rsp_*``
+   north   ``lock_claim_*``, ``lock_grant_*``,          M5     192.108 to 202.092  0.192
+           ``lock_release_*``
+   west    ``test_mode``, ``scan_en``, ``scan_in``,     M4     72.588 to 75.852    0.192
+           ``scan_out``
+   west    ``pclk``, ``presetn``, ``apb_*``             M4     107.004 to 122.748  0.192
+   ======  ===========================================  =====  ==================  ======
+
+The read and write data of bits 255:0 lie under the south channel of the
+copy buffer's low half, and bits 511:256 under the high half's channel, so
+the DRAM controller's 512-bit buses arrive straight from the south. The
+controller of each channel is therefore placed against the south edge of
+its copy.
+
+5. Layers
+=========
+
+Signals use M1 to M7. M8 (horizontal) and M9 (vertical) carry only VDD and
+VSS. M7 is vertical, and one third of its width is left to the top level's
+north-to-south buses in nine strips, evenly spread, which the LEF leaves
+open and the block's own M7 and supply avoid. The block leaves no
+horizontal layer to the top. The strips are listed in the following table.
+
+.. Figures: make check-lef on the hand-off LEF of pass 7. Refresh from the next release run.
+
+.. table:: Reserved M7 strips (LEF of pass 7)
+
+   =====  ======================  =====  ======================
+   Strip  x (um)                  Strip  x (um)
+   =====  ======================  =====  ======================
+   0      9.712 to 19.568         5      156.112 to 165.968
+   1      38.992 to 48.848        6      185.392 to 195.248
+   2      68.272 to 78.128        7      214.672 to 224.528
+   3      97.552 to 107.408       8      243.952 to 253.808
+   4      126.832 to 136.688
+   =====  ======================  =====  ======================
+
+Each strip is 9.856 um wide and runs the whole height, 0 to 164.70 um. The
+strips take 88.704 um of the 263.52 um width (33.7%, LEF of pass 7), and
+33.56% of the M7 track length (sign-off run 7, own checks). ``make
+check-lef`` reads every strip open and the rest of M7 obstructed, and the
+tracks check finds no signal or supply shape inside a strip. The top's buses
+in the strips keep the kit's M7 spacing to the block's M7 at the strip
+edges.
+
+The supply's share of each layer's tracks is given in the following table.
+
+.. Figures: tracks check of sign-off run 7's make signoff (build/checks/tracks.log; track_share.txt in the hand-off). Refresh from the next release run.
+
+.. table:: Supply's share of the tracks (sign-off run 7, own checks)
+
+   =====  ==========  ======  ======
+   Layer  Direction   Tracks  Supply
+   =====  ==========  ======  ======
+   M1     vertical    7,320   16.32%
+   M2     horizontal  4,269   8.75%
+   M3     vertical    7,320   0.73%
+   M4     horizontal  3,431   1.24%
+   M5     vertical    5,490   8.79%
+   M6     horizontal  2,573   6.41%
+   M7     vertical    4,118   4.03%
+   M8     horizontal  2,058   59.94%
+   M9     vertical    3,293   60.83%
+   =====  ==========  ======  ======
+
+The block's supply pins are its M9 straps, 1.44 um wide and 1.071 to
+163.629 um in y: VSS from x = 2.34 um and VDD from x = 4.78 um, each rail
+repeating every 5 um (52 straps of each). Under them, 65 M8 straps of
+1.44 um (32 VDD, 33 VSS) run east to west (grid log of pass 7). A bump pad
+(16 um square) wholly over the block therefore lies over three M9 straps of
+its own rail, and the top connects each pad to those three. Sign-off fed
+each such pad at nine points, three along each strap, and each half pad of
+column 0 and row 0 at the straps within the die (``doc/power.rst`` section
+2): 89 points of VDD and 87 of VSS over 12 pads each.
+
+6. Supply
+=========
+
+Peak power is the throughput run of the bench (``test=workload``, a
+sustained copy at one line per cycle with a redirect lookup every cycle),
+measured by sign-off's power check at the typical corner between 1,060 and
+4,958 ns of the run. The macros' power rests on the kit's typical-only
+views and on the specification's estimate of 3 mW for each single-port
+macro and 4 mW for the bitmap macro at 1 GHz, so the power and every drop
+below are estimates. The figures of one copy are given in the following
+table.
+
+.. Figures: sign-off run 7, power and ir checks (build/signoff/sharda_rhe/report.json, ir/VDD.log, ir/VSS.log). Refresh from the next release run.
+
+.. table:: Power and static IR drop of one copy (sign-off run 7, estimates)
+
+   ==================================  ======================  ======================
+   Figure                              VDD                     VSS
+   ==================================  ======================  ======================
+   power at peak, 0.70 V, TT           89.1 mW                 same current
+   current at peak                     127 mA (computed)       127 mA (computed)
+   worst drop at peak                  16.5 mV, 2.36%, at the  14.1 mV, 2.01%, at
+                                       64x28 macro (154.0,     ``place8035`` (78.3,
+                                       135.5 um)               33.5 um)
+   worst drop at 1.25 x peak           20.6 mV, 2.94%          17.6 mV, 2.51%
+   (computed, drop linear in current)
+   limit at 1.25 x peak                21.0 mV, 3%             21.0 mV, 3%
+   left to the levels above            0.4 mV, 0.06%           3.4 mV, 0.49%
+   ==================================  ======================  ======================
+
+The 89.1 mW is made of 21.0 mW of logic, 34.1 mW of the macros' Liberty
+views in the workload, and the specification's 34.0 mW for the eleven
+macros, which the drop analysis adds at each macro
+(``runs/power-peak-run7.rst``). The drops above are those of that total.
+With the specification's macro figures in place of the views' the peak
+would be 55.0 mW, a figure computed here and not analysed. Four copies
+draw 4 x 89.1 = 356.5 mW at the analysed peak.
+
+The analysis fed the block with ideal supplies at the bump points, so it
+holds only the block's own drop. The drops of the package, the bumps and
+the top's grid add to it, and the specification's 3% at 1.25 times peak is
+shared between the levels. On VDD the block takes 2.94% of the 3%, which
+leaves 0.06% (0.4 mV at 1.25 times peak) to everything above the bumps. The
+budget for the levels above has not been set, and the block's limit (2.4%
+at peak) was set for the block alone.
+
+The IR map of the peak is ``runs/ir-map.png`` (``make ir-map`` on the ir
+folder of sign-off run 7), and ``ir_map.png`` in the hand-off.
+``doc/power.rst`` section 3 explains how to read it.
+
+7. Clocks
+=========
+
+``clk`` (1.0 ns) enters on the north edge and ``pclk`` (10 ns, asynchronous
+to ``clk``) on the west edge. Each clock has its own tree inside the block,
+so the top drives one pin of each per copy. The top balances its tree to
+the mean arrival at the block's registers, the insertion delay in the
+following table, because the port budgets count from that arrival.
+
+.. Figures: own clock checks of sign-off run 7's make signoff (build/checks/clock_slow.log, clock_fast.log, with build/flow/vt.spef) and the clocks check of sign-off run 7 for TT. Refresh from the next release run.
+
+.. table:: Register clock arrival (sign-off run 7)
+
+   =====  ======  =========  ================  ========  ========  ========
+   Clock  Corner  Registers  Insertion (mean)  Earliest  Latest    Spread
+   =====  ======  =========  ================  ========  ========  ========
+   clk    SS      12,168     354.8 ps          306.4 ps  397.8 ps  91.4 ps
+   clk    TT      --         261.9 ps          --        --        --
+   clk    FF      12,168     209.4 ps          178.0 ps  244.2 ps  66.2 ps
+   pclk   SS      57         63.1 ps           61.5 ps   64.6 ps   3.1 ps
+   pclk   TT      --         46.8 ps           --        --        --
+   pclk   FF      57         37.3 ps           35.9 ps   38.6 ps   2.7 ps
+   =====  ======  =========  ================  ========  ========  ========
+
+The TT means are sign-off's, and no report of the run gives the register
+count, the earliest or the latest arrival at TT. The port-path registers
+stand within 37.2 ps of the mean at SS, 35.5 ps at TT and 34.8 ps at FF
+(``cbeat_data[38]``, limit 50 ps), and within 1.6 ps for ``pclk``. The
+Liberty views carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on the clock pins: for ``clk`` 271.3 and 375.1
+ps (rising) in ``sharda_rhe_slow`` and 164.2 and 236.2 ps in
+``sharda_rhe_fast`` (pass 7).
+
+The port budgets are the specification's, set in ``constraints/func.sdc``
+against the register nearest the mean arrival at each corner. An input must
+be stable at the port no later than its budget after the clock edge reaches
+the block's registers (the mean arrival), and must not change before that
+edge. An output is valid at the port at the latest one budget before the
+next such edge, and does not change before the edge. The budgets are given
+in the following table.
+
+.. table:: Port budgets, mode func
+
+   ===================================  =====  ===========  ================
+   Ports                                Clock  Budget       Hold at the port
+   ===================================  =====  ===========  ================
+   ``dram_*``                           clk    350 ps       0 ps
+   ``cmd_*``, ``lock_*``, ``redir_*``   clk    500 ps       0 ps
+   ``apb_*``                            pclk   4.5 ns       0 ps
+   ``scan_in[6:0]``, ``scan_out[6:0]``  clk    500 ps       0 ps
+   ``scan_in[7]``, ``scan_out[7]``      pclk   4.5 ns       0 ps
+   ===================================  =====  ===========  ================
+
+``rst_n`` and ``presetn`` are asynchronous, and each meets only the first stage
+of its synchroniser. The uncertainty is 30 ps for setup and 10 ps for hold,
+with 5% derates on cells and wires and 10% on the macros.
+
+8. Timing margin left to the top
+================================
+
+Setup is met at SS with 5.1 ps to spare and hold at FF with 0.2 ps to spare
+(sign-off run 7). The top's own timing adds the uncertainty of its tree at
+each copy and, in flat timing, reads hold inside a block 4 to 6 ps worse
+than the block alone (``signoff help closing``). The block keeps a 6 ps
+hold margin wherever its cells allow, but 54 registers stay below it, so a
+top that times the block flat may read hold misses on them. The worst slack
+of each check and corner is given in the following table.
+
+.. Figures: sign-off run 7, slack check and timing/func/{SS,FF}/sta.tsv (slack of every endpoint). Refresh from the next release run.
+
+.. table:: Worst slack (sign-off run 7)
+
+   ======  ======  =========  =====================================================
+   Check   Corner  Slack      Path
+   ======  ======  =========  =====================================================
+   setup   SS      +5.1 ps    ``alloc_old[26]`` to ``cam_search_hit``
+   setup   TT      +183.7 ps  ``dram_wr_ready`` to ``dram_wr_data[508]``
+   setup   FF      +250.9 ps  ``dram_wr_ready`` to ``dram_wr_data[508]``
+   hold    SS      +7.7 ps    ``cwr_addr[13]`` to ``u_copy.entry_new[7]`` (scan input)
+   hold    TT      +7.5 ps    ``cwr_addr[29]`` to ``u_copy.entry_old[20]`` (scan input)
+   hold    FF      +0.2 ps    ``dram_rd_data_data[168]`` to ``cbeat_data[168]``
+   ======  ======  =========  =====================================================
+
+The endpoints nearest a miss are listed in the following table. At SS, six
+endpoints have less than 20 ps of setup slack. At FF, 55 endpoint pins of
+54 registers have less than 6 ps of hold slack and eight less than 2 ps.
+Of the 55, 17 are input-port paths from ``dram_rd_data_data`` into
+``cbeat_data[*]``, 7 are register paths into the data inputs of
+``dram_wr_data[*]``, and 31 are scan hops (SI inputs), 28 of them into
+``cbeat_data[*]`` and ``dram_wr_data[*]``.
+
+.. Figures: sign-off run 7, timing/func/SS/sta.tsv and timing/func/FF/sta.tsv (slack of every endpoint). Refresh from the next release run.
+
+.. table:: Endpoints nearest a miss (sign-off run 7)
+
+   ======  ======  ========  ==============================================================
+   Check   Corner  Slack     Endpoint, from
+   ======  ======  ========  ==============================================================
+   setup   SS      +5.1 ps   ``cam_search_hit``, from ``alloc_old[26]``
+   setup   SS      +14.7 ps  ``cpl_trk_data[30]``, from ``u_trk.post_slot[3]``
+   setup   SS      +14.9 ps  ``cpl_trk_data[41]``, from ``u_trk.post_slot[3]``
+   setup   SS      +15.0 ps  ``cpl_trk_data[50]``, from ``u_trk.post_slot[1]``
+   hold    FF      +0.2 ps   ``cbeat_data[168]``, from port ``dram_rd_data_data[168]``
+   hold    FF      +0.5 ps   ``cbeat_data[230]``, from port ``dram_rd_data_data[230]``
+   hold    FF      +0.8 ps   ``cbeat_data[175]``, from port ``dram_rd_data_data[175]``
+   hold    FF      +1.0 ps   ``cbeat_data[251]``, from port ``dram_rd_data_data[251]``
+   hold    FF      +1.2 ps   ``cbeat_data[216]``, from port ``dram_rd_data_data[216]``
+   hold    FF      +1.8 ps   ``dram_wr_data[163]``, from ``u_dram.wr_skid_data[163]``
+   ======  ======  ========  ==============================================================
+
+The worst paths in full are in ``runs/paths/`` (``worst_paths.txt`` and one
+report a mode, corner and check). The margin at the ports, against the
+budgets of section 7, is given for each port group in the following table,
+as the worst slack of the paths that start or end at the group's ports.
+
+.. Figures: sign-off run 7, timing/func/SS/sta.tsv and timing/func/FF/sta.tsv, worst slack of the paths from or to each group's ports. Refresh from the next release run.
+
+.. table:: Slack at the ports against their budgets (sign-off run 7)
+
+   ==========================================  =========  =========  =========  =========
+   Ports                                       Input      Input      Output     Output
+                                               setup SS   hold FF    setup SS   hold FF
+   ==========================================  =========  =========  =========  =========
+   ``dram_rd_data_*``                          376.9 ps   0.2 ps     --         --
+   ``dram_rd_req_ready``, ``dram_rd_req_*``    213.0 ps   21.3 ps    503.6 ps   23.8 ps
+   ``dram_wr_ready``, ``dram_wr_*``            50.6 ps    19.4 ps    410.3 ps   25.9 ps
+   ``dram_rd_credit``                          --         --         482.0 ps   53.1 ps
+   ``cmd_*``                                   76.9 ps    6.1 ps     340.1 ps   52.1 ps
+   ``lock_*``                                  151.8 ps   9.8 ps     281.9 ps   52.3 ps
+   ``redir_req_*``                             115.7 ps   6.2 ps     352.6 ps   47.8 ps
+   ``redir_rsp_*``                             --         --         278.3 ps   44.8 ps
+   ``apb_*``                                   5,187 ps   6.2 ps     5,328 ps   36.3 ps
+   ==========================================  =========  =========  =========  =========
+
+The hold margin at the inputs depends on the top's drivers. Sign-off times
+the ports with a ``BUFx4_ASAP7_75t_L`` driving each input. The fast view's
+own session, which has no driving cell on the inputs, read -3.1 ps of worst
+hold (``build/flow/logs/views_fast.log``, pass 7) against sign-off's
++0.2 ps, and the slow view's session +7.3 ps of setup against +5.1 ps. The
+sessions also differ in their extraction and in the reference register
+chosen at the mean, and the difference was not traced to one cause. The
+top must time the block's inputs with its own drivers, and its outputs flat
+for hold, because the views' clock-to-output is later than flat timing
+(section 2).
+
+9. Test
+=======
+
+Every flip-flop is a scan flip-flop. The chains are stitched by location
+after placement, one clock domain per chain, so no chain needs a lock-up
+latch. The chains are listed in the following table.
+
+.. Figures: build/flow/scan_chains_final.txt and the scan-shift simulation of sign-off run 7's make signoff (build/scan/simulate.log). Refresh from the next release run.
+
+.. table:: Scan chains (pass 7)
+
+   =====  ==========  ===========  =====  ======  ========================
+   Chain  Input       Output       Clock  Length  Data out against data in
+   =====  ==========  ===========  =====  ======  ========================
+   0      scan_in[0]  scan_out[0]  clk    1,738   same
+   1      scan_in[1]  scan_out[1]  clk    1,738   same
+   2      scan_in[2]  scan_out[2]  clk    1,738   same
+   3      scan_in[3]  scan_out[3]  clk    1,739   inverted
+   4      scan_in[4]  scan_out[4]  clk    1,738   same
+   5      scan_in[5]  scan_out[5]  clk    1,738   same
+   6      scan_in[6]  scan_out[6]  clk    1,739   inverted
+   7      scan_in[7]  scan_out[7]  pclk   57      inverted
+   =====  ==========  ===========  =====  ======  ========================
+
+The scan flip-flops (``SDFHx1``) have only an inverting output, and each
+hop runs from QN to the next SI, so a chain inverts its data when it holds
+an odd number of flip-flops. The 12,225 registers are all on
+a chain.
+
+In shift mode the tester drives ``clk`` and ``pclk`` at 100 MHz (10 ns)
+from one source, with ``test_mode`` and ``scan_en`` at 1
+(``constraints/shift.sdc``). The scan ports have 2 ns on each side of the
+block, counted from the mean arrival as in section 7. Loading the longest
+chain takes 1,739 cycles, 17.39 us. ``test_mode`` bypasses both reset
+synchronisers, so the internal resets follow ``rst_n`` and ``presetn``
+directly. The scan-shift simulation on the final netlist flushed every
+chain in 1,755 cycles with no mismatch (SCAN PASS, sign-off run 7's
+``make signoff``). In functional use the top ties ``test_mode`` and
+``scan_en`` to 0. No ATPG patterns are part of the hand-off.
+
+Memory BIST runs March C- over all 11 macros, one after another, in the
+``clk`` domain. It is started and read through APB (``doc/interface.rst``
+section 7.1): ``MBIST_CTRL`` (0x028) starts it when the engine is idle,
+``MBIST_STATUS`` (0x02C) gives running, done, a refused start and one fail
+flag a macro, and ``MBIST_SEL`` (0x030) with ``MBIST_FAIL`` (0x034) gives a
+macro's first failing address. While it runs, ``cmd_ready`` and
+``redir_req_ready`` are 0. The bench runs ``mbist`` and ``mbist_fault``
+passed on the synthesised and the final netlists in sign-off run 7.
+
+10. Rules for the neighbours
+============================
+
+The block relies on the neighbours and on software to keep the rules in the
+following table. They are specified in ``doc/interface.rst``, in the section
+named in the last column.
+
+.. table:: Rules for the neighbours
+
+   =============  ================================================  ==========
+   Neighbour      Rule                                              Section
+   =============  ================================================  ==========
+   DRAM           reset together with the engine (``rst_n``),       6, 8
+   controller,    because the engine forgets held locks, read
+   front end      credits and reads in flight; ``rst_n`` lasts at
+                  least 64 ``clk`` cycles and 4 ``pclk`` cycles,
+                  with both clocks running
+   DRAM           send a read beat only while holding a credit;     6
+   controller     after reset it holds none, and the engine
+                  returns 129, one per cycle
+   DRAM           order a write ahead of any later read of the      6
+   controller     same line
+   front end      write a bucket, and have that write accepted by   4
+                  the DRAM controller, before releasing the
+                  bucket's lock
+   front end      hold a lock for a bounded time                    4
+   front end      share a frame up to a count of 254, so that the   3.5
+                  engine's extra reference during a move fits in
+                  the 8-bit count
+   software       name only a free frame as a MOVE's new frame,     3.3, 7
+                  and change ``BKT_BASE`` and ``DRAIN_TIME`` only
+                  while the engine is idle
+   =============  ================================================  ==========
+
+Read data returns with no back-pressure and in any order, with the tag of
+its request. While the core is in reset every ready and valid output of the
+``clk`` domain is 0 and releases are ignored, and the first cycle after the
+internal reset accepts transfers on every port (``doc/interface.rst``
+section 8).
+
+11. Estimates
+=============
+
+The kit ships only typical-corner Liberty for the five SRAM masters, and no
+layout. The following figures rest on those views and are estimates.
+
+* The timing of every path that starts or ends at a macro, at SS and FF:
+  the typical view is used at every corner with a 10% derate each way. The
+  setup path nearest a miss does not touch a macro, but the arcs of the Liberty
+  views through the macros do.
+* The power of the macros (their Liberty views and the specification's
+  3 mW and 4 mW at 1 GHz), so the peak power of section 6 and both IR
+  drops. The worst VDD drop is at
+  the 64x28 macro.
+* The macros' layout. The GDS holds them as empty cells, and DRC and LVS
+  took them as black boxes with the pins of their LEF, so the top's DRC and
+  LVS on a real memory layout were not run.
+
+12. What was not run
+====================
+
+The following were not run for this hand-off: a placement of the four
+copies in a top, the top's flat timing across the copies, an IR analysis
+with the package and the top's grid, any orientation other than R0, and an
+LVS with devices (the kit has no LVS deck, so sign-off traced the GDS's
+metal and vias to the cells' pins). Sign-off's DRC in run 7 ran 258 rules
+on 92 of the die's 459 windows and does not judge 16 rules that stock
+blocks break too.
