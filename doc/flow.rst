@@ -159,34 +159,24 @@ routed again. A tree buffer whose leaf buffers all drive late port-path
 registers, so that a copy would change nothing, is fed from the net one
 tree level up instead.
 
-The round also amends the supply grid (``flow/supply_eco.tcl``), by query
-and only where needed, so that a second round finds nothing to do. Since
-pass 5, ``flow/pdn.tcl`` makes the first amendment when it builds the grid,
-and the round finds the pairs in place:
+The grid stage builds every supply wire that sign-off needs. Each macro
+with own M6 pairs (tag, bitmap and frame macros) gets own M7 pairs of
+0.544 um there, five or six, from its measured power (``doc/power.rst``
+section 5). The ECO round still calls ``add_macro_m7_pairs`` from
+``flow/supply_eco.tcl``, which adds three such pairs to any such macro
+that has less VDD M7 over it; on a grid built by ``flow/pdn.tcl`` it finds
+every macro covered and adds nothing (run on the grid probe of pass 8).
+The round's other amendment stays in the round, because it answers a
+router marker: it takes out the supply via stacks from M2 to M5 within
+two rail pitches of a marker that names a supply net. In pass 3 four M3
+shorts lay on such stacks in front of ``u_copy.g_bank[1].u_high``, and the
+rails there are then fed by the strap 9.6 um to the west. In pass 7 it
+took out none.
 
-* a macro with own M6 pairs and less VDD M7 width over it than the three
-  0.544 um pairs that ``flow/pdn.tcl`` gives a low macro gets those three
-  pairs, joined to its own M6 straps and to the M8 straps above; the signal
-  nets with M7 wires on them or within 0.2 um are routed again. Sign-off
-  run 3 counted 9.5 mW at the bitmap macro (the workload's 5.5 mW from its
-  Liberty plus the 4.0 mW that the limits add), where ``flow/pdn.tcl`` had
-  sized its grid from the specification's 4 mW alone, and read 20.1 mV
-  there (limit 16.8 mV). A scratch analysis of the pass-3 final database,
-  with the instance power of sign-off run 3 and the bump points of
-  ``signoff/power_sources.toml``, read 20.05 mV there as it stood and
-  13.0 mV with the three pairs added; its worst point then moved to the
-  frame macro, at 16.4 mV. ``flow/pdn.tcl`` still sizes the macro grids
-  from the specification's figures and then adds these pairs.
-* the supply via stacks from M2 to M5 within two rail pitches of a marker
-  that names a supply net are taken out. The four M3 shorts of the pass-3
-  routing lay on the pads of one strap pair's stacks in the bottom rows,
-  3.8 um in front of the pin edge of ``u_copy.g_bank[1].u_high``; the rails
-  there are then fed by the strap 9.6 um to the west.
-
-A probe of the pass-3 routing found 151 of the 1,339 port pins on M3 and M5
-within 0.1 um of a full-height M5 supply strap, so that their wires must
-turn aside at once; the pin placement in ``flow/floorplan.tcl`` does not yet
-keep clear of the straps, and this is open.
+Port pins on M5 keep 0.1 um clear of the M5 straps: the grid stage places
+the floorplan's pin rows again once its straps exist (``flow/pins.tcl``),
+and the floorplan check fails on a pin nearer than that (``pin-straps``).
+Until pass 7 83 of the 827 M5 pins of the pass-5 placement stood nearer.
 
 ``flow/libraries.tcl`` holds what every OpenROAD stage shares: the kit's
 views, the cells that are never placed and the signal layers.

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. power.rst : bump feed points and the IR-drop map
+.. power.rst : bump feed points, grid sizing and the IR map
 .. ==========================================================================
 
 =====================================
@@ -122,3 +122,143 @@ pass. The cases are listed in the following table.
    ir_map.py           an empty folder                      fails
    ir_map.py           ``ir_good/``                         passes, worst VDD 11.70 mV
    ==================  ===================================  ====================================
+
+5. Grid sized from the peak power
+=================================
+
+5.1 Current
+-----------
+
+``flow/pdn.tcl`` sizes the grid from the power of the throughput run
+(``test=workload``) in sign-off run 7, 89.14 mW in all. The figures, by
+macro and by logic region, are in ``runs/power-peak-run7.rst``, which
+``scripts/power_table.tcl`` writes from the run's instance power and the
+placement of ``build/flow/final.odb``; the grid script holds the same
+figures, typed in, because the pdn stage runs long before any sign-off. The
+script multiplies them by 1.25 itself.
+
+The drop analysis draws at each macro the power of the macro's Liberty view
+in the workload plus the specification's figure (3 mW for each single-port
+macro, 4 mW for the bitmap macro). The grid is sized for that sum, 68.1 mW
+for the 11 macros. Both parts rest on the kit's typical-only macro views
+or on the specification, so every macro figure, and every drop figure
+below, is an estimate. The logic draws 21.0 mW, of which 10.2 mW stands in
+the two channels of the copy buffer, which hold 5.6% of the core.
+
+Each logic region is given its densest 10 um square. The rails and the
+straps of the regions without dense logic are sized for the densest of
+those (3.59 uW/um2, north band), and the hot regions (the two channels and
+the logic beside the bitmap and frame macros) for the densest of theirs
+(6.79 uW/um2). The grid aims at 2.2% at the peak, 15.4 mV, which keeps
+1.4 mV of the 16.8 mV that sign-off allows.
+
+5.2 Changes from the grid of run 7
+----------------------------------
+
+The drop of run 7 was highest in two places. The frame macro's supply pin
+read 16.5 mV; the analysis draws the macro's whole current at one point in
+the middle of its pins. The rows at the east end of the channel of bits
+255:0 read 16.0 mV: the M5 pairs at the core pitch left 5.8 um of rail fed
+from one end there, and each M6 strap took the channel's current at single
+crossings with M7 straps of 0.16 um. The grid changes as follows.
+
+* Each channel keeps as many M5 pairs as the core pitch gave it (three),
+  spread evenly over the rows between the halos, so each row end has
+  4.27 um of rail fed from one end.
+* The core's M7 straps are 0.544 um wide, not 0.16 um. An M7 strap takes
+  the current of its M6 crossings at single points between the M8 straps,
+  and at the hot density that asks 0.50 um.
+* Every macro with own M6 pairs (tag, bitmap and frame macros) gets own M7
+  pairs in the grid stage, five or six of 0.544 um, where
+  ``flow/supply_eco.tcl`` used to add three after the grid. The ECO round
+  still runs that procedure, and on the new grid it adds nothing.
+* The macro grids are sized from the measured macro power. The bitmap
+  macro's own M6 pairs come every 1.088 um instead of 2.880 um, and the tag
+  macro's every 2.752 um instead of 5.824 um.
+
+5.3 Track shares
+----------------
+
+The 512-bit buses run in the channels on M5 and M6. At the measured
+densities the formulas ask more of those layers than run 7's grid had:
+M5 straps of 0.408 um instead of 0.312 um, and M6 pairs every 10.15 um
+instead of 10.8 um. The grid does not take them. It holds run 7's M5 and
+M6 sizes, and the probe below shows the drop that results. The upper mesh
+is held in the same way: the sheet formula asks 2.32 um M8 and M9 straps at
+the busiest bump, more than the 5 um pitch allows, so they stay at
+1.44 um, where the feed points of ``signoff/power_sources.toml`` lie.
+
+The shares in the following table come from ``scripts/check_tracks.tcl``
+(whole die) and from the same count restricted to each channel (bits
+255:0 at x 51.46 to 81.38 um, bits 511:256 at x 182.14 to 212.06 um, y up
+to the buffer macros' top). Run 7 is ``build/flow/final.odb``; the new
+grid is the probe database of section 5.4.
+
+.. table:: Grid's share of the tracks
+
+   =====  ==========  ==========  ================  ================  ==================  ==================
+   Layer  Run 7, die  New, die    Run 7, 255:0      New, 255:0        Run 7, 511:256      New, 511:256
+   =====  ==========  ==========  ================  ================  ==================  ==================
+   M2     8.75%       8.75%
+   M5     8.79%       8.79%       7.67%             7.67%             7.69%               7.69%
+   M6     6.41%       6.76%       6.28%             6.28%             6.28%               6.28%
+   M7     4.03%       9.36%       3.24%             8.69%             3.66%               10.17%
+   M8     59.94%      59.94%
+   M9     60.83%      60.83%
+   =====  ==========  ==========  ================  ================  ==================  ==================
+
+M5 is unchanged, and so is M6 in the channels. The M6 share over the die
+rises by 0.35 points, all of it over the tag and bitmap macros, whose own
+M6 pairs are denser. M7 more than doubles in share. M7 is not a bus layer
+(run 7 routed 25,035 um of signal wire on it, against 97,578 um on M5), and
+the strips left to the top level stay free of supply wires (33.56% of the
+M7 track length).
+
+5.4 Probe on the run-7 layout
+-----------------------------
+
+A full rebuild takes about four hours, so the grid was judged on a copy of
+the run-7 database. The copy had the special wiring and the block pins of
+VDD and VSS removed, ``flow/pdn.tcl`` built its grid on it (with
+``FLOW_DIR`` pointing at the copy), and sign-off's ir check ran on the
+result with a configuration that differs from ``signoff/sharda_rhe.toml``
+only in ``[files] odb``. The check also ran its own power analysis, which
+gave 89.0 mW on the new grid and 89.1 mW on run 7's. The routed signal
+wires of run 7 stay in the copy and may overlap the new straps; the drop
+analysis reads only the supply nets, so they do not change its figures,
+but the probe says nothing about whether the new grid routes. The pin step at the end of the grid
+stage also places the port pins again in the copy, which the analysis does
+not read either.
+
+The probe path was first run on run 7's own grid: the committed
+``flow/pdn.tcl`` of run 7, with the floorplan's cell count and cell area
+(52,119 cells, 7,790.9 um2) typed in for its per-cell estimate, built on
+the same copy. It gave the same special wiring as ``build/flow/final.odb``
+(22,903 VDD vias, 3,157 VDD wires) and the same figures as sign-off run 7.
+
+.. table:: Static drop at the peak, per rail
+
+   ===============================  ==================  ==================  ===================================
+   Grid                             VDD                 VSS                 Worst point
+   ===============================  ==================  ==================  ===================================
+   sign-off run 7                   16.49 mV, 2.355%    14.08 mV, 2.012%    VDD: frame macro pin;
+                                                                            VSS: channel of bits 255:0
+   run 7's grid, probe path         16.49 mV, 2.355%    14.08 mV, 2.012%    the same
+   new grid                         15.60 mV, 2.228%    12.50 mV, 1.785%    frame macro pin, both rails
+   new grid, frame macro's VDD M6   19.09 mV, 2.727%    13.82 mV, 1.974%    frame macro pin, both rails
+   over the middle of its pins
+   ===============================  ==================  ==================  ===================================
+
+On the new grid the rows at the east end of the channel of bits 255:0 read
+11.5 mV on VDD, where run 7 read 16.0 mV, and the worst logic is the clock
+buffer beside the bitmap macro (``clkbuf_macro_1``, 13.3 mV). The frame
+macro's pin gains only 0.9 mV and stays the worst point of both rails, so
+VDD misses the aim of 2.2% by 0.03 points (0.2 mV) while it keeps 1.2 mV
+of the limit.
+
+The last row was a try at the frame macro. Its own VDD M6 strap was
+placed over the middle of its pins, which left one VDD M6 strap over the
+macro where the grid has two. The pin read 19.09 mV, so the M6 straps'
+joins to the own M7 pairs count for more than the M5 length to the point
+of the load, and the try was not kept. A third VDD M6 strap over the
+macro, or a wider M6 there, was not tried.

@@ -28,47 +28,94 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Peak current
 # ============================================================================
 
-# Macro power is the specification's estimate: 3 mW for each single-port
-# macro, 4 mW for the two-clock bitmap macro, at 1 GHz.
+# Power of the throughput run (test=workload) in sign-off run 7, by macro and
+# by logic region, from runs/power-peak-run7.rst (scripts/power_table.tcl);
+# typed in, since this stage runs long before any sign-off.
+
+# Macros: the specification's figure (3 mW for each single-port macro, 4 mW
+# for the two-clock bitmap macro, at 1 GHz), which sign-off adds to the
+# power of the macro's Liberty view in the workload. Both are estimates:
+# the kit's macro views are typical-only.
 set macro_power_mw [dict create \
   fakeram_256x128   3.0 \
   fakeram7_256x32   3.0 \
   fakeram7_64x28    3.0 \
   fakeram7_64x256   3.0 \
   fakeregfile_64x64 4.0]
+set macro_workload_mw [dict create \
+  fakeram_256x128   2.82 \
+  fakeram7_256x32   2.82 \
+  fakeram7_64x28    2.85 \
+  fakeram7_64x256   2.92 \
+  fakeregfile_64x64 5.52]
+proc macro_mw {master_name} {
+  return [expr {[dict get $::macro_power_mw $master_name] + [dict get $::macro_workload_mw $master_name]}]
+}
 
-# Logic estimate: 0.6 uW per standard cell at 1 GHz, that is 1.2 fF switched
-# per cell and cycle at 0.7 V, a first figure until the throughput run gives
-# the workload's power.
-set cell_power_uw 0.6
+# Logic regions: power (mW), area outside the macros and halos (um2), and
+# the densest 10 um square (uW/um2). The channels and the logic beside the
+# bitmap and frame macros are the hot regions.
+set logic_regions {
+  {channel_low    5.12  1199  5.89 hot}
+  {channel_high   5.09  1199  5.89 hot}
+  {between_halves 1.59  1402  2.21 cool}
+  {tracker_side   1.70  1063  6.79 hot}
+  {middle_rest    4.21 13857  3.07 cool}
+  {north          3.32  6373  3.59 cool}
+}
 set peak_scale    1.25
 set supply_volts  0.70
 set drop_limit    0.03
 
-# Repair, hold buffers and the clock tree add cells after this stage: the
-# 51,936 cells of the floorplan became 73,647 after the clock tree.
-set cell_growth   1.42
+# The grid aims at 2.2% at the peak (2.75% at 1.25 times), which leaves
+# part of the 2.4% that sign-off allows at the peak.
+set drop_aim      [expr {0.022 * $peak_scale}]
+
+proc amps_per_um2 {microwatts_per_um2} {
+  return [expr {$::peak_scale * $microwatts_per_um2 * 1e-6 / $::supply_volts}]
+}
+
+set logic_mw    0.0
+set row_density 0.0
+set hot_density 0.0
+foreach region $logic_regions {
+  lassign $region name mw area densest kind
+  set logic_mw [expr {$logic_mw + $mw}]
+  if {$kind eq "hot"} {
+    set hot_density [expr {max($hot_density, [amps_per_um2 $densest])}]
+  } else {
+    set row_density [expr {max($row_density, [amps_per_um2 $densest])}]
+  }
+}
 
 set macro_mw    0.0
 set macro_area  0.0
+set large_mw    0.0
+set large_area  0.0
 set densest_macro_density 0.0
-set cell_count  0
-set cell_area   0.0
-foreach inst [$block getInsts] {
+set instances   [$block getInsts]
+set macro_count [llength [lmap inst $instances {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+foreach inst $instances {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set power [dict get $macro_power_mw [$master getName]]
-    set area  [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    set macro_mw   [expr {$macro_mw + $power}]
-    set macro_area [expr {$macro_area + $area}]
-    set density [expr {$peak_scale * $power * 1e-3 / $supply_volts / $area}]
-    set densest_macro_density [expr {max($densest_macro_density, $density)}]
-  } elseif {[$master getType] eq "CORE"} {
-    incr cell_count
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
+  if {![$master isBlock]} continue
+  set area    [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set power   [macro_mw [$master getName]]
+  set macro_mw   [expr {$macro_mw + $power}]
+  set macro_area [expr {$macro_area + $area}]
+  set densest_macro_density [expr {max($densest_macro_density, $peak_scale * $power * 1e-3 / $supply_volts / $area)}]
 }
-set logic_mw [expr {$cell_growth * $cell_count * $cell_power_uw * 1e-3}]
+
+# The core's M6 and M7 straps cross the large macros (above the mean macro
+# area: the bucket and buffer macros) and carry their current; the small
+# ones get straps of their own below.
+foreach inst $instances {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {$area < $macro_area / $macro_count} continue
+  set large_mw   [expr {$large_mw + [macro_mw [$master getName]]}]
+  set large_area [expr {$large_area + $area}]
+}
 
 set core         [$block getCoreArea]
 set core_width   [um [$core dx]]
@@ -78,40 +125,27 @@ set core_x0      [um [$core xMin]]
 set core_y0      [um [$core yMin]]
 set logic_area   [expr {$core_area - $macro_area}]
 
-set total_amps   [expr {$peak_scale * ($macro_mw + $logic_mw) * 1e-3 / $supply_volts}]
-set logic_amps   [expr {$peak_scale * $logic_mw * 1e-3 / $supply_volts}]
+set total_amps    [expr {$peak_scale * ($macro_mw + $logic_mw) * 1e-3 / $supply_volts}]
+set logic_amps    [expr {$peak_scale * $logic_mw * 1e-3 / $supply_volts}]
 set block_density [expr {$total_amps / $core_area}]
 set logic_density [expr {$logic_amps / $logic_area}]
-set macro_density [expr {$peak_scale * $macro_mw * 1e-3 / $supply_volts / $macro_area}]
+set macro_density [expr {$peak_scale * $large_mw * 1e-3 / $supply_volts / $large_area}]
 
-# Cells draw their current where they stand, not spread over the channels
-# and halos. The placer fills the rows to its target density (place.tcl: the
-# cells' share of the rows plus 0.25, at most 0.85), and one stretch of a row
-# can be full.
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
-}
-set place_density  [expr {min(0.85, $cell_area / $row_area + 0.25)}]
-set packed_density [expr {$logic_amps / ($cell_growth * $cell_area)}]
-set placed_density [expr {$packed_density * $place_density}]
+# Core M5 straps end at the macro halos, so logic alone loads them; M6 and
+# M7 carry the large macros as well.
+set lower_density [expr {max($row_density, $macro_density)}]
+set drop_volts    [expr {$drop_aim * $supply_volts}]
 
-# The lower straps serve logic and macros alike, so they are sized for the
-# denser of the two; each macro's own straps are sized below.
-set lower_density [expr {max($placed_density, $macro_density)}]
-set drop_volts    [expr {$drop_limit * $supply_volts}]
-
-puts "peak current (estimate)"
-puts [format "  macros            %6.1f mW  (specification's estimate)" $macro_mw]
-puts [format "  logic             %6.1f mW  (%d cells, %.2f times for later cells, at %.1f uW)" $logic_mw $cell_count $cell_growth $cell_power_uw]
+puts "peak current (sign-off run 7, test=workload)"
+puts [format "  macros            %6.1f mW  (Liberty workload and specification, estimates)" $macro_mw]
+puts [format "  logic             %6.1f mW  (measured, by region)" $logic_mw]
 puts [format "  at %.2f x peak    %6.1f mA  at %.2f V" $peak_scale [expr {1e3 * $total_amps}] $supply_volts]
-puts [format "  density           %.3g A/um2 over the core, %.3g over the logic, %.3g over the macros, %.3g in the densest" \
+puts [format "  density           %.3g A/um2 over the core, %.3g over the logic, %.3g over the large macros, %.3g in the densest" \
   $block_density $logic_density $macro_density $densest_macro_density]
-puts [format "  in the rows       %.3g A/um2 at the placer's %.2f, %.3g in a full row (%.0f um2 of cells in %.0f um2 of rows)" \
-  $placed_density $place_density $packed_density $cell_area $row_area]
-puts [format "  drop allowed      %.1f mV (%.0f%% at %.2f x peak, the same as 2.4%% at peak)" \
-  [expr {1e3 * $drop_volts}] [expr {100 * $drop_limit}] $peak_scale]
+puts [format "  in the rows       %.3g A/um2 in the densest 10 um square of a cool region, %.3g of a hot one" \
+  $row_density $hot_density]
+puts [format "  drop aimed at     %.2f mV (%.2f%% at %.2f x peak, 2.2%% at peak; the limit is %.0f%%, %.1f mV)" \
+  [expr {1e3 * $drop_volts}] [expr {100 * $drop_aim}] $peak_scale [expr {100 * $drop_limit}] [expr {1e3 * $drop_limit * $supply_volts}]]
 
 # ============================================================================
 # Strap sizes
@@ -148,26 +182,47 @@ proc table_width {layer needed table} {
 # Rails: M1 and M2 in parallel. A VDD rail feeds the two rows beside it,
 # and a row that ends at a macro's halo or at the core edge is fed from one
 # end only, so the M5 pitch is the longest rail that one strap can feed:
-#   drop = i r L^2 / 2, with i the current of two full rows per micron.
+#   drop = i r L^2 / 2, with i the current of two rows per micron at the
+# density of the densest 10 um square.
 set row_height 0.27
 set rail_ohm_per_um  [expr {1.0 / (1.0 / 70.4175 + 1.0 / 46.2311)}]
-set rail_amps_per_um [expr {$packed_density * 2.0 * $row_height}]
-set m5_reach [expr {sqrt(2.0 * [budget rails] / ($rail_amps_per_um * $rail_ohm_per_um))}]
+proc rail_reach {density} {
+  return [expr {sqrt(2.0 * [budget rails] / ($density * 2.0 * $::row_height * $::rail_ohm_per_um))}]
+}
+set rail_amps_per_um [expr {$row_density * 2.0 * $row_height}]
+set m5_reach [rail_reach $row_density]
 
 # Whole pitches across the core leave half a pitch at each edge; a pitch of
 # whole site pairs keeps half of it on the site grid.
 set site_pair 0.108
 set m5_pitch  [expr {floor($core_width / ceil($core_width / $m5_reach) / $site_pair) * $site_pair}]
 
+# Track shares held: the pass-7 routing closed with the grid on 8.8% of the
+# M5 tracks and 6.4% of M6 (0.312 um pairs every 9.61 um on M5, 0.288 um
+# pairs every 10.8 um on M6, scripts/check_tracks.tcl on the final
+# database), and the 512-bit buses need the rest in the channels. Where the
+# measured densities ask for more, the grid keeps those sizes, and the
+# probe of doc/power.rst section 5 shows the drop that results.
+set m5_held_width 0.312
+set m5_held_pitch [expr {floor($core_width / 27 / $site_pair) * $site_pair}]
+set m6_held_width 0.288
+set m6_held_pitch [expr {floor($core_height / 15 / $site_pair) * $site_pair}]
+set m5_asked_pitch $m5_pitch
+set m5_pitch [expr {max($m5_pitch, $m5_held_pitch)}]
+
 # An M5 strap also ends at macro halos, so M6 is pitched by the same
 # one-ended rule. M5 takes the narrowest width for which M6 is no closer
 # than M5, so that neither bus layer carries the denser straps.
 set m5_table {0.024 0.12 0.216 0.312 0.408 0.504 0.6}
 foreach m5_width $m5_table {
-  set m6_reach [expr {sqrt(2.0 * [budget M5] * $m5_width / ($lower_density * $m5_pitch * [dict get $sheet M5]))}]
+  set m6_reach [expr {sqrt(2.0 * [budget M5] * $m5_width / ($row_density * $m5_pitch * [dict get $sheet M5]))}]
   if {$m6_reach >= $m5_pitch} break
 }
+set m5_asked_width $m5_width
+set m5_width [expr {min($m5_width, $m5_held_width)}]
 set m6_pitch [expr {floor($core_height / ceil($core_height / $m6_reach) / $site_pair) * $site_pair}]
+set m6_asked_pitch $m6_pitch
+set m6_pitch [expr {max($m6_pitch, $m6_held_pitch)}]
 
 # M7 straps stand two pairs to a reservation pitch, between the strips.
 set strips {}
@@ -219,7 +274,7 @@ for {set column 0} {$column * $bump_pitch <= [um [$die xMax]]} {incr column} {
       set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
       set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
       if {hypot($x - $bump_x, $y - $bump_y) > $reach} continue
-      set amps [expr {$amps + $peak_scale * [dict get $macro_power_mw [[$inst getMaster] getName]] * 1e-3 / $supply_volts}]
+      set amps [expr {$amps + $peak_scale * [macro_mw [[$inst getMaster] getName]] * 1e-3 / $supply_volts}]
       set free [expr {$free - [um [$box getDX]] * [um [$box getDY]]}]
     }
     set bump_amps [expr {max($bump_amps, $amps + $logic_density * $free)}]
@@ -233,24 +288,43 @@ set upper_pitch  [expr {$bump_pitch / ceil(3.0 * $bump_pitch / $pad_size)}]
 # the next pair must fit in one pitch.
 set upper_gap    1.0
 set upper_max    [expr {($upper_pitch - 2.0 * $upper_gap) / 2.0}]
-set m8_width [expr {ceil($upper_pitch * [dict get $sheet M8] / $upper_sheet / 0.04) * 0.04}]
-set m9_width [expr {ceil($upper_pitch * [dict get $sheet M9] / $upper_sheet / 0.04) * 0.04}]
-if {max($m8_width, $m9_width) > $upper_max} {
-  error "M8 and M9 would need [format %.2f [expr {max($m8_width, $m9_width)}]] um straps, above the [format %.2f $upper_max] um that their pitch allows"
-}
+set m8_needed [expr {ceil($upper_pitch * [dict get $sheet M8] / $upper_sheet / 0.04) * 0.04}]
+set m9_needed [expr {ceil($upper_pitch * [dict get $sheet M9] / $upper_sheet / 0.04) * 0.04}]
+
+# At the measured macro power the sheet formula asks for more than the
+# pitch allows. The straps then take the widest even number of 0.04 um
+# steps that fits (1.44 um), which keeps the pads' feed points in
+# signoff/power_sources.toml on their centre lines, and the upper mesh
+# takes more than its share; the formula's figure for it is printed.
+set upper_widest [expr {floor($upper_max / 0.08) * 0.08}]
+set m8_width [expr {min($m8_needed, $upper_widest)}]
+set m9_width [expr {min($m9_needed, $upper_widest)}]
+set upper_drop [expr {[budget upper] * max($m8_needed / $m8_width, $m9_needed / $m9_width)}]
 
 set m6_table {0.032 0.16 0.288 0.416 0.544}
 set m7_table {0.032 0.16 0.288 0.416 0.544}
-set m6_width [table_width M6 [strap_width $lower_density $m6_pitch $m7_spacing M6 M6] $m6_table]
-set m7_width [table_width M7 [strap_width $lower_density $m7_spacing $upper_pitch M7 M7] $m7_table]
+set m6_asked_width [table_width M6 [strap_width $lower_density $m6_pitch $m7_spacing M6 M6] $m6_table]
+set m6_width [expr {min($m6_asked_width, $m6_held_width)}]
+# An M7 strap takes the current of its M6 crossings, one every M6 pitch,
+# at single points between M8 straps: drop = I (R_sheet / w) P / 4, with
+# I the current of the M7 spacing times the M6 pitch at the hot density.
+set m7_amps  [expr {$hot_density * $m7_spacing * $m6_pitch}]
+set m7_width [table_width M7 [expr {$m7_amps * [dict get $sheet M7] * $upper_pitch / (4.0 * [budget M7])}] $m7_table]
 
 puts "strap sizes"
 puts [format "  rails M1 M2  0.018 um, every row; %.1f ohm/um in parallel" $rail_ohm_per_um]
 puts [format "  M5  %5.3f um every %6.2f um (rails fed from one end up to %.2f um, %.3g A/um)" $m5_width $m5_pitch $m5_reach $rail_amps_per_um]
 puts [format "  M6  %5.3f um every %6.2f um (M5 fed from one end up to %.2f um)" $m6_width $m6_pitch $m6_reach]
-puts [format "  M7  %5.3f um, two pairs every %.3f um between the reservation strips" $m7_width $strip_pitch]
+puts [format "      the formulas ask M5 %.3f um every %.2f um, M6 %.3f um every %.2f um; the held shares allow M5 %.3f um every %.2f um, M6 %.3f um every %.2f um" \
+  $m5_asked_width $m5_asked_pitch $m6_asked_width $m6_asked_pitch $m5_held_width $m5_held_pitch $m6_held_width $m6_held_pitch]
+puts [format "  M7  %5.3f um, two pairs every %.3f um between the reservation strips (%.3f um asked, %.2f mA at an M6 crossing)" \
+  $m7_width $strip_pitch [expr {$m7_amps * [dict get $sheet M7] * $upper_pitch / (4.0 * [budget M7])}] [expr {1e3 * $m7_amps}]]
 puts [format "  M8  %5.3f um every %6.2f um  (upper sheet %.2f ohm/sq, %.1f mA at the busiest bump)" $m8_width $upper_pitch $upper_sheet [expr {1e3 * $bump_amps}]]
 puts [format "  M9  %5.3f um every %6.2f um" $m9_width $upper_pitch]
+if {$m8_needed > $m8_width || $m9_needed > $m9_width} {
+  puts [format "  M8, M9 at the widest that the pitch allows: the sheet formula asks %.2f um and reads %.2f mV for the upper mesh, against a share of %.2f mV" \
+    [expr {max($m8_needed, $m9_needed)}] [expr {1e3 * $upper_drop}] [expr {1e3 * [budget upper]}]]
+}
 
 # ============================================================================
 # Grid
@@ -269,8 +343,59 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 set m5_spacing 0.096
 set m6_spacing 0.128
 set m7_gap     0.128
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
-  -offset [expr {$m5_pitch / 2.0}]
+
+# M5 pairs at the core pitch, except in the hot channels of the copy
+# buffer (between two buffer macros of the same half), where as many pairs
+# as the core pitch would put there are spread evenly over the rows between
+# the halos, so that both row ends get the same one-ended length. In run 7
+# the pairs at the core pitch left 5.8 um of one-ended rail at the east end
+# of the rows in the channel of bits 255:0, the worst logic of the run.
+set hot_reach    [rail_reach $hot_density]
+set buffers [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+  [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? $inst : [continue]}}]]
+set channels {}
+foreach west [lrange $buffers 0 end-1] east [lrange $buffers 1 end] {
+  set west_half [string match {*u_low*} [$west getName]]
+  set east_half [string match {*u_low*} [$east getName]]
+  if {$west_half != $east_half} continue
+  lappend channels [list [um [[$west getBBox] xMax]] [um [[$east getBBox] xMin]] [um [[$west getHalo] xMin]]]
+}
+if {[llength $channels] != 2} {
+  error "expected two copy-buffer channels, found [llength $channels]"
+}
+
+proc on_track {value} {
+  return [expr {round($value / 0.048) * 0.048}]
+}
+set m5_offsets {}
+for {set offset [expr {$m5_pitch / 2.0}]} {$offset + 2.0 * $m5_width + $m5_spacing < $core_width} {set offset [expr {$offset + $m5_pitch}]} {
+  set x [expr {$core_x0 + $offset}]
+  set inside 0
+  foreach channel $channels {
+    if {$x + 2.0 * $m5_width + $m5_spacing > [lindex $channel 0] && $x < [lindex $channel 1]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    lappend m5_offsets [on_track $offset]
+  }
+}
+puts "hot channels"
+foreach channel $channels {
+  lassign $channel west east halo
+  set rows  [expr {$east - $west - 2.0 * $halo}]
+  set pairs [expr {int(round(($east - $west) / $m5_pitch))}]
+  set step  [expr {$rows / $pairs}]
+  for {set index 0} {$index < $pairs} {incr index} {
+    set centre [expr {$west + $halo + $step * ($index + 0.5)}]
+    lappend m5_offsets [on_track [pair_offset $centre $m5_width $m5_spacing $core_x0]]
+  }
+  puts [format "  x %.2f to %.2f: %d M5 pairs every %.3f um over %.2f um of rows, %.2f um of one-ended rail at each end (%.2f um allowed at %.3g A/um2)" \
+    $west $east $pairs $step $rows [expr {$step / 2.0}] $hot_reach $hot_density]
+}
+foreach offset [lsort -real $m5_offsets] {
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -number_of_straps 1 -offset $offset
+}
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
   -offset [expr {$m6_pitch / 2.0}]
 
@@ -315,7 +440,7 @@ foreach master_name $macro_masters {
   set master  [[ord::get_db] findMaster $master_name]
   set width   [um [$master getWidth]]
   set height  [um [$master getHeight]]
-  set density [expr {$peak_scale * [dict get $macro_power_mw $master_name] * 1e-3 / $supply_volts / ($width * $height)}]
+  set density [expr {$peak_scale * [macro_mw $master_name] * 1e-3 / $supply_volts / ($width * $height)}]
   set needed  [expr {8.0 * [budget M6] * $m6_width / ($density * $m7_spacing * $m7_spacing * [dict get $sheet M6])}]
   set short   [expr {$height < 2.0 * $m6_pitch}]
   set dense   [expr {$needed < $m6_pitch}]
@@ -331,12 +456,13 @@ foreach master_name $macro_masters {
   set pairs   [expr {2 * int(ceil(($width / $pitch - 1.0) / 2.0)) + 1}]
   set pitch   [expr {max(floor($width / $pairs / 0.048) * 0.048, 2 * ($m5_width + $m5_spacing) + 0.048)}]
 
-  # A low macro's own M6 pairs reach few M7 pairs, so each instance of it
-  # gets M7 pairs of its own over its widest stretch outside the strips, as
-  # many (n) as carry its current I to the M8 pairs, P apart, within the M7
-  # share: drop = (I / n) (R_sheet / w) P / 4.
+  # Own M6 pairs reach few of the core's M7 pairs, so each instance of a
+  # macro with own M6 gets M7 pairs of its own over its widest stretch
+  # outside the strips, as many (n) as carry its current I to the M8 pairs,
+  # P apart, within the M7 share: drop = (I / n) (R_sheet / w) P / 4. There
+  # are at least three, as many as fit at most.
   set grids [list grid_$master_name [list -cells $master_name] {}]
-  if {$short} {
+  if {$short || $dense} {
     set grids {}
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] ne $master_name} continue
@@ -366,8 +492,9 @@ foreach master_name $macro_masters {
     }
     set run [lindex [lsort -real -decreasing -index 2 [lmap run $runs {list {*}$run [expr {[lindex $run 1] - [lindex $run 0]}]}]] 0]
     set own_width [lindex $m7_table end]
-    set amps  [expr {$peak_scale * [dict get $macro_power_mw $master_name] * 1e-3 / $supply_volts}]
-    set count [expr {int(ceil($amps * [dict get $sheet M7] * $upper_pitch / (4.0 * [budget M7] * $own_width)))}]
+    set amps  [expr {$peak_scale * [macro_mw $master_name] * 1e-3 / $supply_volts}]
+    set count [expr {max(3, int(ceil($amps * [dict get $sheet M7] * $upper_pitch / (4.0 * [budget M7] * $own_width))))}]
+    set count [expr {min($count, int(floor([lindex $run 2] / (2.0 * ($own_width + $m7_gap)))))}]
     set step  [expr {[lindex $run 2] / $count}]
     add_pdn_stripe -grid $name -layer M7 -width $own_width -spacing $m7_gap -pitch $step -number_of_straps $count \
       -offset [expr {[lindex $run 0] - $left + $step / 2.0 - $own_width - $m7_gap / 2.0}]
@@ -381,16 +508,6 @@ foreach master_name $macro_masters {
 
 pdngen
 
-# Own M7 pairs over each macro that has own M6 pairs and less VDD M7 over it
-# than a low macro gets (flow/supply_eco.tcl, amendment 1). The specification's
-# macro power above sizes the macro grids; sign-off draws more at the bitmap
-# macro (its Liberty's workload power and the limits' figure together, 9.5 mW
-# against 4 mW), and run 3 read 20.1 mV there without these pairs. Made here,
-# the pairs are in place before the signal routing, and the ECO round finds
-# none left to add.
-source flow/supply_eco.tcl
-set own_m7_straps [add_macro_m7_pairs]
-puts "macro grids: [llength $own_m7_straps] own M7 straps added by add_macro_m7_pairs"
 
 # ============================================================================
 # What was built
@@ -531,5 +648,14 @@ puts "M7 reservation: $intrusions supply wires inside [llength $strips] strips"
 if {$intrusions} {
   error "supply straps on M7 enter the reservation"
 }
+
+# ============================================================================
+# Port pins clear of the M5 straps
+# ============================================================================
+
+# The floorplan's pin rows are placed again with the M5 straps of this
+# grid kept 0.1 um clear on each side (flow/pins.tcl).
+source flow/pins.tcl
+place_port_pins [strap_keepouts M5 0.1]
 
 write_db $flow_dir/pdn.odb

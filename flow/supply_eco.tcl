@@ -5,25 +5,27 @@
 # Two amendments that the pass-3 routing and sign-off asked for, made in the
 # ECO round so that the signal nets in their way are routed again with the
 # round's own edits. Both find what they change by query, and both are
-# idempotent: a second round finds nothing left to do. Since pass 5,
-# pdn.tcl makes amendment 1 when it builds the grid, so that the ECO round
-# finds those pairs in place.
+# idempotent: a second round finds nothing left to do.
 #
 # 1. Own M7 pairs over a macro whose own M6 pairs reach M7 through less
-#    strap width than pdn.tcl gives a low macro of its own. Sign-off run 3
-#    read 20.1 mV at the bitmap macro's supply pin (limit 2.4% of 0.7 V,
-#    16.8 mV): its current there is 9.5 mW (the workload's 5.5 mW from the
-#    macro's Liberty, plus the 4.0 mW that the limits add for it), while
-#    pdn.tcl sized its grid from the specification's 4 mW alone, and its ten
-#    own M6 pairs rose to M7 through one core strap of 0.16 um. The frame
-#    macro above it, with three own pairs of 0.544 um, read 16.4 mV.
+#    strap width than three pairs of 0.544 um. Sign-off run 3 read 20.1 mV
+#    at the bitmap macro's supply pin (limit 2.4% of 0.7 V, 16.8 mV): its
+#    current there is 9.5 mW (the workload's 5.5 mW from the macro's
+#    Liberty, plus the 4.0 mW that the limits add for it), while pdn.tcl
+#    then sized its grid from the specification's 4 mW alone, and its ten
+#    own M6 pairs rose to M7 through one core strap of 0.16 um. pdn.tcl now
+#    sizes the macro grids from both figures and gives every macro with own
+#    M6 pairs its own M7 pairs (at least three of 0.544 um), so on a grid
+#    that pdn.tcl built this finds every macro covered and adds nothing; it
+#    stays in the round as the check of that.
 #
 # 2. Supply via stacks (M2 up to M5) at a router marker that names a supply
 #    net are taken out. Four M3 shorts of the pass-3 routing lay on the M3
 #    pads of one strap pair's stacks, 3.8 um in front of the pin edge of
 #    u_copy.g_bank[1].u_high, in the bottom rows; 30 routing rounds and two
 #    ECO rounds did not clear them. Without those stacks the rails of the
-#    rows there are fed by the next strap to the west, 9.6 um away.
+#    rows there are fed by the next strap to the west, 9.6 um away. This
+#    one answers a router marker, so it cannot be made before routing.
 
 # Every supply wire of a net as {layer box}, vias left out
 proc supply_wires {net_name layer_name} {
@@ -53,9 +55,10 @@ proc supply_via {lower upper width_x_um width_y_um} {
 # 1. Own M7 pairs over macros
 # ----------------------------------------------------------------------------
 
-# pdn.tcl gives a low macro three own pairs of the widest M7 strap in its
-# table (0.544 um) at 0.128 um between the straps of a pair; the same pairs
-# go over each macro that has own M6 pairs and less VDD M7 width over them.
+# Three pairs of the widest M7 strap in pdn.tcl's table (0.544 um) at
+# 0.128 um between the straps of a pair, the fewest that pdn.tcl gives a
+# macro with own M6 pairs, go over each such macro that has less VDD M7
+# width over it.
 # The procedure returns the rectangles added, as {x0 y0 x1 y1} in dbu.
 proc add_macro_m7_pairs {} {
   set block   [ord::get_db_block]
