@@ -294,7 +294,21 @@ printed are listed in the following table.
                          of pin A of                     (``check_twins`` of ``flow/rvt.tcl``)
                          ``BUFx2_ASAP7_75t_R`` moved
                          by 0.001 um
+   pin clearance         ``floorplan_pin_on_strap.def``: ``FAIL pin-straps``, 2 pins closer than 0.1 um to an
+                         one M5 pin 0.050 um from a      M5 strap (``make own-checks-selftest``); the clear case
+                         VDD strap, one over VSS         ``floorplan_pin_clear.def`` passes, nearest 0.112 um
    ====================  ==============================  ===========================================================
+
+The pin clearance check is part of ``scripts/check_floorplan.tcl`` (the
+floorplan check after placement and in CI's early run): no M5 port pin
+stands within 0.1 um, edge to edge in x, of an M5 shape of VDD or VSS,
+found by query; 0.1 um is the kit's 0.072 um M5 spacing beside a wide wire
+plus the 0.024 um wire that leaves the pin, rounded up. On the pass-5
+placement it read ``FAIL pin-straps 827 of 1440 port pins on M5 checked
+against 158 M5 shapes of VDD and VSS; nearest -0.162 um; 83 closer``.
+The hand-off checks (LEF, Liberty and SPEF as a top reads them) and their
+bad inputs are described in ``doc/handoff_checks.rst``; CI runs ``make
+handoff-selftest``.
 
 The twin check belongs to the swap stage of the flow (``flow/vt.tcl``),
 which stops when a pair of threshold-voltage twins differs in size, pin

@@ -654,8 +654,11 @@ if {$intrusions} {
 # ============================================================================
 
 # The floorplan's pin rows are placed again with the M5 straps of this
-# grid kept 0.1 um clear on each side (flow/pins.tcl).
+# grid kept clear on each side (flow/pins.tcl): the 0.1 um that the
+# floorplan check asks, plus half the 0.048 um M5 track pitch, since
+# place_pin moves a pin onto the nearest track (three pins stood 0.084 um
+# from a strap with 0.1 um alone).
 source flow/pins.tcl
-place_port_pins [strap_keepouts M5 0.1]
+place_port_pins [strap_keepouts M5 [expr {0.1 + 0.048 / 2.0}]]
 
 write_db $flow_dir/pdn.odb
