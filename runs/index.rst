@@ -49,7 +49,20 @@ this file.
    eco2-6      ECO round 2   --         --        --        --         2,544   --          route-7.rst
    reroute-7   reroute       -4.7       -4.7      -9.0 FF   --         0       55.6% util  route-8.rst
    vt-7        Vt swaps      +5.1       0         +0.2 FF   --         0       55.6% util  route-8.rst
+   cts-8p      clock tree    +9.6       0         +3.7 FF   not run    --      54.3% util  route-9.rst
+   cts-8       clock tree    +29.0      0         +1.6 FF   not run    --      54.4% util  route-9.rst
+   groute-8    global route  +4.4       0         +6.0 FF   0          --      54.4% util  route-9.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
+
+Pass 8 (runs cts-8p, cts-8 and groute-8) builds the tree to the skew
+plan of ``doc/clock.rst`` section 1.1, stitches the scan chains again by
+clock leaf, sizes the grid from the measured peak and places the pins
+clear of the M5 straps. Run cts-8p is the new tree stage on the pass-5
+placement; cts-8 and groute-8 run from synthesis on the new grid. Hold
+buffers at the tree stage fell from 14,772 to 7,741 and the instances
+from 73,353 to 67,561; global route met the 6 ps hold margin at FF with
+no overflow. Detailed routing and sign-off were not run
+(``runs/route-9.rst``).
 
 Pass 7 (runs reroute-7 and vt-7) kept the chain up to eco-6b and added
 two stages without new cells: the two nets that sign-off's routing check
