@@ -294,7 +294,7 @@ printed are listed in the following table.
                          of pin A of                     (``check_twins`` of ``flow/rvt.tcl``)
                          ``BUFx2_ASAP7_75t_R`` moved
                          by 0.001 um
-   pin clearance         ``floorplan_pin_on_strap.def``: ``FAIL pin-straps``, 2 pins closer than 0.1 um to an
+   pin clearance         ``floorplan_pin_on_strap``:     ``FAIL pin-straps``, 2 pins closer than 0.1 um to an
                          one M5 pin 0.050 um from a      M5 strap (``make own-checks-selftest``); the clear case
                          VDD strap, one over VSS         ``floorplan_pin_clear.def`` passes, nearest 0.112 um
    ====================  ==============================  ===========================================================

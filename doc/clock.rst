@@ -81,9 +81,9 @@ edits of the stage).
                                                                passes 5 and 6 (runs/route-6.rst, route-7.rst), so
                                                                30 ps at the tree keeps the limit at sign-off and
                                                                leaves the top's tree the rest of the window
-   register arrival spread         no wider than the builder's the edits of the stage must not widen it; the
-                                   own tree on the same        builder gave 151.0 ps at SS and 114.1 ps at FF on
-                                   placement                   the pass-8 placement, 117 and 97 ps (after gated
+   register arrival spread         no wider than the           the edits of the stage must not widen it; the
+                                   builder's own tree on the   builder gave 151.0 ps at SS and 114.1 ps at FF on
+                                   same placement              the pass-8 placement, 117 and 97 ps (after gated
                                                                balancing) on the pass-5 placement
    macro clock pins                on the register tree        each macro's buffer is driven from the input of the
                                                                nearest free leaf buffer, so the macro sees the

@@ -130,7 +130,7 @@ summarised in the following table.
                                clock-to-output carried (``lock_grant_ok`` 320.0 ps against
                                551.3 ps in the slow view), but late up to 19.1 ps and early up to
                                27.1 ps over the flat figures
-   SPEF, slow and fast PASS    0 partly annotated; 26 unannotated, each an input with no load
+   SPEF, both corners  PASS    0 partly annotated; 26 unannotated, each an input with no load
                                (``apb_pwdata[31:10]``, ``cmd_data[31:28]``)
    ==================  ======  ==================================================================
 

@@ -2,9 +2,9 @@
 .. interface.rst : ports, registers and transfer rules of sharda_rhe
 .. ==========================================================================
 
-==========================================
+===========================================
 Sharda-RHE block interface (``sharda_rhe``)
-==========================================
+===========================================
 
 1. Overview
 ===========

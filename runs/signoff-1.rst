@@ -57,9 +57,11 @@ run after the second ECO round (``runs/signoff-2.rst``) wrote it again.
    constrained  pass    19/19
    exceptions   pass    3/3
    goals        pass    7/7     die 263.52 x 164.70 um
-   frozen, rebuilt, levels, faults, record, antenna: nothing to judge (the kit has no
-   antenna rules; no hardened block; no fault or frozen view listed)
    ===========  ======  ======  ================================================================
+
+Frozen, rebuilt, levels, faults, record and antenna had nothing to judge
+(the kit has no antenna rules; no hardened block; no fault or frozen view
+listed).
 
 Worst path of each mode, corner and check in this run
 (``scripts/worst_paths.py`` on its timing folder, slack in ns):
