@@ -92,10 +92,21 @@ port-path register (+36.1 ps at FF, ``cbeat_data[506]``) read higher than
 the tree stage's (131.7 ps, +14.4 ps) on the same tree; the two are not
 comparable, and a report on global-routing parasitics was not written.
 
-4. What was not run
+4. Detailed route, started
+==========================
+
+``flow/route.tcl`` of commit ``e239856`` was started on the groute-8
+database at 12 threads at the end of the session (``build/flow/logs/route.log``)
+and stopped with the session before it finished. Its detailed router's
+marker counts after each optimisation round were 37,476, 9,714, 8,634,
+1,106, then 471, 431, 397 and 372 at 16:15 UTC, about 40 minutes in; in
+pass 5 the same stage took 17 rounds and 34 minutes to reach none
+(``runs/route-6.rst``). No figure of the routed layout exists for pass 8.
+
+5. What was not run
 ===================
 
-Detailed routing, the ECO round, the reroute and swap stages, the final
+Finished detailed routing, the ECO round, the reroute and swap stages, the final
 stage, views and sign-off were not run on pass 8. The figures above are
 estimates of placement and global routing; the clean rebuild
 (``make signoff THREADS=12`` from a fresh clone) replaces them.
