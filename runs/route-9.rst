@@ -96,8 +96,8 @@ comparable, and a report on global-routing parasitics was not written.
 ==========================
 
 ``flow/route.tcl`` of commit ``e239856`` was started on the groute-8
-database at 12 threads at the end of the session (``build/flow/logs/route.log``)
-and stopped by hand before it finished, when the session had to land. Its detailed router's
+database at 12 threads (``build/flow/logs/route.log``)
+and stopped by hand before it finished. Its detailed router's
 marker counts after each optimisation round were 37,476, 9,714, 8,634,
 1,106, 671, 471, 431, 397 and 372 at 16:15 UTC, about 40 minutes in; in
 pass 5 the same stage took 17 rounds and 34 minutes to reach none
