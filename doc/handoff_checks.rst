@@ -25,8 +25,12 @@ The files of the set are listed in the following table.
    =======================  ==============================================  ==========================================
    sharda_rhe.gds           layout with the kit's cell layouts              ``flow/gds.py`` (copied)
    sharda_rhe.lef           abstract, M7 obstructed outside the 9 strips    ``flow/views.tcl`` (copied)
-   sharda_rhe_slow.lib      timing view at SS, library ``sharda_rhe_slow``  ``flow/views.tcl``, a session of its own
-   sharda_rhe_fast.lib      timing view at FF, library ``sharda_rhe_fast``  ``flow/views.tcl``, a session of its own
+   sharda_rhe_slow.lib      timing view at SS, late, ``sharda_rhe_slow``    ``flow/views.tcl``, a session of its own
+   sharda_rhe_slow_early    timing view at SS, early,                       ``flow/views.tcl``, same session
+   .lib                     ``sharda_rhe_slow_early``
+   sharda_rhe_fast.lib      timing view at FF, late, ``sharda_rhe_fast``    ``flow/views.tcl``, a session of its own
+   sharda_rhe_fast_early    timing view at FF, early,                       ``flow/views.tcl``, same session
+   .lib                     ``sharda_rhe_fast_early``
    sharda_rhe.v             netlist without fill and tap cells              ``flow/views.tcl`` (copied)
    sharda_rhe_slow.spef     parasitics for the SS corner                    ``flow/views.tcl`` (copied)
    sharda_rhe_fast.spef     parasitics for the FF corner                    ``flow/views.tcl`` (copied)
@@ -43,11 +47,55 @@ rules, in that corner's own views session, and the two files differ only in
 their header. A top that needs corner-specific wire parasitics must scale
 them itself.
 
-The two SDC files are the team's constraints read on the hand-off netlist
+The two SDC files are the project's constraints read on the hand-off netlist
 and its slow SPEF and written out again, so that each port delay names the
 register nearest the mean clock arrival as its reference pin and the files
-need no helper script. The timing views are written from the functional
-SDC without ``set_driving_cell``, because the top gives its own drivers.
+need no helper script.
+
+Each corner has two timing views, each a library with one cell
+``sharda_rhe``: the late view for the corner's late (max) paths and the
+early view for its early (min) paths. A top reads them as a pair, for
+example ``read_liberty -corner slow -max sharda_rhe_slow.lib`` and
+``read_liberty -corner slow -min sharda_rhe_slow_early.lib``. The two
+carry the same input setup and hold arcs, clock pins and pin
+capacitances; they differ in the clock-to-output tables. They are written
+by ``flow/views.tcl`` in one session a corner, as follows.
+
+1. The views' SDC is the functional SDC without ``set_driving_cell``
+   (``write_timing_model`` counts the clock port's driving cell into every
+   arc; the top gives its own drivers), without ``set_load`` (the top
+   gives its own loads) and without ``-ignore_clock_latency`` on the reset
+   budgets of ``rst_n`` and ``presetn``. A Liberty check arc counts from
+   the block's clock pin, so the view's setup arc at those two inputs
+   includes the block's insertion delay, as a top with a balanced tree
+   sees it.
+2. OpenSTA's ``write_timing_model`` writes the model: setup and hold arcs
+   at every input, clock pins, pin capacitances and one clock-to-output
+   table per output and edge.
+3. ``characterise_outputs`` (``flow/views_outputs.tcl``) measures every
+   output's late and early arrival and slew from each clock, rising and
+   falling, at each load on the model's table index (0.72 to 92.16 fF),
+   with the corner's SPEF and without derates, which
+   ``write_timing_model`` also sets aside. The SPEF is read again after
+   each load: OpenSTA 3.1.0 keeps a net's reduced parasitics when
+   ``set_load`` changes, and without the new read a load set after the
+   first gave the arrival without the port net's own wire (2.1 ps early on
+   the test block's 0.8 fF). With it, each load gave the figure of a fresh
+   session.
+4. ``scripts/views_liberty.py`` writes the measured late figures into the
+   clock-to-output tables of the late view and the early figures into
+   those of the early view, and sets each output pin's capacitance to 0:
+   the measured tables already count the block's own net at the port, so
+   the top's load alone indexes them.
+
+Step 3 replaces the model's own clock-to-output, for two reasons.
+``write_timing_model`` keeps one clock-to-output per edge, from the late
+paths, so the top would read the late figure as the early one and see
+hold better than it is. It also builds each table from the first timing
+arc of the port's driver and subtracts a self delay taken at the SDC's
+load: on the run-7 views that left the late figure 15 to 42 ps over the
+flat timing at SS, and, written without ``set_load``, up to 25.9 ps under
+it (section 3).
 
 The IR map comes from the ir output of the whole sign-off run when there is
 one, else from ``signoff run --only ir`` in ``build/handoff/signoff_ir``
@@ -77,26 +125,25 @@ only the POWER and GROUND special nets in the DEF.
 ``scripts/handoff_liberty.py`` runs OpenSTA twice for a corner, with
 ``scripts/handoff_timing.tcl``: once on the netlist, that corner's SPEF and
 cell Liberty (flat), and once on a top module that instantiates the view
-alone, with the block's port names. Both sessions read the same SDC (the
-views' input SDC) with two edits. The derates are left out, because
-``write_timing_model`` sets them aside while it characterises and the top
-applies its own. Port delays count from the clock edge at the clock port,
-because a Liberty cell has no register for ``at_mean_arrival`` to name.
+alone, with the block's port names, reading the late view with
+``read_liberty`` and the early view with ``read_liberty -min``. Both
+sessions read the functional SDC with the edits of section 1 except the
+loads: the derates, the driving cells and ``-ignore_clock_latency`` go, and
+the output loads of 3 fF and 5 fF stay, so the views' tables are read
+between their index points (2.88 and 5.76 fF). Port delays count from the
+clock edge at the clock port, because a Liberty cell has no register for
+``at_mean_arrival`` to name.
 
 The check compares, port by port, the setup and hold slack at every input,
 the late and the early clock-to-output at every output and the load of each
 clock pin. The tolerance is 1 ps (1 fF for a clock pin). Both sides are the
 same timer on the same netlist, parasitics and cell views, so only the
-view's tables separate them. The two-register test block matches within
-0.03 ps on setup, hold and late clock-to-output, and 1 ps is a sixth of the
-6 ps margin that the flow keeps for a top's flat timing. A view whose
-library name is not ``sharda_rhe_slow`` or ``sharda_rhe_fast`` fails. A
-port timed on one side only fails.
-
-``write_timing_model`` writes one clock-to-output arc per clock edge, from
-the late paths, and the top reads it as the early figure too. The early
-comparison therefore fails on any view that it writes: the view is later
-than the flat early figure, which hides hold misses at the top.
+views' tables separate them, and between index points a table is read by
+linear interpolation. The two-register test block matches within 0.02 ps,
+and 1 ps is a sixth of the 6 ps margin that the flow keeps for a top's
+flat timing. A view whose library name is not ``sharda_rhe_slow``,
+``sharda_rhe_fast`` or the same with ``_early`` fails. A port timed on one
+side only fails.
 
 2.3 SPEF annotation
 -------------------
@@ -136,20 +183,36 @@ summarised in the following table.
 
 The clock pin loads match: ``clk`` 14.82 fF at SS and 15.28 fF at FF,
 ``pclk`` 3.07 fF and 3.30 fF. The ``rst_n`` and ``presetn`` differences
-come from the SDC's ``set_max_delay -ignore_clock_latency`` on those ports:
-the view folds the clock latency into its setup arc, which the exception
-tells the flat timing to leave out.
+came from the SDC's ``set_max_delay -ignore_clock_latency`` on those ports
+and from paths that end at no check (below); the clock-to-output
+differences came from ``write_timing_model`` (section 1).
 
-The clock-to-output differences have two parts. The view is characterised
-with the SDC's output loads (``set_load``) in place but subtracts a self
-delay taken at the port's own load, so the driver's load-dependent delay is
-counted twice. A view written by OpenSTA from the same netlist and SPEF
-without ``set_load`` cut the late differences at SS from 673 ports over
-1 ps to 393 and the largest to 25.9 ps (``apb_prdata[30]``, now 25.9 ps
-under the flat figure), so a second error remains, which is not
-understood. The early figure stays up to 15.1 ps late on that view. Until
-the views carry the flat clock-to-output, a top should time this block's
-outputs flat (netlist and SPEF) for hold.
+The views were then written again by the ``flow/views.tcl`` of section 1
+(measured clock-to-output, late and early views) from the same run-7
+database (``final.odb`` of sign-off run 7), in a probe outside the flow's
+folder, and checked by the ``handoff_liberty.py`` of section 2.2. Both
+corners passed:
+
+.. table:: Timing views of run 7, written again with measured clock-to-output
+
+   ======================  ============================  ============================
+   Comparison              SS: largest difference        FF: largest difference
+   ======================  ============================  ============================
+   setup at 736 inputs     0.54 ps (``cmd_valid``)       0.04 ps (``cmd_valid``)
+   hold at 734 inputs      0.00 ps                       0.01 ps (``lock_claim_valid``)
+   late clock-to-output    0.12 ps (``scan_out[7]``)     0.08 ps (``redir_rsp_addr[16]``)
+   early clock-to-output   0.16 ps                       0.29 ps (``redir_rsp_addr[12]``)
+   clock pin load          0.00 fF                       0.00 fF
+   ======================  ============================  ============================
+
+In the flat session, the ``set_max_delay`` from ``rst_n`` and ``presetn``
+also ends a path at a gate input whose output ``test_mode`` holds constant
+(``_63384_/B`` and ``_78479_/A1`` in that netlist), with no check and no
+clock there. No Liberty view can carry such an end, so
+``handoff_timing.tcl`` leaves it out of the port's slack and the check
+prints each one (slack 916.8 ps and 9,980.2 ps at SS). ``test_mode`` and
+``scan_en`` are held by case analysis and have no hold figure in either
+session.
 
 4. Self-test
 ============
@@ -157,7 +220,9 @@ outputs flat (netlist and SPEF) for hold.
 ``make handoff-selftest`` needs no product of the flow and takes a few
 seconds. It uses the two-register block in ``tests/cases/handoff_tiny``
 (netlist, hand-written SPEF, SDC, DEF, LEF and port table) and writes its
-SS and FF views, one session each, from the kit's LVT Liberty. Each check
+SS and FF views, one session each, from the kit's LVT Liberty, with
+``write_timing_model``, ``characterise_outputs`` and
+``scripts/views_liberty.py`` as the block's are written. Each check
 must behave as in the following table.
 
 .. table:: Self-test cases
@@ -169,9 +234,10 @@ must behave as in the following table.
    handoff_lef_moved_pin.lef                 fails: ``dout[1]`` on the north edge, away from
                                              its layout pin
    handoff_lef_m7_closed.lef                 fails: strip 0 obstructed
-   SS and FF views of the test block         fail on nothing but the early clock-to-output
-                                             (3.37 ps and 1.66 ps over)
-   SS view named as the FF view              fails: late clock-to-output 52.1 ps over
+   SS and FF views of the test block,        pass (within 0.02 ps)
+   written as ``flow/views.tcl`` writes them
+   SS views named as the FF views            fails: late clock-to-output 52.15 ps over
+   SS late view named as the SS early view   fails: early clock-to-output 3.38 ps over
    handoff_tiny.spef                         SPEF check passes
    handoff_spef_missing_net.spef             fails: ``reg1/QN`` (net ``q1_n``) unannotated
    ========================================  ==================================================

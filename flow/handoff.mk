@@ -20,7 +20,8 @@ HANDOFF_LIBS_fast = $(LIB_LVT_FF) $(LIB_SLVT_FF) $(LIB_RVT_FF) $(LIB_MACROS)
 # ASAP7 ships one set of extraction rules, so the SPEF of each corner is
 # extracted from the final database with those rules in that corner's own
 # views session; the two files differ only in their header.
-HANDOFF_VIEWS := $(TOP).lef $(TOP).v $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_slow.spef $(TOP)_fast.spef
+HANDOFF_VIEWS := $(TOP).lef $(TOP).v $(TOP)_slow.lib $(TOP)_slow_early.lib $(TOP)_fast.lib $(TOP)_fast_early.lib \
+                 $(TOP)_slow.spef $(TOP)_fast.spef
 HANDOFF_FILES := $(TOP).gds $(HANDOFF_VIEWS) $(TOP)_func.sdc $(TOP)_shift.sdc ir_map.png track_share.txt
 
 # The hand-off builds the final stages it reads. HANDOFF_REBUILD=0 reads
@@ -93,8 +94,9 @@ handoff-checks: $(HANDOFF_DIR)/MANIFEST.txt scripts/handoff_lef.py scripts/hando
 	for corner in slow fast; do \
 	  libs="$(HANDOFF_LIBS_slow)"; test $$corner = slow || libs="$(HANDOFF_LIBS_fast)"; \
 	  python3 scripts/handoff_liberty.py --corner $$corner --view $(HANDOFF_DIR)/$(TOP)_$$corner.lib \
+	    --early-view $(HANDOFF_DIR)/$(TOP)_$${corner}_early.lib \
 	    --library $(TOP)_$$corner --libs "$$libs" --netlist $(HANDOFF_DIR)/$(TOP).v \
-	    --spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef --sdc $(VIEWS_DIR)/views_input.sdc --top $(TOP) \
+	    --spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef --sdc $(SDC_FUNC) --top $(TOP) \
 	    --work $(HANDOFF_CHECKS)/liberty_$$corner 2>&1 | tee $(HANDOFF_CHECKS)/liberty_$$corner.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	  HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_TOP=$(TOP) \
@@ -143,31 +145,40 @@ handoff-selftest:
 	@echo "handoff_lef.py with a reserved M7 strip obstructed: must fail"
 	$(call handoff_must_fail,$(HANDOFF_LEF_CASE) --lef tests/cases/handoff_lef_m7_closed.lef,lef_m7_closed,strip 0 obstructed)
 	@for corner in slow fast; do \
-	  echo "writing the $$corner view of the test block"; \
+	  echo "writing the $$corner views of the test block as flow/views.tcl writes the block's"; \
 	  libs="$(HANDOFF_CASE_LIBS_slow)"; test $$corner = slow || libs="$(HANDOFF_CASE_LIBS_fast)"; \
 	  printf '%s\n' 'foreach lib $$::env(LIBS) { read_liberty $$lib }' \
 	    'read_verilog $(HANDOFF_CASE)/handoff_tiny.v' 'link_design handoff_tiny' \
 	    'read_spef $(HANDOFF_CASE)/handoff_tiny.spef' 'set ::clock_tree_built 1' \
 	    'read_sdc $(HANDOFF_CASE)/handoff_tiny.sdc' \
-	    "write_timing_model -library_name handoff_tiny_$$corner -cell_name handoff_tiny $(HANDOFF_SELFTEST)/tiny_$$corner.lib" \
+	    "write_timing_model -library_name handoff_tiny_$$corner -cell_name handoff_tiny $(HANDOFF_SELFTEST)/tiny_$$corner.raw.lib" \
+	    'source flow/views_outputs.tcl' \
+	    "characterise_outputs $(HANDOFF_SELFTEST)/tiny_$$corner.raw.lib $(HANDOFF_SELFTEST)/tiny_$$corner.outputs.txt {flow/handoff.mk self-test} $(HANDOFF_CASE)/handoff_tiny.spef" \
 	    > $(HANDOFF_SELFTEST)/view_$$corner.tcl; \
 	  LIBS="$$libs" sta -no_init -no_splash -exit -threads 1 $(HANDOFF_SELFTEST)/view_$$corner.tcl > $(HANDOFF_SELFTEST)/view_$$corner.log 2>&1 \
 	    || { cat $(HANDOFF_SELFTEST)/view_$$corner.log; exit 1; }; \
+	  python3 scripts/views_liberty.py --raw $(HANDOFF_SELFTEST)/tiny_$$corner.raw.lib \
+	    --outputs $(HANDOFF_SELFTEST)/tiny_$$corner.outputs.txt --late $(HANDOFF_SELFTEST)/tiny_$$corner.lib \
+	    --early $(HANDOFF_SELFTEST)/tiny_$${corner}_early.lib --library handoff_tiny_$$corner --generator flow/handoff.mk || exit 1; \
 	done
 	sed 's/handoff_tiny_slow/handoff_tiny_fast/' $(HANDOFF_SELFTEST)/tiny_slow.lib > $(HANDOFF_SELFTEST)/tiny_fast_from_slow.lib
+	sed 's/handoff_tiny_slow_early/handoff_tiny_fast_early/' $(HANDOFF_SELFTEST)/tiny_slow_early.lib > $(HANDOFF_SELFTEST)/tiny_fast_early_from_slow.lib
+	sed 's/handoff_tiny_slow/handoff_tiny_slow_early/' $(HANDOFF_SELFTEST)/tiny_slow.lib > $(HANDOFF_SELFTEST)/tiny_slow_early_from_late.lib
 	@for corner in slow fast; do \
-	  echo "handoff_liberty.py on the $$corner view, written in a session of its own: must fail on nothing but the early clock-to-output"; \
+	  echo "handoff_liberty.py on the $$corner views, written in a session of their own: must pass"; \
 	  libs="$(HANDOFF_CASE_LIBS_slow)"; test $$corner = slow || libs="$(HANDOFF_CASE_LIBS_fast)"; \
-	  $(HANDOFF_LIBERTY_CASE) --corner $$corner --view $(HANDOFF_SELFTEST)/tiny_$$corner.lib --library handoff_tiny_$$corner \
-	    --libs "$$libs" --work $(HANDOFF_SELFTEST)/liberty_$$corner > $(HANDOFF_SELFTEST)/liberty_$$corner.log 2>&1; \
-	  cat $(HANDOFF_SELFTEST)/liberty_$$corner.log; \
-	  grep -q "clock-to-output: 2 compared" $(HANDOFF_SELFTEST)/liberty_$$corner.log || { echo "handoff-selftest: the $$corner view was not compared"; exit 1; }; \
-	  ! grep "FAIL" $(HANDOFF_SELFTEST)/liberty_$$corner.log | grep -v "differ in early clock-to-output" \
-	    || { echo "handoff-selftest: the $$corner view failed on more than the early clock-to-output"; exit 1; }; \
+	  $(HANDOFF_LIBERTY_CASE) --corner $$corner --view $(HANDOFF_SELFTEST)/tiny_$$corner.lib \
+	    --early-view $(HANDOFF_SELFTEST)/tiny_$${corner}_early.lib --library handoff_tiny_$$corner \
+	    --libs "$$libs" --work $(HANDOFF_SELFTEST)/liberty_$$corner || exit 1; \
 	done
-	@echo "handoff_liberty.py on a fast view that carries the slow clock-to-output: must fail"
+	@echo "handoff_liberty.py on fast views that carry the slow clock-to-output: must fail"
 	$(call handoff_must_fail,$(HANDOFF_LIBERTY_CASE) --corner fast --view $(HANDOFF_SELFTEST)/tiny_fast_from_slow.lib \
+	  --early-view $(HANDOFF_SELFTEST)/tiny_fast_early_from_slow.lib \
 	  --library handoff_tiny_fast --libs "$(HANDOFF_CASE_LIBS_fast)" --work $(HANDOFF_SELFTEST)/liberty_fast_from_slow,liberty_fast_from_slow,2 ports differ in late clock-to-output)
+	@echo "handoff_liberty.py on an early view that carries the late clock-to-output: must fail"
+	$(call handoff_must_fail,$(HANDOFF_LIBERTY_CASE) --corner slow --view $(HANDOFF_SELFTEST)/tiny_slow.lib \
+	  --early-view $(HANDOFF_SELFTEST)/tiny_slow_early_from_late.lib \
+	  --library handoff_tiny_slow --libs "$(HANDOFF_CASE_LIBS_slow)" --work $(HANDOFF_SELFTEST)/liberty_slow_early_from_late,liberty_slow_early_from_late,differ in early clock-to-output)
 	@echo "handoff_spef.tcl on the test block's SPEF: must pass"
 	HANDOFF_SPEF=$(HANDOFF_CASE)/handoff_tiny.spef $(HANDOFF_SPEF_CASE)
 	@echo "handoff_spef.tcl on a SPEF without the net q1_n: must fail"

@@ -11,9 +11,17 @@ set corner    $::env(VIEW_CORNER)
 # Constraints without the driving cell
 # ============================================================================
 
-# write_timing_model counts the clock port's driving cell into every arc,
-# so the views are written from a copy of the SDC without set_driving_cell;
-# the top gives its own drivers.
+# The views are written from a copy of the SDC with three edits:
+# - write_timing_model counts the clock port's driving cell into every arc,
+#   so set_driving_cell goes; the top gives its own drivers;
+# - set_load goes, since the clock-to-output tables are measured at the
+#   loads of their own index (characterise_outputs below), and the top
+#   gives its own loads;
+# - -ignore_clock_latency goes from the reset budgets (set_max_delay from
+#   rst_n and presetn): a Liberty check arc is counted from the clock pin,
+#   so the view's setup arc at those inputs includes the block's insertion
+#   delay, as a top with a balanced tree sees it. handoff_liberty.py makes
+#   the same edit in both of its sessions.
 proc views_sdc {} {
   set source [open $::env(SDC_FUNC)]
   set lines  [split [read $source] "\n"]
@@ -22,6 +30,19 @@ proc views_sdc {} {
   if {[llength $kept] != [llength $lines] - 1} {
     error "expected one set_driving_cell line in $::env(SDC_FUNC)"
   }
+  set loads [llength [lsearch -all -regexp $kept {^\s*set_load}]]
+  if {$loads == 0} {
+    error "expected set_load lines in $::env(SDC_FUNC)"
+  }
+  set kept [lsearch -all -inline -not -regexp $kept {^\s*set_load}]
+  set ignored 0
+  set kept [lmap line $kept {
+    if {[regsub -all {\s-ignore_clock_latency\M} $line "" line]} {
+      incr ignored
+    }
+    set line
+  }]
+  puts "views: SDC copy without set_driving_cell, $loads set_load lines and -ignore_clock_latency on $ignored lines"
   set copy [file join $::views_dir views_input.sdc]
   set channel [open $copy w]
   puts -nonewline $channel [join $kept "\n"]
@@ -134,5 +155,20 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views_dir/${top}_$corner.spef
 read_spef $views_dir/${top}_$corner.spef
 puts [format "view %-4s worst setup slack %8.1f ps, hold %8.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
-write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
-puts "view: $views_dir/${top}_$corner.lib"
+write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.raw.lib
+puts "view: $views_dir/${top}_$corner.raw.lib"
+
+# ============================================================================
+# Clock-to-output measured at each load of the model's tables
+# ============================================================================
+
+source flow/views_outputs.tcl
+characterise_outputs $views_dir/${top}_$corner.raw.lib $views_dir/${top}_$corner.outputs.txt \
+  "flow/views.tcl on [file tail $flow_dir]/final.odb" $views_dir/${top}_$corner.spef
+set status [catch {exec python3 scripts/views_liberty.py --raw $views_dir/${top}_$corner.raw.lib \
+  --outputs $views_dir/${top}_$corner.outputs.txt --late $views_dir/${top}_$corner.lib \
+  --early $views_dir/${top}_${corner}_early.lib --library ${top}_$corner} message]
+puts $message
+if {$status} {
+  error "scripts/views_liberty.py failed"
+}

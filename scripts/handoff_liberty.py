@@ -46,13 +46,21 @@ def write_wrapper(ports, top, path):
 
 
 def edit_sdc(source, path):
-    """The SDC less its derates and the sourced port-budget helper."""
+    """The SDC less its derates, the driving cells, the sourced port-budget
+    helper and -ignore_clock_latency, as the views were written
+    (flow/views.tcl); the output loads stay, so the views' load tables are
+    read between their index points."""
     kept, removed = [], []
     for line in open(source).read().split("\n"):
         words = line.split()
-        if words[:1] == ["set_timing_derate"] or (words[:1] == ["source"] and words[-1].endswith("sdc.tcl")):
+        if (words[:1] in (["set_timing_derate"], ["set_driving_cell"])
+                or (words[:1] == ["source"] and words[-1].endswith("sdc.tcl"))):
             removed.append(line.strip())
             kept.append("# removed for the view comparison: " + line.strip())
+        elif "-ignore_clock_latency" in words:
+            edited = re.sub(r"\s-ignore_clock_latency\b", "", line)
+            removed.append(f"-ignore_clock_latency in: {line.strip()}")
+            kept.append(edited)
         else:
             kept.append(line)
     with open(path, "w") as edited:
@@ -69,19 +77,30 @@ def library_name(view):
     return None
 
 
-def run_session(args, label, libs, netlist, top, spef, sdc, out):
+def run_session(args, label, libs, netlist, top, spef, sdc, out, min_libs=()):
     environment = dict(os.environ, HANDOFF_LIBS=" ".join(libs), HANDOFF_NETLIST=netlist, HANDOFF_TOP=top,
                        HANDOFF_SPEF=spef, HANDOFF_SDC=sdc, HANDOFF_OUT=out)
+    environment.pop("HANDOFF_MIN_LIBS", None)
+    if min_libs:
+        environment["HANDOFF_MIN_LIBS"] = " ".join(min_libs)
     log = os.path.join(args.work, f"{label}.log")
     with open(log, "w") as log_file:
         status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
                                  args.script], env=environment, stdout=log_file, stderr=subprocess.STDOUT).returncode
     if status or not os.path.exists(out):
         sys.exit(f"handoff_liberty: FAIL, the {label} session stopped with status {status} (log {log})")
-    figures = {}
+    figures, clockless = {}, []
     for line in open(out):
-        port, kind, value = line.split()
-        figures[(port, kind)] = float(value)
+        words = line.split()
+        if len(words) == 4 and words[1] == "clockless":
+            clockless.append((words[0], float(words[2]), words[3]))
+        elif len(words) == 3:
+            figures[(words[0], words[1])] = float(words[2])
+        else:
+            sys.exit(f"handoff_liberty: FAIL, unparsed line in {out}: {line.strip()}")
+    for port, slack, end in clockless:
+        print(f"handoff_liberty {args.corner}: {label} session: path from {port} to {end} ends at no check "
+              f"and no clock (slack {slack:.2f}), left out of that port's slack")
     return figures
 
 
@@ -90,6 +109,7 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--view", required=True, help="the corner's Liberty view")
     parser.add_argument("--library", required=True, help="library name that the view must carry")
+    parser.add_argument("--early-view", required=True, help="the corner's early Liberty view, read with -min")
     parser.add_argument("--libs", required=True, help="cell and macro Liberty of the corner")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
@@ -107,6 +127,10 @@ def main():
     print(f"{tag}: view {args.view}, library {name}")
     if name != args.library:
         sys.exit(f"{tag}: FAIL, the view's library is {name}, not {args.library}")
+    early_name = library_name(args.early_view)
+    print(f"{tag}: early view {args.early_view}, library {early_name}")
+    if early_name != args.library + "_early":
+        sys.exit(f"{tag}: FAIL, the early view's library is {early_name}, not {args.library}_early")
 
     sdc = os.path.join(args.work, f"{args.corner}_compare.sdc")
     for line in edit_sdc(args.sdc, sdc):
@@ -117,7 +141,7 @@ def main():
     flat = run_session(args, f"{args.corner}_flat", args.libs.split(), args.netlist, args.top, args.spef, sdc,
                        os.path.join(args.work, f"{args.corner}_flat.txt"))
     view = run_session(args, f"{args.corner}_view", [args.view], wrapper, f"{args.top}_view_top", "", sdc,
-                       os.path.join(args.work, f"{args.corner}_view.txt"))
+                       os.path.join(args.work, f"{args.corner}_view.txt"), [args.early_view])
 
     failures = []
     for kind in KINDS:

@@ -10,6 +10,12 @@ suppress_msg 1212
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
+# A view's early library serves the early (min) paths, as at the top
+if {[info exists ::env(HANDOFF_MIN_LIBS)]} {
+  foreach lib $::env(HANDOFF_MIN_LIBS) {
+    read_liberty -min $lib
+  }
+}
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(HANDOFF_TOP)
 if {$::env(HANDOFF_SPEF) ne ""} {
@@ -41,6 +47,27 @@ proc arrival {port side} {
   return [number [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]]
 }
 
+# Worst slack of the paths from an input that end at a clocked check or
+# output. A set_max_delay from a port also ends paths at pins without a
+# check or a clock, where case analysis stops the timing (in the flat
+# netlist, a gate whose output test_mode holds constant); no Liberty view
+# can carry such an end, so it is left out here and written as a
+# 'clockless' line that handoff_liberty.py prints.
+proc input_slack {port side out} {
+  set worst nan
+  foreach end [find_timing_paths -from $port -path_delay $side -group_path_count 1] {
+    set slack [number [sta::time_sta_ui [$end slack]]]
+    if {[$end target_clk] eq "NULL"} {
+      puts $out "[get_full_name $port] clockless $slack [get_full_name [[$end vertex] pin]]"
+      continue
+    }
+    if {$worst eq "nan" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -61,8 +88,8 @@ foreach port [get_ports *] {
       puts $out "$name hold nan"
       continue
     }
-    puts $out "$name setup [number [get_property $port slack_max]]"
-    puts $out "$name hold [number [get_property $port slack_min]]"
+    puts $out "$name setup [input_slack $port max $out]"
+    puts $out "$name hold [input_slack $port min $out]"
   } elseif {$direction eq "output"} {
     puts $out "$name late [arrival $port max]"
     puts $out "$name early [arrival $port min]"
@@ -73,7 +100,9 @@ foreach port [get_ports *] {
 foreach clock_port $clock_ports {
   if {$::env(HANDOFF_SPEF) eq ""} {
     set cell [get_property [get_cells block] ref_name]
-    set load [get_property [get_lib_pins */$cell/$clock_port] capacitance]
+    # the late and the early library give the clock pin the same figure;
+    # the late one, read first, is taken
+    set load [get_property [lindex [get_lib_pins */$cell/$clock_port] 0] capacitance]
   } else {
     sta::redirect_string_begin
     report_net -digits 4 $clock_port
