@@ -20,26 +20,26 @@ The files of the set are listed in the following table.
 
 .. table:: Hand-off files
 
-   =======================  ==============================================  ==========================================
-   File                     Content                                         Written by
-   =======================  ==============================================  ==========================================
-   sharda_rhe.gds           layout with the kit's cell layouts              ``flow/gds.py`` (copied)
-   sharda_rhe.lef           abstract, M7 obstructed outside the 9 strips    ``flow/views.tcl`` (copied)
-   sharda_rhe_slow.lib      timing view at SS, late, ``sharda_rhe_slow``    ``flow/views.tcl``, a session of its own
-   sharda_rhe_slow_early    timing view at SS, early,                       ``flow/views.tcl``, same session
-   .lib                     ``sharda_rhe_slow_early``
-   sharda_rhe_fast.lib      timing view at FF, late, ``sharda_rhe_fast``    ``flow/views.tcl``, a session of its own
-   sharda_rhe_fast_early    timing view at FF, early,                       ``flow/views.tcl``, same session
-   .lib                     ``sharda_rhe_fast_early``
-   sharda_rhe.v             netlist without fill and tap cells              ``flow/views.tcl`` (copied)
-   sharda_rhe_slow.spef     parasitics for the SS corner                    ``flow/views.tcl`` (copied)
-   sharda_rhe_fast.spef     parasitics for the FF corner                    ``flow/views.tcl`` (copied)
-   sharda_rhe_func.sdc      functional constraints, written out             ``scripts/handoff_sdc.tcl``
-   sharda_rhe_shift.sdc     scan-shift constraints, written out             ``scripts/handoff_sdc.tcl``
-   ir_map.png               peak static IR drop of both rails               ``make ir-map`` (``scripts/ir_map.py``)
-   track_share.txt          supply grid's share of tracks, M1 to M9         ``scripts/check_tracks.tcl``
-   MANIFEST.txt             file, size and sha256 of each file above        ``scripts/handoff_manifest.py``
-   =======================  ==============================================  ==========================================
+   ===========================  ==============================================  ==========================================
+   File                         Content                                         Written by
+   ===========================  ==============================================  ==========================================
+   sharda_rhe.gds               layout with the kit's cell layouts              ``flow/gds.py`` (copied)
+   sharda_rhe.lef               abstract, M7 obstructed outside the 9 strips    ``flow/views.tcl`` (copied)
+   sharda_rhe_slow.lib          timing view at SS, late, ``sharda_rhe_slow``    ``flow/views.tcl``, a session of its own
+   sharda_rhe_slow_early.lib    timing view at SS, early,                       ``flow/views.tcl``, same session
+                                ``sharda_rhe_slow_early``
+   sharda_rhe_fast.lib          timing view at FF, late, ``sharda_rhe_fast``    ``flow/views.tcl``, a session of its own
+   sharda_rhe_fast_early.lib    timing view at FF, early,                       ``flow/views.tcl``, same session
+                                ``sharda_rhe_fast_early``
+   sharda_rhe.v                 netlist without fill and tap cells              ``flow/views.tcl`` (copied)
+   sharda_rhe_slow.spef         parasitics for the SS corner                    ``flow/views.tcl`` (copied)
+   sharda_rhe_fast.spef         parasitics for the FF corner                    ``flow/views.tcl`` (copied)
+   sharda_rhe_func.sdc          functional constraints, written out             ``scripts/handoff_sdc.tcl``
+   sharda_rhe_shift.sdc         scan-shift constraints, written out             ``scripts/handoff_sdc.tcl``
+   ir_map.png                   peak static IR drop of both rails               ``make ir-map`` (``scripts/ir_map.py``)
+   track_share.txt              supply grid's share of tracks, M1 to M9         ``scripts/check_tracks.tcl``
+   MANIFEST.txt                 file, size and sha256 of each file above        ``scripts/handoff_manifest.py``
+   ===========================  ==============================================  ==========================================
 
 ASAP7 ships one set of extraction rules, with no corner variants. The SPEF
 of each corner is therefore extracted from the final database with those
@@ -234,8 +234,8 @@ must behave as in the following table.
    handoff_lef_moved_pin.lef                 fails: ``dout[1]`` on the north edge, away from
                                              its layout pin
    handoff_lef_m7_closed.lef                 fails: strip 0 obstructed
-   SS and FF views of the test block,        pass (within 0.02 ps)
-   written as ``flow/views.tcl`` writes them
+   SS and FF views of the test block         pass (within 0.02 ps); written as
+                                             ``flow/views.tcl`` writes the block's
    SS views named as the FF views            fails: late clock-to-output 52.15 ps over
    SS late view named as the SS early view   fails: early clock-to-output 3.38 ps over
    handoff_tiny.spef                         SPEF check passes

@@ -37,38 +37,52 @@ layout and the views from a clean checkout (several hours).
 
 .. table:: Hand-off views in build/handoff/
 
-   ========================  ======================  ==========  ============================================
-   File                      Built by                Corner      Use at the top level
-   ========================  ======================  ==========  ============================================
-   ``sharda_rhe.gds``        ``make gds``            none        stream-out; the 11 SRAM macros are empty
-                                                                 cells, since the kit has no layout for them
-   ``sharda_rhe.lef``        ``make views``          none        placement and routing; M7 obstructed except
-                                                                 in the reserved strips (section 5)
-   ``sharda_rhe_slow.lib``   ``make views``          SS, 0.63 V  setup at the top level (library
-                                                     100 C       ``sharda_rhe_slow``)
-   ``sharda_rhe_fast.lib``   ``make views``          FF          hold at the top level (library
-                                                                 ``sharda_rhe_fast``)
-   ``sharda_rhe.v``          ``make views``          none        top-level netlist and simulation; fill and
-                                                                 tap cells left out, scan chains stitched
-   ``sharda_rhe_slow.spef``  ``make views``          SS          flat timing of the top with the block's
-                                                                 wires
-   ``sharda_rhe_fast.spef``  ``make views``          FF          as above
-   ``sharda_rhe_func.sdc``   ``make handoff``        all         functional budgets and exceptions, with
-                                                                 the reference registers written out
-   ``sharda_rhe_shift.sdc``  ``make handoff``        all         scan shift at 100 MHz, written out alike
-   ``ir_map.png``            ``make handoff``        TT          peak static drop of each rail
-                             (``make ir-map``)
-   ``track_share.txt``       ``make handoff``        none        supply's share of the tracks of M1 to M9
-                             (``check_tracks.tcl``)
-   ``MANIFEST.txt``          ``make handoff``        none        file, size and sha256 of each file above
-   ========================  ======================  ==========  ============================================
+   ==============================  ======================  ==========  ============================================
+   File                            Built by                Corner      Use at the top level
+   ==============================  ======================  ==========  ============================================
+   ``sharda_rhe.gds``              ``make gds``            none        stream-out; the 11 SRAM macros are empty
+                                                                       cells, since the kit has no layout for them
+   ``sharda_rhe.lef``              ``make views``          none        placement and routing; M7 obstructed except
+                                                                       in the reserved strips (section 5)
+   ``sharda_rhe_slow.lib``         ``make views``          SS, 0.63 V  late paths at SS: setup at the top level
+                                                           100 C       (library ``sharda_rhe_slow``)
+   ``sharda_rhe_slow_early.lib``   ``make views``          SS          early paths at SS (library
+                                                                       ``sharda_rhe_slow_early``)
+   ``sharda_rhe_fast.lib``         ``make views``          FF          late paths at FF (library
+                                                                       ``sharda_rhe_fast``)
+   ``sharda_rhe_fast_early.lib``   ``make views``          FF          early paths at FF: hold at the top level
+                                                                       (library ``sharda_rhe_fast_early``)
+   ``sharda_rhe.v``                ``make views``          none        top-level netlist and simulation; fill and
+                                                                       tap cells left out, scan chains stitched
+   ``sharda_rhe_slow.spef``        ``make views``          SS          flat timing of the top with the block's
+                                                                       wires
+   ``sharda_rhe_fast.spef``        ``make views``          FF          as above
+   ``sharda_rhe_func.sdc``         ``make handoff``        all         functional budgets and exceptions, with
+                                                                       the reference registers written out
+   ``sharda_rhe_shift.sdc``        ``make handoff``        all         scan shift at 100 MHz, written out alike
+   ``ir_map.png``                  ``make handoff``        TT          peak static drop of each rail
+                                   (``make ir-map``)
+   ``track_share.txt``             ``make handoff``        none        supply's share of the tracks of M1 to M9
+                                   (``check_tracks.tcl``)
+   ``MANIFEST.txt``                ``make handoff``        none        file, size and sha256 of each file above
+   ==============================  ======================  ==========  ============================================
 
-Each Liberty view is written in an OpenROAD session of its own, with only
-that corner's cell libraries loaded, because with both loaded the fast view
-takes the slow clock-to-output and hides hold misses at the top. The views
-are written from a copy of ``constraints/func.sdc`` without
-``set_driving_cell``, because ``write_timing_model`` would count the clock
-port's driving cell into every arc. The top gives its own drivers.
+Each corner's views are written in an OpenROAD session of their own, with
+only that corner's cell libraries loaded, because with both loaded the fast
+view takes the slow clock-to-output and hides hold misses at the top. A
+corner has a late and an early view of the one cell ``sharda_rhe``; the top
+reads them as a pair, the late one with ``read_liberty -max`` (or plain
+``read_liberty``) and the early one with ``read_liberty -min``. Their input
+setup and hold arcs come from OpenSTA's ``write_timing_model``; their
+clock-to-output tables are measured in the block's own timing at each load
+of the table index, late paths in the late view and early paths in the
+early one (``doc/handoff_checks.rst`` section 1). An output pin's
+capacitance is 0 in both, since the tables count the block's own net. The
+views are written from a copy of ``constraints/func.sdc`` without
+``set_driving_cell`` and ``set_load``, because the top gives its own
+drivers and loads, and without ``-ignore_clock_latency`` on the reset
+budgets: the setup arcs of ``rst_n`` and ``presetn`` count from the clock
+pin and so include the block's insertion delay.
 
 ASAP7 has one set of extraction rules, so the slow and fast SPEF hold the
 same parasitics, and the two files of pass 7 differ only in their date line.
@@ -76,12 +90,12 @@ The committed SDCs source ``/opt/signoff/sdc.tcl`` to count port budgets
 from the mean clock arrival (section 7). The SDCs of the hand-off do not
 need it, because their reference registers are written out.
 
-The hand-off checks on the views of pass 7 passed the abstract and the SPEF
-and failed the timing views: the clock-to-output of every output is later
-in the views than in flat timing, by up to 41.9 ps (late) and 54.6 ps
-(early) at SS and 19.1 and 27.1 ps at FF (``doc/handoff_checks.rst``
-section 3). Until the views carry the flat figures, the top times the
-block's outputs flat, with the netlist and SPEF, for hold.
+The hand-off checks on the views of pass 7, as first written, passed the
+abstract and the SPEF and failed the timing views, whose clock-to-output
+came from ``write_timing_model`` alone and was up to 54.6 ps late. Written
+again with measured clock-to-output from the same database, the views
+matched flat timing within 0.54 ps at SS and 0.29 ps at FF
+(``doc/handoff_checks.rst`` section 3).
 
 3. Placement
 ============
@@ -484,9 +498,7 @@ hold (``build/flow/logs/views_fast.log``, pass 7) against sign-off's
 +0.2 ps, and the slow view's session +7.3 ps of setup against +5.1 ps. The
 sessions also differ in their extraction and in the reference register
 chosen at the mean, and the difference was not traced to one cause. The
-top must time the block's inputs with its own drivers, and its outputs flat
-for hold, because the views' clock-to-output is later than flat timing
-(section 2).
+top must time the block's inputs with its own drivers.
 
 9. Test
 =======
