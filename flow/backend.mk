@@ -110,7 +110,7 @@ $(FLOW_DIR)/final.gds: flow/gds.py $(FLOW_DIR)/final.odb
 	klayout -b -zz -r flow/gds.py 2>&1 | tee $(LOG_DIR)/gds.log; exit $${PIPESTATUS[0]}
 
 # Each corner's timing view in a session of its own
-$(VIEWS_DIR)/$(TOP).lef: flow/views.tcl $(BACKEND_TCL) $(FLOW_DIR)/final.odb $(LIB_RVT) $(LIB_RVT_FF)
+$(VIEWS_DIR)/$(TOP).lef: flow/views.tcl flow/views_outputs.tcl scripts/views_liberty.py $(BACKEND_TCL) $(FLOW_DIR)/final.odb $(LIB_RVT) $(LIB_RVT_FF)
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
 	VIEW_CORNER=none $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views.log; exit $${PIPESTATUS[0]}
 	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_slow.log; exit $${PIPESTATUS[0]}
