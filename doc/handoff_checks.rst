@@ -188,10 +188,12 @@ and from paths that end at no check (below); the clock-to-output
 differences came from ``write_timing_model`` (section 1).
 
 The views were then written again by the ``flow/views.tcl`` of section 1
-(measured clock-to-output, late and early views) from the same run-7
-database (``final.odb`` of sign-off run 7), in a probe outside the flow's
-folder, and checked by the ``handoff_liberty.py`` of section 2.2. Both
-corners passed:
+(measured clock-to-output, late and early views, commit ``602be72``) from
+the same run-7 database (``final.odb`` of sign-off run 7) in a folder of
+its own, and ``make handoff HANDOFF_REBUILD=0`` with ``FLOW_DIR``,
+``VIEWS_DIR`` and ``HANDOFF_DIR`` pointing there gathered the whole set
+(13 files and the manifest) and ran every check on it. All passed, both
+timing views among them (``runs/handoff-checks-run7.txt``, first part):
 
 .. table:: Timing views of run 7, written again with measured clock-to-output
 
