@@ -119,8 +119,7 @@ placement order) with the same stage built to the skew plan (port leaves,
 chains stitched again by clock leaf, the transition limits of
 ``doc/plan.rst`` section 5.2) on the same pass-5 stitched database, run at
 8 threads as a probe (``build/cts_probe/logs/cts.log``, flow of this
-commit). Both read placement estimates; the clean rebuild's figures replace
-them in ``runs/`` once it has run.
+commit). Both read placement estimates.
 
 .. table:: Tree stage before and after the skew plan (placement estimates)
 
@@ -145,6 +144,19 @@ probe: 118, 578, 3,256 and 4,397). The scan hops were the largest class;
 stitched in tree order, a hop joins two flops of one leaf except at a leaf
 boundary. The chains' flop-to-flop distance rose from 23,549 um to
 50,197 um.
+
+The first clean rebuild of pass 8 (``runs/route-10.rst`` section 2, run
+cts-8r) did not meet the plan. On its placement the builder's register
+tree came out 50 ps deeper than on that of run cts-8 (mean insertion
+415.3 ps at SS against 365.8 ps), and after the stage the farthest
+port-path register stood +49.0 ps from the mean at SS and +33.2 ps at FF,
+against 30 ps planned; the stage added 14,080 hold buffers (161 on scan
+hops, 1,045 at macro inputs, 4,866 at port inputs, 8,008 register to
+register). Two rounds of driver splits had already fed eight late groups
+from the root net, where they stayed 16 to 38 ps late, so the edits of
+this section cannot reach the plan on such a tree. The placements of
+cts-8 and cts-8r differ only through the pin positions of the grid stage,
+and the stage gave the same tree at 3 and at 12 threads.
 
 2. Limits
 =========
