@@ -66,6 +66,11 @@ the stages and own checks of pass 7 (``runs/route-8.rst``,
                                                                                cycle after reset
    =====  =======================================  ==========================  ==================================
 
+The DR-10 figures are those of sign-off run 7. The first clean rebuild of
+pass 8 read +49.0 ps at SS for its farthest port-path register after the
+tree stage, on placement estimates, and did not reach sign-off
+(``runs/route-10.rst``); DR-10 therefore rests on run 7 alone.
+
 The floorplan figures of DR-9 are those that ``flow/floorplan.tcl`` printed
 for the layout of pass 7 (``build/flow/logs/floorplan.log``). The M7
 figures of R2-5 are those that ``scripts/check_lef.py`` printed on the LEF
