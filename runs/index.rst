@@ -55,7 +55,7 @@ this file.
    place-8r    placement     +81.2      0         not run   not run    --      57,157      route-10.rst
    cts-8r      clock tree    -0.1       -0.1      +3.9 FF   not run    --      73,929      route-10.rst
    groute-8r   global route  +1.4       0         +5.7 FF   0          --      55.7% util  route-10.rst
-   route-8r    detail route  --         --        --        --         8,513   --          route-10.rst
+   route-8r    detail route  --         --        --        --         8,219   --          route-10.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
 
 Pass 8 (runs cts-8p, cts-8 and groute-8) builds the tree to the skew
@@ -74,9 +74,9 @@ came out 50 ps deeper than cts-8's on a placement that differs only in
 the pin positions, missed the skew plan (+49.0 ps at SS against 30 ps) and
 took 14,080 hold buffers; global route met setup and came within 0.3 ps of
 the 6 ps hold margin at FF with no overflow, and detailed routing fell
-slowly (8,513 markers after nine rounds) and had not finished when the
-session ended (``runs/route-10.rst``). The route-8r figure is the marker
-count of its last finished round.
+slowly (8,219 markers after ten rounds) and was stopped by hand
+(``runs/route-10.rst``). The route-8r figure is the marker count of its
+last finished round.
 
 Pass 7 (runs reroute-7 and vt-7) kept the chain up to eco-6b and added
 two stages without new cells: the two nets that sign-off's routing check

@@ -12,8 +12,8 @@ Pass 8: first clean rebuild (rebuild 1)
 ``make signoff THREADS=12`` in a fresh clone of commit ``60b1af6`` with an
 empty build folder, under ``env -i`` with an empty ``HOME``, started at
 16:40 UTC. It ran synthesis, the floorplan, the grid, scan insertion,
-placement, stitching, the tree stage and global route, and was still in
-detailed routing when the session ended (section 5). No database was carried
+placement, stitching, the tree stage and global route, and was stopped by hand
+in detailed routing (section 5). No database was carried
 over from an earlier pass. Synthesis to the end of global route took 35
 minutes.
 
@@ -98,7 +98,50 @@ registers stood later than planned) and on the macro inputs, whose clock
 pins hang on the register tree and so follow its deeper insertion. A fix
 at the cause needs a tree whose depth does not jump with small placement
 changes, or port-path leaves driven from a level of the tree whose
-arrival is near the mean; neither was tried in this session.
+arrival is near the mean. Three changes to the stage's own edits were
+tried on the same stitched database (section 2.1); none reached the plan.
+
+2.1 Three attempts at the port-path groups
+------------------------------------------
+
+Each attempt changed one edit of ``flow/cts.tcl``'s helpers, ran the tree
+stage on a copy of this run's ``stitched.odb`` at 12 threads in a folder
+of its own, and was judged by the stage's own line ``port leaves: worst
+group ... after balancing`` (placement estimates, the largest offset of a
+port group's mean from the mean of all registers, either corner). None was
+kept; the committed flow is that of the rebuild.
+
+.. table:: Attempts at the port-path groups on the rebuild's placement
+
+   =====================================================  ===================
+   Attempt                                                worst group
+   =====================================================  ===================
+   the rebuild (each group fed from its own leaf's net)   48.5 ps
+   2: each group fed from the input net of the builder's  72.3 ps
+   leaf within 60 um whose registers arrive nearest the
+   mean (133 of 171 groups moved to another net)
+   3: as 2, with at most four new leaves a net (50 of     56.8 ps
+   171 moved)
+   4: as the rebuild, with each split copy placed         57.4 ps
+   halfway between its driver and its late leaves
+   =====================================================  ===================
+
+Attempt 2 gathered up to 52 leaves on one net that had arrived near the
+mean, which then came out +115.5 ps late; the load of the new leaves, not
+the depth of the net, sets their arrival. Attempt 3 spread them, but the
+groups stayed late wherever they were fed from: in all four runs, groups
+fed straight from the root net (``clknet_0_clk_regs``) in the second split
+round still read +15 to +61 ps. Attempt 4 brought several of those groups
+in by 10 to 13 ps, but left another group at 57.4 ps; run through to the
+end of the stage, it gave 15,840 hold buffers against the rebuild's
+14,080. Attempts 2 and 3 were stopped once their worst group was known. The port-path
+registers sit near the die's edges, far from the taps of the builder's
+tree; edits made after the tree is built only move load between its nets,
+and on this placement none of the three brought the worst group under the
+48.5 ps of the rebuild itself. The miss stays listed with that figure; the
+next attempt has to change the tree as built (for example a tap of the
+register tree's trunk reserved for each bus's registers), not its leaves.
+
 
 3. Global route
 ===============
@@ -146,14 +189,23 @@ after each round are in the following table, with the pass-8 route of
    5      471             9,819                9.2
    6      431             9,448                9.1
    7      397             9,164                8.9
-   8      372             8,513                --
+   8      372             8,513                14.8
+   9      --              8,219                20.4
    =====  ==============  ===================  ==================
 
 Pass 5 reached no marker after 17 rounds in 34 minutes. This layout, with
 7,233 more cells than groute-8 and the same grid, fell by 3% to 8% a round
-after the third.
+after the third. Rounds 8 and 9 took longer because the attempts of
+section 2.1 and the views of ``runs/handoff-checks-run7.txt`` ran beside
+them on the three cores left free.
 
 5. State at the end of the session
 ==================================
 
-See the last section of this record, written when the session ended.
+The detailed route was stopped by hand at 19:18 UTC, 2 hours 4 minutes
+after it began, in round 10 (7,818 markers at 40% of that round), to
+free the cores for the attempts of section 2.1: at about 4% a round it
+could not have reached the ECO round, the final stage and sign-off within
+the session. No routed database, GDS or sign-off figure exists for this
+rebuild. Its databases up to global route stay in the clone's build
+folder, outside the repository.
