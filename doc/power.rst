@@ -207,6 +207,30 @@ grid is the probe database of section 5.4.
    M9     60.83%      60.83%
    =====  ==========  ==========  ================  ================  ==================  ==================
 
+The whole-die shares of M1 to M9 are in the following table: sign-off
+run 7, from the hand-off set gathered on its final database
+(``track_share.txt``, ``runs/handoff-checks-run7.txt``), and the grid of
+the current ``flow/pdn.tcl`` as built in the first clean rebuild of pass
+8 (``scripts/check_tracks.tcl`` on that rebuild's global-route database,
+``runs/route-10.rst``; the grid does not change after the grid stage).
+No release run exists yet.
+
+.. table:: Grid's share of the tracks, M1 to M9, whole die
+
+   =====  ==========  ============  ================  ================
+   Layer  Direction   Tracks        Sign-off run 7    Rebuild 1 grid
+   =====  ==========  ============  ================  ================
+   M1     vertical    7,320         16.32%            16.32%
+   M2     horizontal  4,269         8.75%             8.75%
+   M3     vertical    7,320         0.73%             0.71%
+   M4     horizontal  3,431         1.24%             1.24%
+   M5     vertical    5,490         8.79%             8.79%
+   M6     horizontal  2,573         6.41%             6.77%
+   M7     vertical    4,118         4.03%             9.38%
+   M8     horizontal  2,058         59.94%            59.94%
+   M9     vertical    3,293         60.83%            60.83%
+   =====  ==========  ============  ================  ================
+
 M5 is unchanged, and so is M6 in the channels. The M6 share over the die
 rises by 0.35 points, all of it over the tag and bitmap macros, whose own
 M6 pairs are denser. M7 more than doubles in share. M7 is not a bus layer
