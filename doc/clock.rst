@@ -153,7 +153,7 @@ port-path register stood +49.0 ps from the mean at SS and +33.2 ps at FF,
 against 30 ps planned; the stage added 14,080 hold buffers (161 on scan
 hops, 1,045 at macro inputs, 4,866 at port inputs, 8,008 register to
 register). Two rounds of driver splits had already fed eight late groups
-from the root net, where they stayed 16 to 38 ps late. Three changes to
+from the root net, where they stayed 16 to 38 ps late. Four changes to
 those edits (``runs/route-10.rst`` section 2.1) left the worst port group
 at 56.8 ps or more, against the rebuild's 48.5 ps, so the edits of this
 section cannot reach the plan on such a tree; the tree as built has to

@@ -98,11 +98,11 @@ registers stood later than planned) and on the macro inputs, whose clock
 pins hang on the register tree and so follow its deeper insertion. A fix
 at the cause needs a tree whose depth does not jump with small placement
 changes, or port-path leaves driven from a level of the tree whose
-arrival is near the mean. Three changes to the stage's own edits were
+arrival is near the mean. Four changes to the stage's own edits were
 tried on the same stitched database (section 2.1); none reached the plan.
 
-2.1 Three attempts at the port-path groups
-------------------------------------------
+2.1 Four attempts at the port-path groups
+-----------------------------------------
 
 Each attempt changed one edit of ``flow/cts.tcl``'s helpers, ran the tree
 stage on a copy of this run's ``stitched.odb`` at 12 threads in a folder
@@ -124,6 +124,8 @@ kept; the committed flow is that of the rebuild.
    171 moved)
    4: as the rebuild, with each split copy placed         57.4 ps
    halfway between its driver and its late leaves
+   5: as the rebuild, with late leaves split onto copies  54.3 ps
+   of at most 12 leaves each, grouped by place
    =====================================================  ===================
 
 Attempt 2 gathered up to 52 leaves on one net that had arrived near the
@@ -134,10 +136,21 @@ fed straight from the root net (``clknet_0_clk_regs``) in the second split
 round still read +15 to +61 ps. Attempt 4 brought several of those groups
 in by 10 to 13 ps, but left another group at 57.4 ps; run through to the
 end of the stage, it gave 15,840 hold buffers against the rebuild's
-14,080. Attempts 2 and 3 were stopped once their worst group was known. The port-path
+14,080. Attempts 2 and 3 were stopped once their worst group was known.
+
+Attempt 5 followed from the rebuild's own log: the copies of the first
+split round drove up to 34 leaf buffers each (``clkbuf_port_split_4``),
+and a copy fed from the root net with that load stayed +38.7 ps late. With
+at most 12 leaves a copy, the builder's own load on its last level, the
+late registers after the second round fell to +10 to +32 ps; but after the
+stage the farthest port-path register stood +56.2 ps from the mean at SS
+(``u_trk.u_redir.r0_addr[13]``, against +49.0 ps for ``r0_valid`` of the
+same unit in the rebuild) and the stage gave 14,347 hold buffers. Where
+the ``u_redir`` registers lose their time after the split rounds was not
+found in this session. The port-path
 registers sit near the die's edges, far from the taps of the builder's
 tree; edits made after the tree is built only move load between its nets,
-and on this placement none of the three brought the worst group under the
+and on this placement none of the attempts brought the worst group under the
 48.5 ps of the rebuild itself. The miss stays listed with that figure; the
 next attempt has to change the tree as built (for example a tap of the
 register tree's trunk reserved for each bus's registers), not its leaves.
