@@ -6,6 +6,7 @@ source flow/backend.tcl
 source flow/clock_leaves.tcl
 source flow/port_leaves.tcl
 source flow/port_registers.tcl
+source flow/port_trunks.tcl
 source flow/scan_chains.tcl
 source flow/hold_classes.tcl
 load_corners $flow_dir/stitched.odb
@@ -223,6 +224,28 @@ estimate_parasitics -placement
 # ahead of its leaf, in two rounds, the second correcting the first's
 # estimate of a buffer's delay.
 set port_leaves [group_port_registers clk]
+
+# The free port leaves of each bus, at most 8 within 60 um, get a trunk
+# buffer among them, fed from a tap on the path from the clock port chosen
+# by measured arrival (flow/port_trunks.tcl). The first choice aims each
+# trunk 10 ps early, about one delay buffer; up to four more rounds raise a
+# trunk still more than 5 ps late by one tap, and two rounds of delay
+# buffers ahead of the trunks take the early ones to within half a buffer
+# of the mean. Feeds take a repeater every 100 um, the builder's own
+# distance between buffers.
+set trunks [feed_port_leaves_from_trunks clk $port_leaves 8 60.0 100.0]
+for {set round 1} {$round <= 5} {incr round} {
+  estimate_parasitics -placement
+  lassign [retap_port_trunks clk $trunks 100.0 [expr {$round == 1}] 10.0 5.0] trunks moved worst
+  if {!$moved} break
+}
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  if {![delay_early_port_trunks clk $trunks 6.0 $delay_cell 18.0 $buffer_step]} break
+}
+estimate_parasitics -placement
+lassign [port_leaf_offsets clk $port_leaves] group_offsets worst_group
+puts [format "port leaves: worst group %.1f ps from the mean after the trunks" $worst_group]
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -placement
   if {![llength [split_late_leaf_drivers clk 10.0]]} break

@@ -21,6 +21,7 @@ proc split_late_leaf_drivers {clock outer_ps} {
   set mean_fast [expr {1e12 * [dict get $means fast]}]
 
   # Leaf buffers with late port-path registers, by their driver
+  set on_trunks   0
   set late_leaves [dict create]
   set worst       [dict create]
   dict for {pin corners} $pins {
@@ -42,14 +43,21 @@ proc split_late_leaf_drivers {clock outer_ps} {
       continue
     }
     set driver_name [[$driver getInst] getName]
+    # leaves on a port trunk (flow/port_trunks.tcl) take their depth from
+    # the trunk's tap, chosen by measured arrival; a copy or a higher feed
+    # here would undo that choice
+    if {[string match clkbuf_trunk_* $driver_name]} {
+      incr on_trunks
+      continue
+    }
     dict set late_leaves $driver_name [$leaf getName] $leaf
     set offset [expr {max($off_slow, $off_fast)}]
     if {![dict exists $worst $driver_name] || $offset > [dict get $worst $driver_name]} {
       dict set worst $driver_name $offset
     }
   }
-  puts [format "port registers: %s, %d tree buffers drive leaves with port-path registers more than %.0f ps late" \
-    $clock [dict size $late_leaves] $outer_ps]
+  puts [format "port registers: %s, %d tree buffers drive leaves with port-path registers more than %.0f ps late; %d such registers on port trunks left to their taps" \
+    $clock [dict size $late_leaves] $outer_ps $on_trunks]
 
   set touched [dict create]
   set index   0
