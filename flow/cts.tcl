@@ -268,7 +268,8 @@ estimate_parasitics -placement
 # so that a QN-to-SI hop joins two flops of one leaf, with no skew between
 # them, except at a leaf boundary. The buffers that the stitch stage's
 # repair put on the old hops lose their loads and go.
-set ordered [chains_by_leaf]
+lassign [register_offsets clk] chain_offsets
+set ordered [chains_by_leaf $chain_offsets]
 stitch_chains $ordered
 puts "buffers of the old hops removed: [remove_unloaded_buffers]"
 

@@ -253,24 +253,77 @@ proc tree_order_flops {clock_port} {
   return $order
 }
 
+# The cuts of the clk flops in tree order, taken as a ring, into core_chains
+# pieces: each cut lies within reach flops of its place in an even split,
+# at the pair of neighbours that are clocked nearest the mean of all
+# registers (offsets, from register_offsets in flow/port_leaves.tcl), so
+# that each chain's ends, whose flops meet scan_in and scan_out, stand near
+# the mean as the other port-path registers do. In the first clean rebuild
+# with port trunks, the even split ended chain 3 on u_dram.wr_skid_addr[31],
+# -69.1 ps from the mean at SS against the 50 ps that sign-off allows. No
+# cut falls beside a synchroniser's first stage. Without offsets the cuts
+# fall at the even split, moved one flop on past a first stage.
+proc chain_cuts {flops offsets reach} {
+  set count [llength $flops]
+  set cuts  {}
+  for {set chain 0} {$chain < $::core_chains} {incr chain} {
+    set even [expr {$chain * $count / $::core_chains}]
+    set best      {}
+    set best_cost inf
+    for {set shift [expr {-$reach}]} {$shift <= $reach} {incr shift} {
+      if {![llength $offsets] && $shift != 0 && $shift != 1} continue
+      set cut    [expr {($even + $shift + $count) % $count}]
+      set before [lindex $flops [expr {($cut - 1 + $count) % $count}]]
+      set after  [lindex $flops $cut]
+      if {[string match *sync.stage1* [$before getName]] || [string match *sync.stage1* [$after getName]]} continue
+      set cost 0.0
+      if {[llength $offsets]} {
+        foreach inst [list $before $after] {
+          if {![dict exists $offsets $inst]} { set cost inf; break }
+          set cost [expr {max($cost, abs([dict get $offsets $inst slow]), abs([dict get $offsets $inst fast]))}]
+        }
+      }
+      if {$cost < $best_cost} {
+        set best      $cut
+        set best_cost $cost
+      }
+    }
+    if {![llength $best]} {
+      error "chain_cuts: no cut for chain $chain within $reach flops of flop $even"
+    }
+    lappend cuts $best
+  }
+  return $cuts
+}
+
 # The clk flops in tree order, synchroniser stages kept together, cut into
-# core_chains pieces of equal length (a cut after a first stage moves one
-# flop on). Each piece is matched to an input port from left to right by
-# its mean x, and runs from the end nearer its port. The pclk flops form
-# the last chain.
-proc chains_by_leaf {} {
+# core_chains pieces of nearly equal length (chain_cuts). Each piece is
+# matched to an input port from left to right by its mean x, and runs from
+# the end nearer its port. The pclk flops form the last chain.
+proc chains_by_leaf {{offsets {}}} {
   set clk_flops [follow_first_stages [tree_order_flops clk]]
   set count [llength $clk_flops]
+  set reach [expr {[llength $offsets] ? $count / $::core_chains / 50 : 0}]
+  set cuts  [lsort -integer [chain_cuts $clk_flops $offsets $reach]]
   set pieces {}
-  set first 0
   for {set chain 0} {$chain < $::core_chains} {incr chain} {
-    set last [expr {($chain + 1) * $count / $::core_chains - 1}]
-    if {$chain < $::core_chains - 1 && [string match *sync.stage1* [[lindex $clk_flops $last] getName]]} {
-      incr last
+    set first [lindex $cuts $chain]
+    set next  [lindex $cuts [expr {($chain + 1) % $::core_chains}]]
+    if {$next > $first} {
+      lappend pieces [lrange $clk_flops $first [expr {$next - 1}]]
+    } else {
+      lappend pieces [concat [lrange $clk_flops $first end] [lrange $clk_flops 0 [expr {$next - 1}]]]
     }
-    lappend pieces [lrange $clk_flops $first $last]
-    set first [expr {$last + 1}]
   }
+  set ends {}
+  foreach piece $pieces {
+    foreach inst [list [lindex $piece 0] [lindex $piece end]] {
+      if {[llength $offsets] && [dict exists $offsets $inst]} {
+        lappend ends [format "%s %+.1f/%+.1f" [$inst getName] [dict get $offsets $inst slow] [dict get $offsets $inst fast]]
+      }
+    }
+  }
+  puts "scan chains by leaf: lengths [lmap piece $pieces {llength $piece}], ends (ps from the mean, SS/FF): [join $ends {, }]"
   set keyed {}
   foreach piece $pieces {
     set xs [lmap inst $piece {lindex [centre $inst] 0}]
