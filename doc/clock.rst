@@ -97,18 +97,44 @@ edits of the stage).
 
 The port-path registers of each bus (``cbeat_data[*]`` through the
 ``dram_rd_data_data`` inputs, ``dram_wr_data[*]``, the command, lock and
-redirect registers, and the other port registers; 1,635 registers on
-42 pairs of bus and tree net on the pass-5 placement) are taken off the
-builder's leaves and grouped by place, at most 16 within 40 um as the
-builder clusters, on leaf buffers of their own, placed among them and fed
-from the tree net above their old leaves, which is the depth of the
-mean. A tree buffer whose port leaves are then more than 10 ps late is
-copied at its place for those leaves alone, so that each net is shorter
-and lighter, and fed from one level higher if all its leaves are late; a
+redirect registers, and the other port registers; 1,637 registers on
+48 pairs of bus and tree net on the placement of the first clean rebuild)
+are taken off the builder's leaves and grouped by place, at most 16 within
+40 um as the builder clusters, on leaf buffers of their own, placed among
+them (``flow/port_leaves.tcl``).
+
+The leaves that are not behind a clock gate (169 of 171 on that placement)
+are then fed by port trunks (``flow/port_trunks.tcl``). The leaves of one
+bus, at most eight within 60 um, share a trunk buffer placed among them.
+The trunk is fed through a repeater every 100 um from a tap: one buffer
+beside the driver of a net on the path from the clock port down to the
+leaves' old tree net, shared by all trunks fed from that net, so that the
+tree net gains one input pin. The tap is chosen by measured arrival. The
+first choice predicts each candidate from the trunk's measured offset, the
+difference of arrival between the candidate and the present tap, and the
+feed's delay per um, fitted over all feeds; it takes the latest candidate
+that puts the trunk at least 10 ps early at both corners. Up to four more
+rounds raise a trunk still more than 5 ps late by one candidate, so taps
+only rise and the rounds end. Two rounds of BUFx4 delay buffers ahead of
+each early trunk then take it to within half a buffer of the mean. The
+delay buffers load only the end of their own feed, so they do not move
+other trunks. A first version that chose every tap by prediction alone,
+in every round, did not settle: a shared tap's arrival changed with each
+trunk that joined or left it, and one trunk alternated between -18.6 and
++18.6 ps on the same tap (``runs/route-11.rst`` section 2).
+
+A tree buffer whose port leaves are still more than 10 ps late is then
+copied at its place for those leaves alone, and fed from one level higher
+if all its leaves are late; leaves on a trunk are left to their tap. A
 group more than 10 ps early gets BUFx4 delay buffers ahead of its leaf.
-Feeding late groups from the net one level up, without a copy, was tried
-first and made them later still (the upper nets are longer; ``cmd_data``
-went from +20 to +32 ps).
+
+Before the trunks, the groups were fed from the tree net above their old
+leaves, which is the depth of the mean; on the first clean rebuild's
+placement this left the farthest port-path register at +49.0 ps at SS, and
+four changes to the later edits did not bring the worst group under
+48.5 ps (``runs/route-10.rst`` section 2.1). Feeding late groups from the
+net one level up, without a copy, had made them later still (the upper
+nets are longer; ``cmd_data`` went from +20 to +32 ps).
 
 1.2 Before and after
 --------------------
