@@ -433,7 +433,46 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # analysis draws the macro's current. The core's M6 pairs carry a macro's
 # current to M7 only while its density allows their pitch; a denser macro,
 # or one lower than two M6 pitches that may miss them, gets M6 pairs of its
-# own, joined to the M7 pairs above it.
+# own, joined to the M7 pairs of its own above it.
+#
+# The M7 pairs of its own are taken first: an own M6 pair carries current
+# only as far as the next own M7 pair, so its pitch follows from their step
+# and not from the core's M7 spacing. Pitched from the core's spacing
+# (14.6 um), the bitmap macro's own M6 pairs stood at the closest pitch
+# allowed, 1.088 um, and took most of M6 over it; the third clean rebuild's
+# detailed route kept 280 of its 312 markers after round 12 on M5, M6 and
+# V5 over that macro (runs/route-11.rst). The own M6 pitch is the longest
+# that its drop share allows at the step of the own M7 pairs, and no
+# longer than keeps the macro's M5 at the pitch it has without the own M6
+# (at most a third of its width), nor than the core's M6 pitch.
+
+# The run of a macro instance outside the reserved M7 strips that its own
+# M7 pairs use, its widest, as {low high length} in um
+proc own_m7_run {inst} {
+  set runs [list [list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]]]]
+  foreach strip $::strips {
+    set pieces {}
+    foreach run $runs {
+      lassign $run low high
+      lappend pieces [list $low [expr {min($high, [lindex $strip 0])}]] [list [expr {max($low, [lindex $strip 1])}] $high]
+    }
+    set runs [lmap run $pieces {expr {[lindex $run 1] > [lindex $run 0] ? $run : [continue]}}]
+  }
+  return [lindex [lsort -real -decreasing -index 2 [lmap run $runs {list {*}$run [expr {[lindex $run 1] - [lindex $run 0]}]}]] 0]
+}
+
+# Count and step of a macro instance's own M7 pairs: as many (n) as carry
+# its current I to the M8 pairs, P apart, within the M7 share,
+# drop = (I / n) (R_sheet / w) P / 4, at least three, as many as fit at most
+proc own_m7_pairs {inst master_name} {
+  set run   [own_m7_run $inst]
+  set width [lindex $::m7_table end]
+  set amps  [expr {$::peak_scale * [macro_mw $master_name] * 1e-3 / $::supply_volts}]
+  set count [expr {max(3, int(ceil($amps * [dict get $::sheet M7] * $::upper_pitch / (4.0 * [budget M7] * $width))))}]
+  set count [expr {min($count, int(floor([lindex $run 2] / (2.0 * ($width + $::m7_gap)))))}]
+  return [list $count [expr {[lindex $run 2] / $count}] $run]
+}
+
 set macro_masters [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}}]]
 puts "macro grids"
 foreach master_name $macro_masters {
@@ -447,7 +486,17 @@ foreach master_name $macro_masters {
   if {$short} {
     set feed [expr {floor($height / 2.0 / 0.064) * 0.064}]
   } elseif {$dense} {
-    set feed [expr {max(floor($needed / 0.064) * 0.064, 2.0 * ($m6_width + $m6_spacing) + 0.064)}]
+    # the widest step of the own M7 pairs over any instance of the macro
+    set step 0.0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master_name} continue
+      set step [expr {max($step, [lindex [own_m7_pairs $inst $master_name] 1])}]
+    }
+    set own_needed [expr {8.0 * [budget M6] * $m6_width / ($density * $step * $step * [dict get $sheet M6])}]
+    set m5_kept    [expr {sqrt(8.0 * [budget M5] * $m5_width / ($density * [dict get $sheet M5] * $width / 3.0))}]
+    set feed [expr {max(floor(min($own_needed, $m5_kept, $m6_pitch) / 0.064) * 0.064, 2.0 * ($m6_width + $m6_spacing) + 0.064)}]
+    puts [format "  %-18s own M6: %.2f um asked at the core's M7 spacing of %.2f um, %.2f um at the own M7 step of %.3f um; M5 kept at a third of the width up to %.2f um; %.3f um taken" \
+      $master_name $needed $m7_spacing $own_needed $step $m5_kept $feed]
   } else {
     set feed $m6_pitch
   }
@@ -458,9 +507,7 @@ foreach master_name $macro_masters {
 
   # Own M6 pairs reach few of the core's M7 pairs, so each instance of a
   # macro with own M6 gets M7 pairs of its own over its widest stretch
-  # outside the strips, as many (n) as carry its current I to the M8 pairs,
-  # P apart, within the M7 share: drop = (I / n) (R_sheet / w) P / 4. There
-  # are at least three, as many as fit at most.
+  # outside the strips (own_m7_pairs).
   set grids [list grid_$master_name [list -cells $master_name] {}]
   if {$short || $dense} {
     set grids {}
@@ -481,21 +528,8 @@ foreach master_name $macro_masters {
     if {$inst eq ""} continue
 
     set left [um [[$inst getBBox] xMin]]
-    set runs [list [list $left [um [[$inst getBBox] xMax]]]]
-    foreach strip $strips {
-      set pieces {}
-      foreach run $runs {
-        lassign $run low high
-        lappend pieces [list $low [expr {min($high, [lindex $strip 0])}]] [list [expr {max($low, [lindex $strip 1])}] $high]
-      }
-      set runs [lmap run $pieces {expr {[lindex $run 1] > [lindex $run 0] ? $run : [continue]}}]
-    }
-    set run [lindex [lsort -real -decreasing -index 2 [lmap run $runs {list {*}$run [expr {[lindex $run 1] - [lindex $run 0]}]}]] 0]
+    lassign [own_m7_pairs $inst $master_name] count step run
     set own_width [lindex $m7_table end]
-    set amps  [expr {$peak_scale * [macro_mw $master_name] * 1e-3 / $supply_volts}]
-    set count [expr {max(3, int(ceil($amps * [dict get $sheet M7] * $upper_pitch / (4.0 * [budget M7] * $own_width))))}]
-    set count [expr {min($count, int(floor([lindex $run 2] / (2.0 * ($own_width + $m7_gap)))))}]
-    set step  [expr {[lindex $run 2] / $count}]
     add_pdn_stripe -grid $name -layer M7 -width $own_width -spacing $m7_gap -pitch $step -number_of_straps $count \
       -offset [expr {[lindex $run 0] - $left + $step / 2.0 - $own_width - $m7_gap / 2.0}]
     add_pdn_connect -grid $name -layers {M7 M8}
