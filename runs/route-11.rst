@@ -137,7 +137,7 @@ reach.
    ===================================  ===============
 
 Rebuild 2 was stopped in global route; its tree stage's figures are in the
-table of section 4 under cts-9a.
+table of section 4 under cts-9b.
 
 4. Rebuild 3: tree stage
 ========================
@@ -150,7 +150,7 @@ which ran on the same placement.
 .. table:: Tree stage of rebuilds 1, 2 and 3
 
    ===================================  ==============  ==============  ==============
-   Figure                               cts-8r          cts-9a          cts-9
+   Figure                               cts-8r          cts-9b          cts-9c
    ===================================  ==============  ==============  ==============
    builder's tree: clk spread SS / FF   150.5 / 93.3    150.5 / 93.3    150.5 / 93.3
    builder's tree: insertion mean SS    415.3 ps        415.3 ps        415.3 ps
@@ -188,7 +188,7 @@ port-path register after the stage is the chain end
 .. table:: Global route of rebuilds 1 and 3
 
    ==============================  ===============  ===============
-   Figure                          groute-8r        groute-9
+   Figure                          groute-8r        groute-9c
    ==============================  ===============  ===============
    overflow                        0                0
    setup at SS after repair        +1.4 ps          +3.7 ps
@@ -207,3 +207,51 @@ the repair added 2,268 buffers for 1,151 endpoints. The hold buffers of
 the tree stage and global route come to 11,106, against 15,240 in rebuild
 1 and 15,237 in pass 7. Layer usage after the route: M2 30.9%, M3 35.5%,
 M4 22.4%, M5 15.9%, M6 16.0%, M7 7.3%.
+
+6. Rebuild 3: detailed route
+============================
+
+``flow/route.tcl`` at 12 threads on the global-route database, from 22:47
+UTC. The markers after each round are in the following table, beside the
+first clean rebuild (route-8r, ``runs/route-10.rst``) and the stopped
+pass-8 route (route-9).
+
+.. table:: Detailed-route markers by round
+
+   =====  ==============  ============  ============
+   Round  route-9 (stop)  route-8r      route-9c
+   =====  ==============  ============  ============
+   0      37,476          49,386        40,222
+   1      9,714           20,512        10,276
+   2      8,634           19,984        9,089
+   3      1,106           11,707        1,581
+   4      671             10,566        811
+   5      471             9,819         676
+   6      431             9,448         560
+   7      397             9,164         486
+   8      372             8,513         446
+   9      --              8,219         361
+   10     --              --            346
+   11     --              --            343
+   12     --              --            312
+   13     --              --            278
+   =====  ==============  ============  ============
+
+The first rounds fell as in route-9, but from round 9 each round removed
+only 10 to 30 markers and took longer (3 min 28 s for round 9, 15 min
+38 s for round 13, most of it on one worker at the end of the round).
+The marker report after round 10 (``route_drc.rpt-10.rpt``) placed 280 of
+its 346 markers in x 146.5 to 154.3 um, y 104 to 135 um: over the bitmap
+macro ``u_trk.u_bitmap_ram`` (x 146.7 to 155.1, y 100.1 to 128.1 um),
+on M6 (190), V5 (55) and M5 (32), between signal and clock nets of the
+tracker's frame gates and the supply (104 of the markers name VDD or
+VSS). No standard cell stands there.
+
+The grid stage's log gave the cause: the bitmap macro, at 7.3e-05 A/um2
+the densest macro, had own M6 pairs every 1.088 um, the closest pitch
+that ``flow/pdn.tcl`` allows, so M6 over the macro was mostly supply.
+That pitch came from the formula for an M6 pair fed by M7 straps at the
+core's M7 spacing (14.64 um), while the macro has M7 pairs of its own
+every 1.393 um; at that step the same formula asks 124.31 um. Section 7
+gives the change. Rebuild 3 was left to run at low priority beside
+rebuild 4, for the record of its route.
