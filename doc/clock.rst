@@ -187,6 +187,33 @@ change. The placements of
 cts-8 and cts-8r differ only through the pin positions of the grid stage,
 and the stage gave the same tree at 3 and at 12 threads.
 
+With the port trunks of section 1.1 and the chain cuts of
+``flow/scan_chains.tcl``, the tree stage on the same placement (the third
+clean rebuild, ``runs/route-11.rst`` section 4, run cts-9c) gave the
+figures of the following table.
+
+.. table:: Tree stage of the first and third clean rebuilds (placement estimates)
+
+   ====================================  =================  =================
+   Figure                                cts-8r             cts-9c
+   ====================================  =================  =================
+   clk spread, SS / FF                   150.9 / 89.2 ps    125.5 / 73.8 ps
+   clk insertion (mean), SS / FF         432.8 / 259.2 ps   425.4 / 254.1 ps
+   farthest port-path register, SS       +49.0 ps           -34.3 ps
+   farthest port-path register, FF       +33.2 ps           +13.4 ps
+   hold buffers                          14,080             8,838
+   instances after the stage             73,929             68,848
+   setup at SS after repair              -0.1 ps            +34.2 ps
+   hold at FF after repair               +3.9 ps            +3.0 ps
+   ====================================  =================  =================
+
+Every register of the port groups stood within 20 ps of the mean at both
+corners. The farthest port-path register is a chain end,
+``u_dram.rd_skid_addr[18]``, behind the clock gate of the read skid
+buffer, whose branch the gated balancing leaves 34 ps early at SS while it
+is within 12 ps at FF; the plan's 30 ps is missed there by 4.3 ps, inside
+the 50 ps of sign-off.
+
 2. Limits
 =========
 

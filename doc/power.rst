@@ -172,9 +172,17 @@ crossings with M7 straps of 0.16 um. The grid changes as follows.
   pairs in the grid stage, five or six of 0.544 um, where
   ``flow/supply_eco.tcl`` used to add three after the grid. The ECO round
   still runs that procedure, and on the new grid it adds nothing.
-* The macro grids are sized from the measured macro power. The bitmap
-  macro's own M6 pairs come every 1.088 um instead of 2.880 um, and the tag
-  macro's every 2.752 um instead of 5.824 um.
+* The macro grids are sized from the measured macro power. A macro dense
+  enough to need own M6 pairs gets its own M7 pairs first, and the own M6
+  pitch follows from their step: the longest pitch that the M6 share of
+  the drop allows at that step, no longer than keeps the macro's M5 at a
+  third of its width, nor than the core's M6 pitch. The bitmap macro's
+  own M6 pairs come every 10.112 um (the same formula at the core's M7
+  spacing of 14.64 um had given 1.088 um, the closest pitch allowed, and
+  the third clean rebuild's detailed route stalled over that macro,
+  ``runs/route-11.rst`` section 6), and the tag macro's every 10.752 um
+  instead of 2.752 um. The frame macro, lower than two M6 pitches, keeps
+  two pairs over its height (2.944 um).
 
 5.3 Track shares
 ----------------
@@ -269,6 +277,8 @@ the same copy. It gave the same special wiring as ``build/flow/final.odb``
                                                                             VSS: channel of bits 255:0
    run 7's grid, probe path         16.49 mV, 2.355%    14.08 mV, 2.012%    the same
    new grid                         15.60 mV, 2.228%    12.50 mV, 1.785%    frame macro pin, both rails
+   new grid, own M6 from the own    15.60 mV, 2.228%    13.00 mV, 1.860%    frame macro pin, both rails
+   M7 step
    new grid, frame macro's VDD M6   19.09 mV, 2.727%    13.82 mV, 1.974%    frame macro pin, both rails
    over the middle of its pins
    ===============================  ==================  ==================  ===================================
@@ -279,6 +289,13 @@ buffer beside the bitmap macro (``clkbuf_macro_1``, 13.3 mV). The frame
 macro's pin gains only 0.9 mV and stays the worst point of both rails, so
 VDD misses the aim of 2.2% by 0.03 points (0.2 mV) while it keeps 1.2 mV
 of the limit.
+
+The row "new grid, own M6 from the own M7 step" is the same probe path on
+the grid of ``flow/pdn.tcl`` at commit ``112e9dd`` (``signoff run --only
+ir``, 557 s). The worst point of both rails stays the frame macro's pin;
+VSS rises by 0.5 mV there, and the cells beside the bitmap macro read at
+most 7.91 mV on VDD and 5.81 mV on VSS, against 7.91 and 5.56 mV with the
+denser own M6.
 
 The last row was a try at the frame macro. Its own VDD M6 strap was
 placed over the middle of its pins, which left one VDD M6 strap over the
