@@ -66,13 +66,18 @@ $(FLOW_DIR)/groute.odb: flow/groute.tcl $(BACKEND_TCL) $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/route.odb: flow/route.tcl $(BACKEND_TCL) $(FLOW_DIR)/groute.odb
 	$(call backend_stage,flow/route.tcl,route)
 
-# Two repair rounds on the routed database, each routed and extracted again
+# Two repair rounds on the routed database, each routed and extracted again.
+# Each names its script: a target-specific variable reaches the target's
+# prerequisites too, so without it a round built on the way to the reroute
+# stage ran that stage's script (the fourth clean rebuild stopped there).
+$(FLOW_DIR)/eco.odb: export ECO_SCRIPT := flow/eco.tcl
 $(FLOW_DIR)/eco.odb: export ECO_FROM := route
 $(FLOW_DIR)/eco.odb: export ECO_TO   := eco
 $(FLOW_DIR)/eco.odb: flow/eco.tcl flow/eco_nets.tcl flow/port_budgets.tcl flow/eco_round.sh flow/port_registers.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/route.odb
 	@mkdir -p $(LOG_DIR)
 	ECO_LOG=$(LOG_DIR)/eco.log flow/eco_round.sh $(OPENROAD)
 
+$(FLOW_DIR)/eco2.odb: export ECO_SCRIPT := flow/eco.tcl
 $(FLOW_DIR)/eco2.odb: export ECO_FROM := eco
 $(FLOW_DIR)/eco2.odb: export ECO_TO   := eco2
 $(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_nets.tcl flow/port_budgets.tcl flow/eco_round.sh flow/port_registers.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco.odb

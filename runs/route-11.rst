@@ -255,3 +255,44 @@ core's M7 spacing (14.64 um), while the macro has M7 pairs of its own
 every 1.393 um; at that step the same formula asks 124.31 um. Section 7
 gives the change. Rebuild 3 was left to run at low priority beside
 rebuild 4, for the record of its route.
+
+7. Rebuild 4
+============
+
+``make signoff THREADS=12`` in a fresh clone of commit ``112e9dd`` (the
+own M6 of dense macros pitched from the step of their own M7 pairs,
+``doc/power.rst`` section 5.2) with an empty build folder, under ``env
+-i`` with an empty ``HOME``, started at 00:03 UTC. The grid changes the
+pin positions of the grid stage, so the placement differs from that of
+rebuilds 1 to 3. The runs are place-9d, cts-9d, groute-9d and route-9d.
+
+.. table:: Rebuild 4 against rebuild 3, placement to global route
+
+   ===================================  ================  ================
+   Figure                               rebuild 3         rebuild 4
+   ===================================  ================  ================
+   placement: setup at SS (estimate)    +81.2 ps          +51.9 ps
+   placement: instances                 57,157            57,164
+   builder's tree: insertion mean SS    415.3 ps          359.7 ps
+   builder's tree: spread SS / FF       150.5 / 93.3      154.1 / 102.9
+   port trunks (free port leaves)       51 (169)          49 (151)
+   after the tree stage: spread SS/FF   125.5 / 73.8      129.4 / 88.5
+   farthest port-path register SS       -34.3 ps          +38.8 ps
+   farthest port-path register FF       +13.4 ps          +18.5 ps
+   hold buffers, tree stage             8,838             6,873
+   of them: scan hops                   140               141
+   macro inputs                         489               391
+   port inputs                          3,511             3,286
+   register to register                 4,698             3,055
+   setup / hold FF after the tree       +34.2 / +3.0 ps   +4.7 / +3.1 ps
+   global route: overflow               0                 0
+   global route: hold buffers added     2,268             390
+   global route: setup SS, hold FF      +3.7 / +3.2 ps    +1.0 / +5.5 ps
+   global route: hold SS                +8.8 ps           +16.5 ps
+   cells after global route             71,137            67,291
+   ===================================  ================  ================
+
+The farthest port-path register of rebuild 4's tree stage,
+``bwr_data[434]`` (+38.8 ps at SS, +18.5 ps at FF), is within the 50 ps
+of sign-off and 8.8 ps outside the plan's 30 ps. Global-route usage: M2
+30.7%, M3 35.2%, M4 22.0%, M5 15.6%, M6 15.8%, M7 7.0%.
