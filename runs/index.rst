@@ -56,6 +56,15 @@ this file.
    cts-8r      clock tree    -0.1       -0.1      +3.9 FF   not run    --      73,929      route-10.rst
    groute-8r   global route  +1.4       0         +5.7 FF   0          --      55.7% util  route-10.rst
    route-8r    detail route  --         --        --        --         8,219   --          route-10.rst
+   cts-9b      clock tree    --         --        --        not run    --      --          route-11.rst
+   cts-9c      clock tree    +34.2      0         +3.0 FF   not run    --      68,848      route-11.rst
+   groute-9c   global route  +3.7       0         +3.2 FF   0          --      71,137      route-11.rst
+   route-9c    detail route  --         --        --        --         22      --          route-11.rst
+   place-9d    placement     +51.9      0         not run   not run    --      57,164      route-11.rst
+   cts-9d      clock tree    +4.7       0         +3.1 FF   not run    --      66,878      route-11.rst
+   groute-9d   global route  +1.0       0         +5.5 FF   0          --      67,291      route-11.rst
+   route-9d    detail route  -96.9      --        -11.9 SS  --         0       --          route-11.rst
+   eco-9d      ECO round     +0.3       0         +6.0      --         0       --          route-11.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
 
 Pass 8 (runs cts-8p, cts-8 and groute-8) builds the tree to the skew

@@ -256,6 +256,12 @@ every 1.393 um; at that step the same formula asks 124.31 um. Section 7
 gives the change. Rebuild 3 was left to run at low priority beside
 rebuild 4, for the record of its route.
 
+Rounds 14 to 36 of rebuild 3, run beside rebuild 4, read 189, 188, 145,
+234, 105, 77, 52, 34, 34, 32, 32, 56, 51, 45, 45, 22, 22, 21, 21, 69, 55,
+55 and 22 markers; the run was stopped by hand after round 36, still over
+the bitmap macro. The route-9c figure in ``runs/index.rst`` is that last
+count.
+
 7. Rebuild 4
 ============
 
@@ -296,3 +302,27 @@ The farthest port-path register of rebuild 4's tree stage,
 ``bwr_data[434]`` (+38.8 ps at SS, +18.5 ps at FF), is within the 50 ps
 of sign-off and 8.8 ps outside the plan's 30 ps. Global-route usage: M2
 30.7%, M3 35.2%, M4 22.0%, M5 15.6%, M6 15.8%, M7 7.0%.
+
+Rebuild 4's detailed route was clean after round 11 (markers after each
+round: 35,924, 8,004, 7,427, 509, 101, 31, 27, 20, 20, 3, 3, 0), about 15
+minutes at 12 threads. On the route stage's extraction it read setup
+-96.9 ps at SS (``cam_search_hit``), hold -11.9 ps at SS and -7.4 ps at FF;
+the ``clk`` registers' mean arrival was 394.0 ps at SS and 232.7 ps at FF,
+the spread 157.3 and 86.8 ps, and the farthest port-path register was
+``bwr_data[434]`` at +54.6 ps at SS (+26.9 ps at FF), 4.6 ps outside the
+50 ps of sign-off. That register is clocked behind the clock gate
+``u_bkt.g_line[6].u_icg``, on a gated branch; the tree stage only delays
+gated branches that are early, so a late gated branch keeps its offset,
+and here it grew by 15.8 ps from the tree stage's estimate to the
+extracted route.
+
+``make`` then stopped at the ECO stage: ``flow/backend.mk`` set the ECO
+round's script as a target-specific variable of the reroute stage, and
+the ECO stage, built as its prerequisite, inherited ``flow/reroute.tcl``
+(fixed in ``a9d8828``). With that fix pulled into the same clone, ``make
+signoff THREADS=12`` went on from the routed database: the ECO round
+resized 103 cells and added 389 hold buffers (setup +0.29 ps, hold +6.0
+ps on its estimate), rerouted 5,118 nets, and its detailed route was clean
+after 9 rounds. The machine was then shut down during the ECO round's
+extraction; nothing after that stage was run, and the build folder was
+lost with the machine. The run is eco-9d; it has no sign-off figures.
