@@ -255,21 +255,28 @@ proc tree_order_flops {clock_port} {
 
 # The cuts of the clk flops in tree order, taken as a ring, into core_chains
 # pieces: each cut lies within reach flops of its place in an even split,
-# at the pair of neighbours that are clocked nearest the mean of all
-# registers (offsets, from register_offsets in flow/port_leaves.tcl), so
-# that each chain's ends, whose flops meet scan_in and scan_out, stand near
-# the mean as the other port-path registers do. In the first clean rebuild
-# with port trunks, the even split ended chain 3 on u_dram.wr_skid_addr[31],
-# -69.1 ps from the mean at SS against the 50 ps that sign-off allows. No
-# cut falls beside a synchroniser's first stage. Without offsets the cuts
-# fall at the even split, moved one flop on past a first stage.
-proc chain_cuts {flops offsets reach} {
+# at a pair of neighbours clocked near the mean of all registers (offsets,
+# from register_offsets in flow/port_leaves.tcl), so that each chain's
+# ends, whose flops meet scan_in and scan_out, stand near the mean as the
+# other port-path registers do. Of the pairs within end_ps of the mean at
+# both corners the one nearest the even split is taken, and where no pair
+# is that near, the pair nearest the mean. In the first clean rebuild with
+# port trunks, the even split ended chain 3 on u_dram.wr_skid_addr[31],
+# -69.1 ps from the mean at SS against the 50 ps that sign-off allows; in
+# rebuild 4, the pair nearest the mean within 2% of a chain ended two
+# chains on bwr_data[431] and [434], whose gated branch of 544 flops stood
+# +38.6 ps from the mean at SS, and +54.6 ps after routing. No cut falls
+# beside a synchroniser's first stage. Without offsets the cuts fall at the
+# even split, moved one flop on past a first stage.
+proc chain_cuts {flops offsets reach {end_ps 10.0}} {
   set count [llength $flops]
   set cuts  {}
   for {set chain 0} {$chain < $::core_chains} {incr chain} {
     set even [expr {$chain * $count / $::core_chains}]
     set best      {}
     set best_cost inf
+    set near      {}
+    set near_away inf
     for {set shift [expr {-$reach}]} {$shift <= $reach} {incr shift} {
       if {![llength $offsets] && $shift != 0 && $shift != 1} continue
       set cut    [expr {($even + $shift + $count) % $count}]
@@ -287,23 +294,31 @@ proc chain_cuts {flops offsets reach} {
         set best      $cut
         set best_cost $cost
       }
+      if {[llength $offsets] && $cost <= $end_ps && abs($shift) < $near_away} {
+        set near      $cut
+        set near_away [expr {abs($shift)}]
+      }
     }
     if {![llength $best]} {
       error "chain_cuts: no cut for chain $chain within $reach flops of flop $even"
     }
+    if {[llength $near]} { set best $near }
     lappend cuts $best
   }
   return $cuts
 }
 
 # The clk flops in tree order, synchroniser stages kept together, cut into
-# core_chains pieces of nearly equal length (chain_cuts). Each piece is
+# core_chains pieces of nearly equal length (chain_cuts, within an eighth
+# of a chain of the even split: on rebuild 4's tree the nearest pair
+# within 10 ps of the mean lay 180 flops, 10.4% of a chain, from one even
+# split, inside a gated branch of 544 flops). Each piece is
 # matched to an input port from left to right by its mean x, and runs from
 # the end nearer its port. The pclk flops form the last chain.
 proc chains_by_leaf {{offsets {}}} {
   set clk_flops [follow_first_stages [tree_order_flops clk]]
   set count [llength $clk_flops]
-  set reach [expr {[llength $offsets] ? $count / $::core_chains / 50 : 0}]
+  set reach [expr {[llength $offsets] ? $count / $::core_chains / 8 : 0}]
   set cuts  [lsort -integer [chain_cuts $clk_flops $offsets $reach]]
   set pieces {}
   for {set chain 0} {$chain < $::core_chains} {incr chain} {
