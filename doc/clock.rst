@@ -128,6 +128,19 @@ copied at its place for those leaves alone, and fed from one level higher
 if all its leaves are late; leaves on a trunk are left to their tap. A
 group more than 10 ps early gets BUFx4 delay buffers ahead of its leaf.
 
+The first and last flops of each scan chain meet ``scan_in`` and
+``scan_out`` ports and so are port-path registers too. The chains are cut
+from the ring of flops in tree order (``flow/scan_chains.tcl``,
+``chain_cuts``): each cut is the pair of neighbours within 10 ps of the mean
+at both corners that lies nearest the even split, up to an eighth of a
+chain away, so chains run from 1,571 to 1,907 flops on rebuild 4's
+placement against 1,738 for an even split. With a reach of 2% of a chain,
+the cut nearest the mean on that placement ended two chains on
+``bwr_data[431]`` and ``bwr_data[434]``, inside the 544 flops of the gated
+branch of ``u_bkt.g_line[6].u_icg``, +38.6 ps from the mean at SS; routed,
+they read +54.6 ps (``runs/route-11.rst`` section 7). The nearest pair
+within 10 ps lay 180 flops away.
+
 Before the trunks, the groups were fed from the tree net above their old
 leaves, which is the depth of the mean; on the first clean rebuild's
 placement this left the farthest port-path register at +49.0 ps at SS, and
@@ -192,20 +205,20 @@ With the port trunks of section 1.1 and the chain cuts of
 clean rebuild, ``runs/route-11.rst`` section 4, run cts-9c) gave the
 figures of the following table.
 
-.. table:: Tree stage of the first and third clean rebuilds (placement estimates)
+.. table:: Tree stage of the first, third and sixth clean rebuilds (placement estimates)
 
-   ====================================  =================  =================
-   Figure                                cts-8r             cts-9c
-   ====================================  =================  =================
-   clk spread, SS / FF                   150.9 / 89.2 ps    125.5 / 73.8 ps
-   clk insertion (mean), SS / FF         432.8 / 259.2 ps   425.4 / 254.1 ps
-   farthest port-path register, SS       +49.0 ps           -34.3 ps
-   farthest port-path register, FF       +33.2 ps           +13.4 ps
-   hold buffers                          14,080             8,838
-   instances after the stage             73,929             68,848
-   setup at SS after repair              -0.1 ps            +34.2 ps
-   hold at FF after repair               +3.9 ps            +3.0 ps
-   ====================================  =================  =================
+   ====================================  =================  =================  =================
+   Figure                                cts-8r             cts-9c             cts-9f
+   ====================================  =================  =================  =================
+   clk spread, SS / FF                   150.9 / 89.2 ps    125.5 / 73.8 ps    129.4 / 88.5 ps
+   clk insertion (mean), SS / FF         432.8 / 259.2 ps   425.4 / 254.1 ps   367.8 / 219.5 ps
+   farthest port-path register, SS       +49.0 ps           -34.3 ps           +19.6 ps
+   farthest port-path register, FF       +33.2 ps           +13.4 ps           -13.4 ps
+   hold buffers                          14,080             8,838              6,873
+   instances after the stage             73,929             68,848             66,878
+   setup at SS after repair              -0.1 ps            +34.2 ps           +4.7 ps
+   hold at FF after repair               +3.9 ps            +3.0 ps            +3.1 ps
+   ====================================  =================  =================  =================
 
 Every register of the port groups stood within 20 ps of the mean at both
 corners. The farthest port-path register is a chain end,
@@ -213,6 +226,16 @@ corners. The farthest port-path register is a chain end,
 buffer, whose branch the gated balancing leaves 34 ps early at SS while it
 is within 12 ps at FF; the plan's 30 ps is missed there by 4.3 ps, inside
 the 50 ps of sign-off.
+
+Run cts-9f is the tree stage of the release rebuild (rebuild 6,
+``runs/route-12.rst``), on the placement of rebuild 4, with the chain cuts
+of section 1.1; its chain ends lie within 9.3 ps of the mean at both
+corners. On the extracted route (run route-9f) the ``clk`` registers'
+mean arrival was 393.4 ps at SS and 232.4 ps at FF, the spread 157.4 and
+87.5 ps, and the farthest port-path register -31.7 ps from the mean at SS
+(chain end ``u_dram.wr_skid_data[453]``) and -15.7 ps at FF
+(``dram_wr_data[291]``): inside the 50 ps of sign-off, and 1.7 ps outside
+the plan's 30 ps at SS.
 
 2. Limits
 =========

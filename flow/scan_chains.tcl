@@ -115,6 +115,58 @@ proc check_chain_ends {ordered} {
 # Stitch
 # ============================================================================
 
+# A chain's last flop lies where the tree order ends it, up to 290 um from
+# its scan_out port on the west edge; a single buffer beside the flop then
+# drove the port over that length with a slew of 345 to 405 ps at SS on
+# rebuild 6's route, against the SDC's 250 ps for data. The last QN
+# therefore feeds a repeater beside its flop, which keeps the long wire
+# off the flop's functional loads, and a BUFx4 repeater every max_um (100 um,
+# the tree's distance between buffers, about 70 ps of slew at SS on the
+# 405 ps measured over 239 um, counting slew as the square of the length)
+# along the straight line to the port, where scan_out_buffer_N stands.
+# The repeaters are scan_out_repeater_N_I on nets scan_out_N_I; a later
+# stitch removes them and builds them again for its own last flop. The
+# procedure returns the net that the port's buffer takes as input.
+proc scan_out_repeaters {chain from from_xy to_xy master max_um} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  lassign $from_xy x0 y0
+  lassign $to_xy   x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set stages   [expr {max(1, int(ceil($distance / $max_um)))}]
+  set net $from
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set xy [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+    set repeater [odb::dbInst_create $block $master "scan_out_repeater_${chain}_$stage"]
+    set output   [odb::dbNet_create $block "scan_out_${chain}_$stage"]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation {*}[inside_core $xy $master]
+    $repeater setPlacementStatus PLACED
+    set net $output
+  }
+  return $net
+}
+
+proc remove_scan_out_repeaters {chain} {
+  set block [ord::get_db_block]
+  for {set stage 0} {[$block findInst "scan_out_repeater_${chain}_$stage"] ne "NULL"} {incr stage} {
+    odb::dbInst_destroy [$block findInst "scan_out_repeater_${chain}_$stage"]
+    odb::dbNet_destroy [$block findNet "scan_out_${chain}_$stage"]
+  }
+}
+
+# The lower-left corner for a cell centred as near a point as the core
+# allows; detailed placement then puts it on a row
+proc inside_core {xy master} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign $xy x y
+  set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  return [list $x $y]
+}
+
 # Each SI leaves its old net for the QN of the flop before it; the chain's
 # first SI takes scan_in. scan_out is driven by a buffer on the last QN:
 # the first stitch creates it (scan_out_buffer_N on net scan_out_N, which
@@ -125,6 +177,7 @@ proc stitch_chains {ordered} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set out_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set report [open $::flow_dir/scan_chains.txt w]
   set order  [open $::flow_dir/scan_order.txt w]
   puts $report [format "%-6s %-7s %-5s %-11s %-60s %-60s" chain length clock inversions first last]
@@ -155,8 +208,10 @@ proc stitch_chains {ordered} {
     } else {
       [$buffer findITerm A] disconnect
     }
-    [$buffer findITerm A] connect $previous
-    $buffer setLocation {*}$previous_xy
+    remove_scan_out_repeaters $chain
+    [$buffer findITerm A] connect [scan_out_repeaters $chain $previous $previous_xy \
+      [port_location [port "scan_out\[$chain\]"]] $repeater_master 100.0]
+    $buffer setLocation {*}[inside_core [port_location [port "scan_out\[$chain\]"]] $out_master]
     $buffer setPlacementStatus PLACED
 
     # Each SDFH stores SI and shows it inverted on QN.
