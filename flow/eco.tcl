@@ -14,6 +14,18 @@ set to   $::env(ECO_TO)
 load_corners $flow_dir/$from.odb
 set ::clock_tree_built 1
 
+# The resizer keeps its own source of parasitics, which read_spef does not
+# set: without an estimate, every net that the round makes or changes is
+# timed on a wire-load model with no wire (EST-0027), and on rebuild 6 the
+# round's new long-wire buffers drove routed nets at up to 367 ps against
+# the 250 ps limit. The placement estimate is made first and the SPEF read
+# over it, so the nets as routed keep their extracted parasitics and only
+# the nets that the round changes are estimated from their placement. On
+# rebuild 6's routed database, repair_design then left 8 pins over the
+# limit in its own view (6 of them scan_out ports), against 54 without
+# the estimate.
+estimate_parasitics -placement
+
 # The SPEF is read ahead of the SDC, so that at_mean_arrival picks its
 # register on the extracted clock arrivals rather than on estimates (on
 # the pass-5 ECO database the estimates picked alloc_id[0], 17.9 ps after
@@ -37,8 +49,11 @@ set block [ord::get_db_block]
 set_dont_use [get_lib_cells $dont_use_patterns]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 
-# The same margin as after the tree; a miss is a negative slack.
-set hold_margin 6
+# The tree stage's 6 ps for a top's flat timing, and 4 ps more for what
+# the round's own route takes back: on rebuild 6 the round repaired hold to
+# +6.0 ps at FF on its estimate and its extraction read +2.4 ps. The swap
+# stage (flow/vt.tcl) then works to the 6 ps. A miss is a negative slack.
+set hold_margin 10
 
 report_figures $from
 clock_report $from $flow_dir/${from}_clock.rpt
@@ -70,6 +85,15 @@ set before_placement [placement_state]
 
 set port_nets [buffer_bare_inputs BUFx2_ASAP7_75t_L {clk pclk scan_en test_mode}]
 if {[llength $port_nets]} { lappend misses "inputs without a buffer" }
+
+# Outputs over the SDC's 250 ps of transition (constraints/func.sdc,
+# doc/plan.rst section 5.2), less the margin of the repair below, get a
+# buffer at the port (flow/port_registers.tcl)
+set data_slew_limit 250.0
+set slew_margin     10
+set slow_outputs [buffer_slow_outputs BUFx4_ASAP7_75t_L [expr {$data_slew_limit * (100 - $slew_margin) / 100.0}]]
+if {[llength $slow_outputs]} { lappend misses "outputs over the slew limit" }
+lappend port_nets {*}$slow_outputs
 
 # ============================================================================
 # Supply grid
@@ -104,8 +128,11 @@ puts "eco: repairing [join $misses {, }]"
 # Repair round
 # ============================================================================
 
+# The nets that the round changes are estimated from their placement,
+# which reads shorter than the route that follows: the design rules are
+# repaired to within 10% of the limits (25 ps of the 250 ps slew limit).
 set before $before_placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_connect
