@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. route-12.rst : rebuild 6, the release rebuild of the closure pass
+.. route-12.rst : rebuilds 6 and 8 of the closure pass
 .. ==========================================================================
 
-=======================================================
-Rebuild 6: one clean rebuild from synthesis to sign-off
-=======================================================
+=========================================================
+Rebuilds 6 and 8: clean rebuilds from synthesis to sign-off
+=========================================================
 
 1. What was run
 ===============
@@ -83,3 +83,85 @@ was 393.4 ps at SS and 232.4 ps at FF, the spread 157.4 and 87.5 ps, and
 the farthest port-path register -31.7 ps at SS (chain end
 ``u_dram.wr_skid_data[453]``) and -15.7 ps at FF (``dram_wr_data[291]``),
 inside the 50 ps of sign-off.
+
+3. Rebuild 6: ECO round and swaps
+=================================
+
+The ECO round (eco-9f) repaired setup on the extracted parasitics of the
+route: 37 buffers on 28 nets for slew, 53 cells resized (42 of them to
+SLVT twins) and 3 pin swaps for setup, and 435 hold buffers, to +6.0 ps
+of hold at FF on its own estimate. It routed 4,876 nets again and its
+detailed route was clean after 8 rounds (18,979, 1,783, 1,023, 158, 76,
+51, 50, 50 and 0 markers). On its extraction it read setup -60.1 ps at SS,
+hold +11.1 ps at SS and +2.4 ps at FF, with 67,773 cells; the reroute
+stage had nothing to do. The swap stage (vt-9f) took 34 cells to SLVT for
+setup and 29 hold buffers to RVT, and read setup +4.7 ps at SS and hold
++5.4 ps at FF, three scan-hop endpoints staying under the 6 ps margin
+(+5.4, +5.6 and +5.9 ps). The farthest port-path register was -31.8 ps at
+SS and -15.6 ps at FF.
+
+The swap stage also reported a worst slew slack of -152.9 ps. A probe of
+the swap stage's database on its SPEF at both corners
+(``report_check_types -max_slew -max_capacitance -max_fanout``) listed 32
+pins over the SDC's 250 ps:
+
+* ``scan_out[1]`` to ``scan_out[6]``, 336 to 403 ps. Each chain's last
+  flop, which the tree order puts 239 to 287 um from the west edge, drove
+  its port through one buffer beside it.
+* the inputs of placement buffers fed by buffers that the ECO round had
+  added for long wires (``wire21685``, ``wire21688``, BUFx3 in SLVT), up
+  to 367 ps. ``read_spef`` does not give the resizer a source of
+  parasitics, so the round timed every net it made or changed on a
+  wire-load model with no wire (OpenROAD's warning EST-0027); on the
+  extracted route those nets were long.
+* nets that the round routed again beside its edits, up to 286 ps, and
+  the output port ``redir_rsp_addr[12]`` at 260.6 ps, which
+  ``repair_design`` does not judge.
+
+Sign-off's electrical check holds every pin to the SDC's limit, so this
+database would fail it. Two changes followed, each tried on rebuild 6's
+routed database before the next rebuild:
+
+* ``flow/scan_chains.tcl`` (``113c114``): the last QN of each chain feeds
+  a BUFx4 repeater beside its flop and one every 100 um to the port,
+  where the port's buffer stands. The stitch stage on rebuild 6's
+  placement, run as a probe, gave the eight chains one to three
+  repeaters each.
+* ``flow/eco.tcl`` and ``flow/port_registers.tcl`` (``05ba4cb``): the
+  round makes a placement estimate before it reads the SPEF, so that the
+  nets it changes are estimated from their placement while the routed
+  ones keep their extraction; outputs over 225 ps get a buffer at the
+  port (``buffer_slow_outputs``); ``repair_design`` works to 10% inside
+  the slew and capacitance limits; and the hold margin is 10 ps, since
+  the round's route took back 3.6 ps of its 6 ps. On rebuild 6's routed
+  database the first part found the same 28 nets as before and left 8
+  pins over the limit in the resizer's own view, against 54 without the
+  estimate; with all three, ``repair_design`` buffered 11 outputs and 55
+  nets and left none.
+
+Rebuild 7, a fresh clone of ``113c114``, was stopped after 17 minutes, in
+global route, when the ECO change was made; it has no figures.
+
+4. Rebuild 6: final stage and sign-off run 8
+============================================
+
+The final stage, GDS and views followed without a change (67,773 cells;
+the views' hand-off check of the LEF passed). ``make scan-shift`` on the
+final netlist passed (SCAN PASS), and the own checks (vt, util,
+clock_slow, clock_fast, tracks) passed. Sign-off run 8 (``signoff`` 1.6d,
+``-j 12``, ``--record``) ended ``SIGNOFF FAIL``: 26 checks passed,
+electrical failed (7 of 13 items), and lock (no lock folder beside the
+clone), frozen, antenna, rebuilt, levels, faults and record were not
+applicable. The electrical failure was the slew of section 3: 33 pins
+over 250 ps at SS in each mode (16 at TT and FF), the worst
+``scan_out[3]`` at 357 ps at TT; no capacitance or fanout limit was
+broken.
+
+Its other figures, from ``build/signoff/sharda_rhe/report.json``: setup
++4.7 ps at SS, hold +5.4 ps at FF and +11.1 ps at SS (both modes), the
+``clk`` registers' mean arrival 393.2 ps at SS, 289.9 ps at TT and
+232.3 ps at FF, port skew 31.8 ps, clock-pin slew 47.7 ps at TT, power
+in the throughput run 91.17 mW, static drop 15.7 mV (2.245%), 0 router
+and DRC violations, wire length 753,473 um. Clocks (16 of 16), routing,
+drc, lvs, ir, timing slack (36 of 36) and the bench, coverage, mutant
+and gate-level checks passed.
