@@ -63,7 +63,10 @@ proc characterise_outputs {lib file origin spef} {
             if {![llength $ends]} continue
             set arrival [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
             set slew [get_property $port slew_${side}_$edge]
-            puts $channel [format "%s %s %g %s %s %.5f %.5f" $name [get_name $clock] $load $side $edge $arrival $slew]
+            # the load as the model's index gives it, to its five
+            # decimals: %g wrote 184.32 for the 184.32001 of BUFx4's
+            # table and scripts/views_liberty.py found no figure
+            puts $channel [format "%s %s %.5f %s %s %.5f %.5f" $name [get_name $clock] $load $side $edge $arrival $slew]
             incr lines
           }
         }
