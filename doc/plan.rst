@@ -345,3 +345,14 @@ from freeze on.
 =====================
 
 The integration notes for the top level are in ``doc/integration.rst``.
+
+13. Release 1.0
+===============
+
+Release 1.0 is the layout of rebuild 8: ``make signoff THREADS=12`` in a
+fresh clone of commit ``05ba4cb``, whose views stage ran on with the fix
+of commit ``1db937b`` (``runs/route-12.rst`` section 5). Its sign-off run,
+run 9, reads ``SIGNOFF FAIL`` on the slew items of the electrical check
+(53 pins over the SDC's 250 ps at SS, ``signoff/pending``) and passes the
+other 26 checks; the block is therefore released without being signed
+off, and the README lists what is open.

@@ -65,7 +65,24 @@ this file.
    groute-9d   global route  +1.0       0         +5.5 FF   0          --      67,291      route-11.rst
    route-9d    detail route  -96.9      --        -11.9 SS  --         0       --          route-11.rst
    eco-9d      ECO round     +0.3       0         +6.0      --         0       --          route-11.rst
+   cts-9f      clock tree    +4.7       0         +3.1 FF   not run    --      66,878      route-12.rst
+   groute-9f   global route  +7.3       0         +5.6 FF   0          --      67,281      route-12.rst
+   route-9f    detail route  -92.8      -770.1    -13.6 SS  --         0       --          route-12.rst
+   eco-9f      ECO round     -60.1      -104.0    +2.4 FF   --         0       67,773      route-12.rst
+   vt-9f       Vt swaps      +4.7       0         +5.4 FF   --         0       67,773      route-12.rst
+   place-9h    placement     +51.9      0         not run   not run    --      57,164      route-12.rst
+   cts-9h      clock tree    +4.7       0         +3.1 FF   not run    --      66,899      route-12.rst
+   groute-9h   global route  +6.1       0         +5.7 FF   0          --      67,330      route-12.rst
+   route-9h    detail route  -74.8      -819.2    -22.4 SS  --         0       --          route-12.rst
+   eco-9h      ECO round     -37.7      -186.4    +3.6 FF   --         0       68,361      route-12.rst
+   vt-9h       Vt swaps      +5.2       0         +7.0 FF   --         0       68,361      route-12.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
+
+Runs cts-9f to vt-9f are rebuild 6 and runs place-9h to vt-9h rebuild 8,
+the release run (``runs/route-12.rst``); sign-off runs 8 and 9 judged
+them and failed on the electrical check's slew items alone. Rebuild 8 is
+the layout of release 1.0. Runs cts-9b to eco-9d are rebuilds 2 to 4
+(``runs/route-11.rst``).
 
 Pass 8 (runs cts-8p, cts-8 and groute-8) builds the tree to the skew
 plan of ``doc/clock.rst`` section 1.1, stitches the scan chains again by

@@ -2,9 +2,9 @@
 .. route-12.rst : rebuilds 6 and 8 of the closure pass
 .. ==========================================================================
 
-=========================================================
+===========================================================
 Rebuilds 6 and 8: clean rebuilds from synthesis to sign-off
-=========================================================
+===========================================================
 
 1. What was run
 ===============
@@ -165,3 +165,102 @@ in the throughput run 91.17 mW, static drop 15.7 mV (2.245%), 0 router
 and DRC violations, wire length 753,473 um. Clocks (16 of 16), routing,
 drc, lvs, ir, timing slack (36 of 36) and the bench, coverage, mutant
 and gate-level checks passed.
+
+5. Rebuild 8: the release run
+=============================
+
+``make signoff THREADS=12`` in a fresh clone of commit ``05ba4cb`` with an
+empty build folder, under ``env -i`` with an empty ``HOME``, from 03:48
+UTC. The runs are place-9h, cts-9h, groute-9h, route-9h, eco-9h and
+vt-9h, and sign-off run 9.
+
+Placement gave the same figures as rebuilds 4 and 6 (+51.9 ps, 57,164
+instances). The tree stage gave the figures of cts-9f (spread 129.4 and
+88.5 ps, farthest port-path register +19.6 ps at SS and -13.4 ps at FF,
+6,873 hold buffers, setup +4.7 ps, hold +3.1 ps at FF) with 66,899 cells,
+21 more for the chains' scan_out repeaters. Global route had no
+overflow; its repair added 398 hold buffers, to 67,330 cells, and read
++6.1 ps of setup at SS and +5.7 ps of hold at FF. Layer usage: M2 30.7%,
+M3 35.1%, M4 22.0%, M5 15.7%, M6 15.9%, M7 7.1%
+(``runs/congestion-9h.png``, ``make congestion-map`` on its
+``groute.odb``: no gcell over 100%, 523 of the open layers' gcells over
+90%). Detailed route was clean after round 18 (36,990, 8,395, 7,577, 666,
+105, 52, 35, 34, 34, 3, 3, 2, 2, 2, 2, 1, 2, 2 and 0 markers); on its
+extraction it read setup -74.8 ps at SS, hold -22.4 ps at SS and -9.8 ps
+at FF, and the farthest port-path register -33.1 ps at SS and -15.7 ps
+at FF.
+
+The ECO round (eco-9h) buffered 20 inputs and 4 outputs over 225 ps
+(``redir_rsp_addr[11]`` to ``[14]``, 227 to 264 ps), put 77 buffers on 51
+nets for slew and capacitance, 7 buffers and 21 SLVT swaps for setup,
+and 298 hold buffers (+10.0 ps at FF on its estimate). It changed 1,054
+cells and routed 9,638 nets again. Its first try stopped with DRT-1231
+at ``u_lock.g_entry[19].valid_bit``'s D pin after two rounds, and
+``flow/eco_round.sh`` ran the round again with that cell's nets routed
+too; the second try's detailed route was clean after round 16. On its
+extraction it read setup -37.7 ps at SS, hold +11.5 ps at SS and +3.6 ps
+at FF, with 68,361 cells. The swap stage (vt-9h) took 38 cells to SLVT
+for setup and 2 hold buffers to RVT, to setup +5.2 ps at SS and hold
++7.0 ps at FF, with no endpoint under the 6 ps margin.
+
+The swap stage still reported a worst slew slack of -116.3 ps. A probe of
+its database on its SPEF listed 55 pins over 250 ps, on two kinds of net:
+
+* the test-enable inputs (SE) of 35 clock gates in ``u_trk``, up to
+  366 ps, and 20 loads of ``net10398`` and the buffers it feeds (D pins
+  of ``u_trk.g_slot[*].frame[26]`` among them), up to 346 ps, on nets that
+  the ECO round's setup repair had made: its move sequence starts with
+  ``UnbufferMove``, which takes buffers out and hangs their loads on the
+  net before them. ``net10398`` went from 13 loads at route to 25, and a
+  BUFx24 long-wire buffer (``wire21782``) drove 54 loads over 53 x 42 um.
+  The resizer judged the merged nets on placement estimates, which read
+  shorter than the route that followed.
+* none of the scan_out ports, and no output port: the repeaters and the
+  port buffers held them under the limit.
+
+The final stage and the GDS followed. The views stage then stopped:
+``scripts/views_liberty.py`` found no clock-to-output figure for
+``redir_rsp_addr[14]`` at 184.32001 fF, because the output port now had
+the ECO round's BUFx4 as its driver, whose table index holds 184.32001,
+and ``flow/views_outputs.tcl`` wrote the load with ``%g`` as 184.32. The
+load is now written to the index's five decimals (commit ``1db937b``,
+``make handoff-selftest`` passed), pulled into the same clone, and ``make
+signoff THREADS=12`` went on from the views stage at 06:01 UTC; no stage
+before the views reads the changed file, so nothing before them was
+built again.
+
+The views stage then wrote the abstract (9 reserved M7 strips open, 10
+M7 obstructions over 174.8 um of the 263.5 um width; ``check_lef`` passed)
+and both corners' timing views. ``make scan-shift`` on the final netlist
+passed for all 8 chains (1,571 to 1,907 flops on ``clk``, 57 on ``pclk``;
+``runs/release-sims.txt``), and the own checks (vt, util, clock_slow,
+clock_fast, tracks) passed.
+
+Sign-off run 9 (``signoff`` 1.6d, ``-j 12``, ``--record``) ended
+``SIGNOFF FAIL``: 26 checks passed, electrical failed (7 of 13 items),
+and lock (no lock folder beside the clone), frozen, antenna, rebuilt,
+levels, faults and record were not applicable. The electrical items that
+failed are the six slew items: 53 pins over 250 ps at SS and TT and 54 at
+FF in each mode, the worst ``u_trk.g_slot[41].u_frame_gate.u_cell/SE`` at
+353.7 ps at SS, 356.5 ps at TT and 366.3 ps at FF; 33 of them are SE pins
+of clock gates and the rest loads of ``net10398`` and the buffers after
+it, as in the probe above. No capacitance limit was broken (worst 9.2 fF
+of 23.0 at SS), and every port has a buffer.
+
+Its other figures, from ``build/signoff/sharda_rhe/report.json``: setup
++5.2 ps at SS, hold +7.0 ps at FF and +12.5 ps at SS in both modes; the
+``clk`` registers' mean arrival 395.1 ps at SS, 291.2 ps at TT and
+233.1 ps at FF, port skew 32.7 ps at SS (``u_dram.wr_skid_data[453]``),
+16.8 ps at TT and 15.3 ps at FF; clock-pin slew 45.9 ps at TT; power in
+the throughput run 91.27 mW; static drop VDD 2.245% (15.7 mV) and VSS
+1.875% (13.1 mV), both at the frame macro; 0 router and DRC violations;
+68,361 cells, wire length 757,855 um; 15 of 15 bench runs and 22 of 22
+gate-level runs, coverage 99.75% of lines and 99.59% of branches,
+mutants 29 of 30 and 20 of 20. The hold buffers of the build: 6,873 in
+the tree stage, 398 at global route and 298 in the ECO round, 7,569 in
+all.
+
+The electrical miss is on ``signoff/pending``. A third attempt would keep
+the ECO round's setup repair from taking buffers out
+(``repair_timing -skip_buffer_removal``) and repair the design rules
+after it; it has not been run.
