@@ -17,13 +17,24 @@ placed four times, one copy per channel, beside that channel's DRAM
 controller. Its function, ports and registers are specified in
 ``doc/interface.rst``, and its implementation in ``doc/plan.rst``.
 
-The figures below come from sign-off run 7, the whole run on the layout
-of pass 7, which read ``SIGNOFF PASS``
-(``runs/signoff-5.rst``, ``runs/route-8.rst``, ``runs/signoff.csv`` and the
-run's outputs in ``build/signoff/sharda_rhe/``). Each table of figures is
-preceded by a comment in the source that names the run it comes from, and
-is refreshed from the next release run. Figures that rest on the kit's
-typical-only SRAM views are estimates (section 11).
+The figures below come from the release run, rebuild 8: ``make signoff
+THREADS=12`` in a fresh clone of commit ``05ba4cb``, whose views stage ran
+on with the fix of commit ``1db937b`` (``runs/route-12.rst``). They are
+read from its whole sign-off run, sign-off run 9
+(``build/signoff/sharda_rhe/``), from the own checks and the scan-shift
+simulation of the same ``make signoff`` (``build/checks/``,
+``build/scan/``) and from its flow logs and views (``build/flow/``).
+Sign-off run 9 read ``SIGNOFF FAIL``: 26 checks passed, and the
+electrical check failed on 53 pins over the SDC's 250 ps transition limit
+at SS (54 at FF; the worst 354 ps at SS, on the test enable of the clock
+gate ``u_trk.g_slot[41].u_frame_gate``), so the block is not signed off.
+The hand-off set was gathered from the same build (section 2). Every
+figure in the tables was found in the release run's outputs, and the few
+figures of sign-off run 7 (pass 7, ``runs/signoff-5.rst``) that the text
+keeps for comparison are marked as such. Each table of figures is
+preceded by a comment in the source that names the run it comes from.
+Figures that rest on the kit's typical-only SRAM views are estimates
+(section 11).
 
 2. Hand-off views
 =================
@@ -85,17 +96,24 @@ budgets: the setup arcs of ``rst_n`` and ``presetn`` count from the clock
 pin and so include the block's insertion delay.
 
 ASAP7 has one set of extraction rules, so the slow and fast SPEF hold the
-same parasitics, and the two files of pass 7 differ only in their date line.
-The committed SDCs source ``/opt/signoff/sdc.tcl`` to count port budgets
-from the mean clock arrival (section 7). The SDCs of the hand-off do not
-need it, because their reference registers are written out.
+same parasitics, and the two files of rebuild 8 differ only in their date
+line. The committed SDCs source ``/opt/signoff/sdc.tcl`` to count port
+budgets from the mean clock arrival (section 7). The SDCs of the hand-off
+do not need it, because their reference registers are written out.
 
 The hand-off checks on the views of pass 7, as first written, passed the
 abstract and the SPEF and failed the timing views, whose clock-to-output
-came from ``write_timing_model`` alone and was up to 54.6 ps late. Written
-again with measured clock-to-output from the same database, the views
-matched flat timing within 0.54 ps at SS and 0.29 ps at FF
-(``doc/handoff_checks.rst`` section 3).
+came from ``write_timing_model`` alone and was up to 54.6 ps late
+(``doc/handoff_checks.rst`` section 3). On the release run every check
+passed: ``make handoff THREADS=4 HANDOFF_REBUILD=0`` in the rebuild-8
+clone gathered 13 files, the abstract matched the layout at all 1,442
+pins, the timing views matched flat timing within 0.43 ps at SS and
+0.19 ps at FF (late and early clock-to-output included), and both SPEFs
+annotated every net but the 26 inputs without a load
+(``runs/handoff-checks-release.txt``). ``HANDOFF_REBUILD=0`` was needed
+because the marker report of the ECO round is older than its database, so
+a plain ``make handoff`` would have run the reroute, swap, final, GDS and
+views stages again.
 
 3. Placement
 ============
@@ -107,9 +125,9 @@ The block is a rectangle with the long edge south. Its size is fixed since
 RTL freeze (``doc/plan.rst`` section 11) and is a sign-off goal. Its figures
 are given in the following table.
 
-.. Figures: sign-off run 7 (build/signoff/sharda_rhe/report.json, placement check). Refresh from the next release run.
+.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), build/signoff/sharda_rhe/report.json, placement check; taps from build/checks/util.log of the same make signoff.
 
-.. table:: Outline (sign-off run 7)
+.. table:: Outline (sign-off run 9)
 
    ==============================  =======================================
    Figure                          Value
@@ -117,15 +135,18 @@ are given in the following table.
    die                             263.52 x 164.70 um (43,401.7 um2)
    core                            261.36 x 162.54 um, 1.08 um inside
                                    each die edge
-   standard-cell instances         75,171, cell area 10,872.3 um2
+   standard-cell instances         68,361, cell area 10,443.4 um2 (taps
+                                   and fill left out)
+   tap cells                       7,443, 217.0 um2
    macros                          11, 12,515.3 um2
-   utilisation of the core         55.6% (fill left out)
+   utilisation of the core         54.6% (cells, taps and macros; fill
+                                   left out)
    ==============================  =======================================
 
 Four copies take 4 x 43,401.7 = 173,606.9 um2 of the expander's die.
-``runs/route-8-overview.png`` shows the layout of pass 7 with M8 and M9
-hidden: the macros, the standard cells by kind, the two south channels and
-the reserved M7 strips (``scripts/layout_overview.py`` on
+``runs/route-12-overview.png`` shows the layout of rebuild 8 with M8 and
+M9 hidden: the macros, the standard cells by kind, the two south channels
+and the reserved M7 strips (``scripts/layout_overview.py`` on
 ``build/flow/final.gds`` and the hand-off LEF).
 
 3.2 Origin on the bump lattice
@@ -175,11 +196,11 @@ bump.
 
 The following table gives, at each edge, how far the block's shapes reach
 and where the bump pattern stands around it. It is taken from the LEF of
-pass 7, from ``signoff/power_sources.toml`` and from ``doc/power.rst``.
+rebuild 8, from ``signoff/power_sources.toml`` and from ``doc/power.rst``.
 
-.. Figures: hand-off LEF of pass 7 (make views) and signoff/power_sources.toml. Refresh from the next release run.
+.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), its LEF (build/flow/views/sharda_rhe.lef, build/handoff/sharda_rhe.lef), the core margin from build/signoff/sharda_rhe/report.json, and signoff/power_sources.toml.
 
-.. table:: Block edges (pass 7)
+.. table:: Block edges (LEF of rebuild 8)
 
    ======  ==============  ===============  ==============================================
    Edge    Cells start     M9 straps end    Bump pads of the pattern
@@ -214,31 +235,38 @@ at the south end of a west group. The ports' function is specified in
 ``doc/interface.rst`` section 2, and the pin groups are listed in the
 following table.
 
-.. Figures: hand-off LEF of pass 7 (make views). Refresh from the next release run.
+.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), pin centres in its LEF (build/flow/views/sharda_rhe.lef, build/handoff/sharda_rhe.lef); positions passed over from build/flow/logs/pdn.log.
 
-.. table:: Pin groups (LEF of pass 7)
+.. table:: Pin groups (LEF of rebuild 8)
 
    ======  ===========================================  =====  ==================  ======
    Edge    Ports, west to east or                       Layer  Span along the      Pitch
            south to north                                      edge (um)           (um)
    ======  ===========================================  =====  ==================  ======
-   south   ``dram_rd_data_data[255:0]``                 M5     54.204 to 78.684    0.096
+   south   ``dram_rd_data_data[255:0]``                 M5     54.204 to 81.852    0.096
    south   ``dram_wr_data[255:0]``                      M3     57.249 to 75.609    0.072
-   south   ``dram_rd_credit``, ``dram_rd_data_tag``,    M5     127.500 to 136.044  0.096
+   south   ``dram_rd_credit``, ``dram_rd_data_tag``,    M5     127.500 to 137.100  0.096
            ``dram_rd_data_valid``, ``dram_rd_req_*``,
            ``dram_wr_addr``, ``dram_wr_ready``,
            ``dram_wr_valid``
-   south   ``dram_rd_data_data[511:256]``               M5     184.860 to 209.340  0.096
+   south   ``dram_rd_data_data[511:256]``               M5     184.860 to 212.220  0.096
    south   ``dram_wr_data[511:256]``                    M3     187.929 to 206.289  0.072
-   north   ``cmd_data``, ``cmd_ready``, ``cmd_valid``   M5     57.132 to 75.756    0.192
-   north   ``redir_req_*``, ``clk``, ``rst_n``,         M5     124.764 to 138.780  0.192
+   north   ``cmd_data``, ``cmd_ready``, ``cmd_valid``   M5     57.132 to 78.636    0.192
+   north   ``redir_req_*``, ``clk``, ``rst_n``,         M5     124.764 to 139.740  0.192
            ``redir_rsp_*``
-   north   ``lock_claim_*``, ``lock_grant_*``,          M5     192.108 to 202.092  0.192
+   north   ``lock_claim_*``, ``lock_grant_*``,          M5     192.108 to 203.052  0.192
            ``lock_release_*``
    west    ``test_mode``, ``scan_en``, ``scan_in``,     M4     72.588 to 75.852    0.192
            ``scan_out``
    west    ``pclk``, ``presetn``, ``apb_*``             M4     107.004 to 122.748  0.192
    ======  ===========================================  =====  ==================  ======
+
+The M5 rows keep 0.1 um clear of the grid's M5 straps, so a row steps over
+the pin positions beside each strap (99 positions in all, grid log of
+rebuild 8). Within the spans above this leaves 12 gaps of 1.056 to 1.152
+um: three in each half of ``dram_rd_data_data`` and in the ``cmd_*``
+group, and one in each of the other M5 groups. The M3 and M4 groups have
+no gap.
 
 The read and write data of bits 255:0 lie under the south channel of the
 copy buffer's low half, and bits 511:256 under the high half's channel, so
@@ -255,9 +283,9 @@ north-to-south buses in nine strips, evenly spread, which the LEF leaves
 open and the block's own M7 and supply avoid. The block leaves no
 horizontal layer to the top. The strips are listed in the following table.
 
-.. Figures: make check-lef on the hand-off LEF of pass 7. Refresh from the next release run.
+.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), make check-lef of its make signoff on its LEF (build/flow/views/sharda_rhe.lef, the hand-off LEF).
 
-.. table:: Reserved M7 strips (LEF of pass 7)
+.. table:: Reserved M7 strips (LEF of rebuild 8)
 
    =====  ======================  =====  ======================
    Strip  x (um)                  Strip  x (um)
@@ -270,8 +298,8 @@ horizontal layer to the top. The strips are listed in the following table.
    =====  ======================  =====  ======================
 
 Each strip is 9.856 um wide and runs the whole height, 0 to 164.70 um. The
-strips take 88.704 um of the 263.52 um width (33.7%, LEF of pass 7), and
-33.56% of the M7 track length (sign-off run 7, own checks). ``make
+strips take 88.704 um of the 263.52 um width (33.7%, LEF of rebuild 8),
+and 33.56% of the M7 track length (own checks of rebuild 8). ``make
 check-lef`` reads every strip open and the rest of M7 obstructed, and the
 tracks check finds no signal or supply shape inside a strip. The top's buses
 in the strips keep the kit's M7 spacing to the block's M7 at the strip
@@ -279,20 +307,20 @@ edges.
 
 The supply's share of each layer's tracks is given in the following table.
 
-.. Figures: tracks check of sign-off run 7's make signoff (build/checks/tracks.log; track_share.txt in the hand-off). Refresh from the next release run.
+.. Figures: tracks check of rebuild 8's make signoff (sign-off run 9, commit 05ba4cb), build/checks/tracks.log; the same table is track_share.txt in the hand-off.
 
-.. table:: Supply's share of the tracks (sign-off run 7, own checks)
+.. table:: Supply's share of the tracks (rebuild 8, own checks)
 
    =====  ==========  ======  ======
    Layer  Direction   Tracks  Supply
    =====  ==========  ======  ======
    M1     vertical    7,320   16.32%
    M2     horizontal  4,269   8.75%
-   M3     vertical    7,320   0.73%
+   M3     vertical    7,320   0.71%
    M4     horizontal  3,431   1.24%
    M5     vertical    5,490   8.79%
-   M6     horizontal  2,573   6.41%
-   M7     vertical    4,118   4.03%
+   M6     horizontal  2,573   6.31%
+   M7     vertical    4,118   9.31%
    M8     horizontal  2,058   59.94%
    M9     vertical    3,293   60.83%
    =====  ==========  ======  ======
@@ -300,12 +328,13 @@ The supply's share of each layer's tracks is given in the following table.
 The block's supply pins are its M9 straps, 1.44 um wide and 1.071 to
 163.629 um in y: VSS from x = 2.34 um and VDD from x = 4.78 um, each rail
 repeating every 5 um (52 straps of each). Under them, 65 M8 straps of
-1.44 um (32 VDD, 33 VSS) run east to west (grid log of pass 7). A bump pad
-(16 um square) wholly over the block therefore lies over three M9 straps of
-its own rail, and the top connects each pad to those three. Sign-off fed
-each such pad at nine points, three along each strap, and each half pad of
-column 0 and row 0 at the straps within the die (``doc/power.rst`` section
-2): 89 points of VDD and 87 of VSS over 12 pads each.
+1.44 um (32 VDD, 33 VSS) run east to west (grid log of rebuild 8). A bump
+pad (16 um square) wholly over the block therefore lies over three M9
+straps of its own rail, and the top connects each pad to those three.
+Sign-off fed each such pad at nine points, three along each strap, and
+each half pad of column 0 and row 0 at the straps within the die
+(``doc/power.rst`` section 2): 89 points of VDD and 87 of VSS over 12 pads
+each (sign-off run 9, ir check).
 
 6. Supply
 =========
@@ -319,43 +348,46 @@ macro and 4 mW for the bitmap macro at 1 GHz, so the power and every drop
 below are estimates. The figures of one copy are given in the following
 table.
 
-.. Figures: sign-off run 7, power and ir checks (build/signoff/sharda_rhe/report.json, ir/VDD.log, ir/VSS.log). Refresh from the next release run.
+.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), power and ir checks (build/signoff/sharda_rhe/report.json, ir/VDD.voltage.csv, ir/VSS.voltage.csv).
 
-.. table:: Power and static IR drop of one copy (sign-off run 7, estimates)
+.. table:: Power and static IR drop of one copy (sign-off run 9, estimates)
 
    ==================================  ======================  ======================
    Figure                              VDD                     VSS
    ==================================  ======================  ======================
-   power at peak, 0.70 V, TT           89.1 mW                 same current
-   current at peak                     127 mA (computed)       127 mA (computed)
-   worst drop at peak                  16.5 mV, 2.36%, at the  14.1 mV, 2.01%, at
-                                       64x28 macro (154.0,     ``place8035`` (78.3,
-                                       135.5 um)               33.5 um)
-   worst drop at 1.25 x peak           20.6 mV, 2.94%          17.6 mV, 2.51%
+   power at peak, 0.70 V, TT           91.3 mW                 same current
+   current at peak                     130 mA (computed)       130 mA (computed)
+   worst drop at peak                  15.7 mV, 2.245%, at     13.1 mV, 1.875%, at
+                                       the 64x28 macro         the 64x28 macro
+                                       (154.0, 135.5 um)       (154.0, 135.1 um)
+   worst drop at 1.25 x peak           19.6 mV, 2.81%          16.4 mV, 2.34%
    (computed, drop linear in current)
    limit at 1.25 x peak                21.0 mV, 3%             21.0 mV, 3%
-   left to the levels above            0.4 mV, 0.06%           3.4 mV, 0.49%
+   left to the levels above            1.4 mV, 0.19%           4.6 mV, 0.66%
    ==================================  ======================  ======================
 
-The 89.1 mW is made of 21.0 mW of logic, 34.1 mW of the macros' Liberty
-views in the workload, and the specification's 34.0 mW for the eleven
-macros, which the drop analysis adds at each macro
-(``runs/power-peak-run7.rst``). The drops above are those of that total.
+Sign-off's power check splits the 91.3 mW into 23.2 mW of logic (clock
+tree 8.0 mW, registers 6.4 mW, combinational cells 8.8 mW) and 68.1 mW in
+the 11 macros. The macro part holds the specification's 34.0 mW, which the
+analysis adds at each macro to the power of the macros' Liberty views in
+the workload, so 34.1 mW of it comes from the views (sign-off run 7:
+21.0 mW of logic, 34.1 mW from the views and the same 34.0 mW,
+``runs/power-peak-run7.rst``). The drops above are those of that total.
 With the specification's macro figures in place of the views' the peak
-would be 55.0 mW, a figure computed here and not analysed. Four copies
-draw 4 x 89.1 = 356.5 mW at the analysed peak.
+would be 57.2 mW, a figure computed here and not analysed. Four copies
+draw 4 x 91.3 = 365.1 mW at the analysed peak.
 
 The analysis fed the block with ideal supplies at the bump points, so it
 holds only the block's own drop. The drops of the package, the bumps and
 the top's grid add to it, and the specification's 3% at 1.25 times peak is
-shared between the levels. On VDD the block takes 2.94% of the 3%, which
-leaves 0.06% (0.4 mV at 1.25 times peak) to everything above the bumps. The
+shared between the levels. On VDD the block takes 2.81% of the 3%, which
+leaves 0.19% (1.4 mV at 1.25 times peak) to everything above the bumps. The
 budget for the levels above has not been set, and the block's limit (2.4%
 at peak) was set for the block alone.
 
 The IR map of the peak is ``runs/ir-map.png`` (``make ir-map`` on the ir
-folder of sign-off run 7), and ``ir_map.png`` in the hand-off.
-``doc/power.rst`` section 3 explains how to read it.
+folder of sign-off run 9), and ``ir_map.png`` in the hand-off, drawn from
+the same folder. ``doc/power.rst`` section 3 explains how to read it.
 
 7. Clocks
 =========
@@ -366,29 +398,31 @@ so the top drives one pin of each per copy. The top balances its tree to
 the mean arrival at the block's registers, the insertion delay in the
 following table, because the port budgets count from that arrival.
 
-.. Figures: own clock checks of sign-off run 7's make signoff (build/checks/clock_slow.log, clock_fast.log, with build/flow/vt.spef) and the clocks check of sign-off run 7 for TT. Refresh from the next release run.
+.. Figures: own clock checks of rebuild 8's make signoff (sign-off run 9, commit 05ba4cb; build/checks/clock_slow.log, clock_fast.log, with build/flow/vt.spef), and the clocks check of sign-off run 9 for TT (report.json).
 
-.. table:: Register clock arrival (sign-off run 7)
+.. table:: Register clock arrival (sign-off run 9)
 
    =====  ======  =========  ================  ========  ========  ========
    Clock  Corner  Registers  Insertion (mean)  Earliest  Latest    Spread
    =====  ======  =========  ================  ========  ========  ========
-   clk    SS      12,168     354.8 ps          306.4 ps  397.8 ps  91.4 ps
-   clk    TT      --         261.9 ps          --        --        --
-   clk    FF      12,168     209.4 ps          178.0 ps  244.2 ps  66.2 ps
-   pclk   SS      57         63.1 ps           61.5 ps   64.6 ps   3.1 ps
-   pclk   TT      --         46.8 ps           --        --        --
-   pclk   FF      57         37.3 ps           35.9 ps   38.6 ps   2.7 ps
+   clk    SS      12,168     395.1 ps          325.3 ps  481.7 ps  156.4 ps
+   clk    TT      --         291.2 ps          --        --        --
+   clk    FF      12,168     233.1 ps          191.0 ps  277.4 ps  86.5 ps
+   pclk   SS      57         61.9 ps           60.1 ps   63.1 ps   3.0 ps
+   pclk   TT      --         45.9 ps           --        --        --
+   pclk   FF      57         36.6 ps           35.1 ps   37.6 ps   2.5 ps
    =====  ======  =========  ================  ========  ========  ========
 
 The TT means are sign-off's, and no report of the run gives the register
 count, the earliest or the latest arrival at TT. The port-path registers
-stand within 37.2 ps of the mean at SS, 35.5 ps at TT and 34.8 ps at FF
-(``cbeat_data[38]``, limit 50 ps), and within 1.6 ps for ``pclk``. The
-Liberty views carry the tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on the clock pins: for ``clk`` 271.3 and 375.1
-ps (rising) in ``sharda_rhe_slow`` and 164.2 and 236.2 ps in
-``sharda_rhe_fast`` (pass 7).
+(1,646 on ``clk``) stand within 32.7 ps of the mean at SS
+(``u_dram.wr_skid_data[453]``), 16.8 ps at TT (``cpl_trk_data[56]``) and
+15.3 ps at FF (``dram_wr_data[291]``), against a limit of 50 ps, and the
+51 on ``pclk`` within 1.8 ps (sign-off run 9, clocks check). The Liberty
+views carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on the clock pins: for ``clk`` 285.1 and
+453.1 ps (rising) in ``sharda_rhe_slow`` and 175.7 and 268.0 ps in
+``sharda_rhe_fast`` (views of rebuild 8).
 
 The port budgets are the specification's, set in ``constraints/func.sdc``
 against the register nearest the mean arrival at each corner. An input must
@@ -417,54 +451,55 @@ with 5% derates on cells and wires and 10% on the macros.
 8. Timing margin left to the top
 ================================
 
-Setup is met at SS with 5.1 ps to spare and hold at FF with 0.2 ps to spare
-(sign-off run 7). The top's own timing adds the uncertainty of its tree at
+Setup is met at SS with 5.2 ps to spare and hold at FF with 7.0 ps to spare
+(sign-off run 9). The top's own timing adds the uncertainty of its tree at
 each copy and, in flat timing, reads hold inside a block 4 to 6 ps worse
 than the block alone (``signoff help closing``). The block keeps a 6 ps
-hold margin wherever its cells allow, but 54 registers stay below it, so a
-top that times the block flat may read hold misses on them. The worst slack
-of each check and corner is given in the following table.
+hold margin, and in sign-off run 9 every endpoint keeps it at every corner.
+The worst slack of each check and corner in mode ``func`` is given in the
+following table. Mode ``shift`` has the same worst hold at each corner and
+at least 6,836 ps of setup.
 
-.. Figures: sign-off run 7, slack check and timing/func/{SS,FF}/sta.tsv (slack of every endpoint). Refresh from the next release run.
+.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), slack check and timing/func/{SS,TT,FF}/sta.tsv (slack of every endpoint, output ports included).
 
-.. table:: Worst slack (sign-off run 7)
+.. table:: Worst slack (sign-off run 9)
 
-   ======  ======  =========  =====================================================
+   ======  ======  =========  ==========================================================================
    Check   Corner  Slack      Path
-   ======  ======  =========  =====================================================
-   setup   SS      +5.1 ps    ``alloc_old[26]`` to ``cam_search_hit``
-   setup   TT      +183.7 ps  ``dram_wr_ready`` to ``dram_wr_data[508]``
-   setup   FF      +250.9 ps  ``dram_wr_ready`` to ``dram_wr_data[508]``
-   hold    SS      +7.7 ps    ``cwr_addr[13]`` to ``u_copy.entry_new[7]`` (scan input)
-   hold    TT      +7.5 ps    ``cwr_addr[29]`` to ``u_copy.entry_old[20]`` (scan input)
-   hold    FF      +0.2 ps    ``dram_rd_data_data[168]`` to ``cbeat_data[168]``
-   ======  ======  =========  =====================================================
+   ======  ======  =========  ==========================================================================
+   setup   SS      +5.2 ps    ``u_trk.post_slot[2]`` to ``cpl_trk_data[54]``
+   setup   TT      +190.7 ps  ``u_trk.g_slot[44].frame[24]`` to port ``scan_out[5]``
+   setup   FF      +255.5 ps  ``u_trk.g_slot[44].frame[24]`` to port ``scan_out[5]``
+   hold    SS      +12.5 ps   port ``scan_in[5]`` to ``copy_req_slot[0]`` (scan input)
+   hold    TT      +11.3 ps   port ``scan_in[5]`` to ``copy_req_slot[0]`` (scan input)
+   hold    FF      +7.0 ps    port ``scan_in[5]`` to ``copy_req_slot[0]`` (scan input)
+   ======  ======  =========  ==========================================================================
 
-The endpoints nearest a miss are listed in the following table. At SS, six
-endpoints have less than 20 ps of setup slack. At FF, 55 endpoint pins of
-54 registers have less than 6 ps of hold slack and eight less than 2 ps.
-Of the 55, 17 are input-port paths from ``dram_rd_data_data`` into
-``cbeat_data[*]``, 7 are register paths into the data inputs of
-``dram_wr_data[*]``, and 31 are scan hops (SI inputs), 28 of them into
-``cbeat_data[*]`` and ``dram_wr_data[*]``.
+The endpoints nearest a miss are listed in the following table. At SS, 23
+endpoints have less than 20 ps of setup slack, 21 of them
+``cpl_trk_data[*]`` from ``u_trk.post_slot[*]``. At FF, no endpoint has
+less than 6 ps of hold slack, and 46 have less than 10 ps: 19 register
+paths into the data inputs of ``dram_wr_data[*]``, 10 input-port paths
+from ``dram_rd_data_data``, 5 scan hops (SI inputs, one of them from
+``scan_in[5]``) and 12 others.
 
-.. Figures: sign-off run 7, timing/func/SS/sta.tsv and timing/func/FF/sta.tsv (slack of every endpoint). Refresh from the next release run.
+.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), timing/func/SS/sta.tsv and timing/func/FF/sta.tsv (slack of every endpoint).
 
-.. table:: Endpoints nearest a miss (sign-off run 7)
+.. table:: Endpoints nearest a miss (sign-off run 9)
 
    ======  ======  ========  ==============================================================
    Check   Corner  Slack     Endpoint, from
    ======  ======  ========  ==============================================================
-   setup   SS      +5.1 ps   ``cam_search_hit``, from ``alloc_old[26]``
-   setup   SS      +14.7 ps  ``cpl_trk_data[30]``, from ``u_trk.post_slot[3]``
-   setup   SS      +14.9 ps  ``cpl_trk_data[41]``, from ``u_trk.post_slot[3]``
-   setup   SS      +15.0 ps  ``cpl_trk_data[50]``, from ``u_trk.post_slot[1]``
-   hold    FF      +0.2 ps   ``cbeat_data[168]``, from port ``dram_rd_data_data[168]``
-   hold    FF      +0.5 ps   ``cbeat_data[230]``, from port ``dram_rd_data_data[230]``
-   hold    FF      +0.8 ps   ``cbeat_data[175]``, from port ``dram_rd_data_data[175]``
-   hold    FF      +1.0 ps   ``cbeat_data[251]``, from port ``dram_rd_data_data[251]``
-   hold    FF      +1.2 ps   ``cbeat_data[216]``, from port ``dram_rd_data_data[216]``
-   hold    FF      +1.8 ps   ``dram_wr_data[163]``, from ``u_dram.wr_skid_data[163]``
+   setup   SS      +5.2 ps   ``cpl_trk_data[54]``, from ``u_trk.post_slot[2]``
+   setup   SS      +5.4 ps   ``cpl_trk_data[39]``, from ``u_trk.post_slot[3]``
+   setup   SS      +6.3 ps   ``cam_search_hit``, from ``alloc_old[23]``
+   setup   SS      +6.5 ps   ``cpl_trk_data[31]``, from ``u_trk.post_slot[2]``
+   hold    FF      +7.0 ps   ``copy_req_slot[0]`` (SI), from port ``scan_in[5]``
+   hold    FF      +7.2 ps   ``dram_wr_data[261]``, from ``u_dram.wr_skid_data[261]``
+   hold    FF      +7.4 ps   ``dram_wr_data[217]``, from ``u_dram.wr_skid_data[217]``
+   hold    FF      +7.6 ps   ``dram_wr_data[214]``, from ``cwr_data[214]``
+   hold    FF      +7.9 ps   ``dram_wr_data[188]``, from ``cwr_data[188]``
+   hold    FF      +7.9 ps   ``u_trk.g_slot[35].id[5]``, from ``alloc_id[5]``
    ======  ======  ========  ==============================================================
 
 The worst paths in full are in ``runs/paths/`` (``worst_paths.txt`` and one
@@ -472,30 +507,32 @@ report a mode, corner and check). The margin at the ports, against the
 budgets of section 7, is given for each port group in the following table,
 as the worst slack of the paths that start or end at the group's ports.
 
-.. Figures: sign-off run 7, timing/func/SS/sta.tsv and timing/func/FF/sta.tsv, worst slack of the paths from or to each group's ports. Refresh from the next release run.
+.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), timing/func/SS/sta.tsv and timing/func/FF/sta.tsv, worst slack of the paths from or to each group's ports.
 
-.. table:: Slack at the ports against their budgets (sign-off run 7)
+.. table:: Slack at the ports against their budgets (sign-off run 9)
 
    ==========================================  =========  =========  =========  =========
    Ports                                       Input      Input      Output     Output
                                                setup SS   hold FF    setup SS   hold FF
    ==========================================  =========  =========  =========  =========
-   ``dram_rd_data_*``                          376.9 ps   0.2 ps     --         --
-   ``dram_rd_req_ready``, ``dram_rd_req_*``    213.0 ps   21.3 ps    503.6 ps   23.8 ps
-   ``dram_wr_ready``, ``dram_wr_*``            50.6 ps    19.4 ps    410.3 ps   25.9 ps
-   ``dram_rd_credit``                          --         --         482.0 ps   53.1 ps
-   ``cmd_*``                                   76.9 ps    6.1 ps     340.1 ps   52.1 ps
-   ``lock_*``                                  151.8 ps   9.8 ps     281.9 ps   52.3 ps
-   ``redir_req_*``                             115.7 ps   6.2 ps     352.6 ps   47.8 ps
-   ``redir_rsp_*``                             --         --         278.3 ps   44.8 ps
-   ``apb_*``                                   5,187 ps   6.2 ps     5,328 ps   36.3 ps
+   ``dram_rd_data_*``                          374.4 ps   8.8 ps     --         --
+   ``dram_rd_req_ready``, ``dram_rd_req_*``    257.5 ps   25.2 ps    419.9 ps   24.5 ps
+   ``dram_wr_ready``, ``dram_wr_*``            24.2 ps    42.7 ps    398.7 ps   27.0 ps
+   ``dram_rd_credit``                          --         --         431.7 ps   67.7 ps
+   ``cmd_*``                                   80.5 ps    10.6 ps    342.1 ps   46.4 ps
+   ``lock_*``                                  243.9 ps   10.2 ps    334.8 ps   40.3 ps
+   ``redir_req_*``                             141.6 ps   9.6 ps     339.0 ps   43.8 ps
+   ``redir_rsp_*``                             --         --         209.8 ps   29.5 ps
+   ``apb_*``                                   5,172 ps   14.6 ps    5,320 ps   34.9 ps
+   ``scan_in[*]``, ``scan_out[*]``             267.3 ps   7.0 ps     79.8 ps    57.3 ps
    ==========================================  =========  =========  =========  =========
 
 The hold margin at the inputs depends on the top's drivers. Sign-off times
-the ports with a ``BUFx4_ASAP7_75t_L`` driving each input. The fast view's
-own session, which has no driving cell on the inputs, read -3.1 ps of worst
-hold (``build/flow/logs/views_fast.log``, pass 7) against sign-off's
-+0.2 ps, and the slow view's session +7.3 ps of setup against +5.1 ps. The
+the ports with a ``BUFx4_ASAP7_75t_L`` driving each input. The views' own
+sessions of rebuild 8, which have no driving cell on the inputs, read
++4.4 ps of worst hold at FF (``build/flow/logs/views_fast.log``) against
+sign-off's +7.0 ps, and -0.4 ps of hold and +7.5 ps of setup at SS
+(``build/flow/logs/views_slow.log``) against +12.5 ps and +5.2 ps. The
 sessions also differ in their extraction and in the reference register
 chosen at the mean, and the difference was not traced to one cause. The
 top must time the block's inputs with its own drivers.
@@ -507,20 +544,20 @@ Every flip-flop is a scan flip-flop. The chains are stitched by location
 after placement, one clock domain per chain, so no chain needs a lock-up
 latch. The chains are listed in the following table.
 
-.. Figures: build/flow/scan_chains_final.txt and the scan-shift simulation of sign-off run 7's make signoff (build/scan/simulate.log). Refresh from the next release run.
+.. Figures: build/flow/scan_chains_final.txt and the scan-shift simulation (build/scan/simulate.log) of rebuild 8's make signoff (sign-off run 9, commit 05ba4cb).
 
-.. table:: Scan chains (pass 7)
+.. table:: Scan chains (rebuild 8)
 
    =====  ==========  ===========  =====  ======  ========================
    Chain  Input       Output       Clock  Length  Data out against data in
    =====  ==========  ===========  =====  ======  ========================
-   0      scan_in[0]  scan_out[0]  clk    1,738   same
+   0      scan_in[0]  scan_out[0]  clk    1,743   inverted
    1      scan_in[1]  scan_out[1]  clk    1,738   same
-   2      scan_in[2]  scan_out[2]  clk    1,738   same
-   3      scan_in[3]  scan_out[3]  clk    1,739   inverted
-   4      scan_in[4]  scan_out[4]  clk    1,738   same
-   5      scan_in[5]  scan_out[5]  clk    1,738   same
-   6      scan_in[6]  scan_out[6]  clk    1,739   inverted
+   2      scan_in[2]  scan_out[2]  clk    1,737   inverted
+   3      scan_in[3]  scan_out[3]  clk    1,652   same
+   4      scan_in[4]  scan_out[4]  clk    1,820   same
+   5      scan_in[5]  scan_out[5]  clk    1,907   inverted
+   6      scan_in[6]  scan_out[6]  clk    1,571   inverted
    7      scan_in[7]  scan_out[7]  pclk   57      inverted
    =====  ==========  ===========  =====  ======  ========================
 
@@ -533,11 +570,11 @@ In shift mode the tester drives ``clk`` and ``pclk`` at 100 MHz (10 ns)
 from one source, with ``test_mode`` and ``scan_en`` at 1
 (``constraints/shift.sdc``). The scan ports have 2 ns on each side of the
 block, counted from the mean arrival as in section 7. Loading the longest
-chain takes 1,739 cycles, 17.39 us. ``test_mode`` bypasses both reset
+chain takes 1,907 cycles, 19.07 us. ``test_mode`` bypasses both reset
 synchronisers, so the internal resets follow ``rst_n`` and ``presetn``
 directly. The scan-shift simulation on the final netlist flushed every
-chain in 1,755 cycles with no mismatch (SCAN PASS, sign-off run 7's
-``make signoff``). In functional use the top ties ``test_mode`` and
+chain in 1,923 cycles with no mismatch (SCAN PASS, rebuild 8's ``make
+signoff``). In functional use the top ties ``test_mode`` and
 ``scan_en`` to 0. No ATPG patterns are part of the hand-off.
 
 Memory BIST runs March C- over all 11 macros, one after another, in the
@@ -547,7 +584,7 @@ section 7.1): ``MBIST_CTRL`` (0x028) starts it when the engine is idle,
 flag a macro, and ``MBIST_SEL`` (0x030) with ``MBIST_FAIL`` (0x034) gives a
 macro's first failing address. While it runs, ``cmd_ready`` and
 ``redir_req_ready`` are 0. The bench runs ``mbist`` and ``mbist_fault``
-passed on the synthesised and the final netlists in sign-off run 7.
+passed on the synthesised and the final netlists in sign-off run 9.
 
 10. Rules for the neighbours
 ============================
@@ -601,8 +638,8 @@ layout. The following figures rest on those views and are estimates.
   views through the macros do.
 * The power of the macros (their Liberty views and the specification's
   3 mW and 4 mW at 1 GHz), so the peak power of section 6 and both IR
-  drops. The worst VDD drop is at
-  the 64x28 macro.
+  drops. The worst drop of both rails is at the 64x28 macro (sign-off
+  run 9).
 * The macros' layout. The GDS holds them as empty cells, and DRC and LVS
   took them as black boxes with the pins of their LEF, so the top's DRC and
   LVS on a real memory layout were not run.
@@ -614,6 +651,6 @@ The following were not run for this hand-off: a placement of the four
 copies in a top, the top's flat timing across the copies, an IR analysis
 with the package and the top's grid, any orientation other than R0, and an
 LVS with devices (the kit has no LVS deck, so sign-off traced the GDS's
-metal and vias to the cells' pins). Sign-off's DRC in run 7 ran 258 rules
+metal and vias to the cells' pins). Sign-off's DRC in run 9 ran 258 rules
 on 92 of the die's 459 windows and does not judge 16 rules that stock
-blocks break too.
+blocks break too (136,942 markers in those rules).

@@ -82,7 +82,10 @@ nominal value stops the script, since it shows a wrong supply.
 
 ``make ir-map`` draws the map from ``build/signoff/sharda_rhe/ir`` (another
 folder with ``IR_DIR=...``) into ``build/power/ir_map.png``, or into
-``runs/ir_map.png`` with ``OUT=runs/ir_map.png``. The script prints the worst
+``runs/ir-map.png`` with ``OUT=runs/ir-map.png``. ``runs/ir-map.png`` is
+the map of sign-off run 9 (rebuild 8), whose worst drops are 15.71 mV
+(2.245%) on VDD and 13.12 mV (1.875%) on VSS, both at the pin of the frame
+macro (``u_trk.u_frame_ram``). The script prints the worst
 drop of each rail in mV and in percent of the supply, with its position,
 layer and instance.
 
@@ -217,34 +220,42 @@ grid is the probe database of section 5.4.
 
 The whole-die shares of M1 to M9 are in the following table: sign-off
 run 7, from the hand-off set gathered on its final database
-(``track_share.txt``, ``runs/handoff-checks-run7.txt``), and the grid of
-the current ``flow/pdn.tcl`` as built in the first clean rebuild of pass
-8 (``scripts/check_tracks.tcl`` on that rebuild's global-route database,
-``runs/route-10.rst``; the grid does not change after the grid stage).
-No release run exists yet.
+(``track_share.txt``, ``runs/handoff-checks-run7.txt``), the grid of
+``flow/pdn.tcl`` as built in the first clean rebuild of pass 8
+(``scripts/check_tracks.tcl`` on that rebuild's global-route database,
+``runs/route-10.rst``; the grid does not change after the grid stage), and
+the release run, sign-off run 9 of rebuild 8 (``track_share.txt`` of its
+hand-off set, written by ``make handoff`` from ``scripts/check_tracks.tcl``
+on its final database, ``runs/handoff-checks-release.txt``).
+
+.. Figures: sign-off run 7 (pass 7); rebuild 1 (commit 60b1af6), global-route database; sign-off run 9 (rebuild 8, commit 05ba4cb), build/handoff/track_share.txt and build/checks/tracks.log.
 
 .. table:: Grid's share of the tracks, M1 to M9, whole die
 
-   =====  ==========  ============  ================  ================
-   Layer  Direction   Tracks        Sign-off run 7    Rebuild 1 grid
-   =====  ==========  ============  ================  ================
-   M1     vertical    7,320         16.32%            16.32%
-   M2     horizontal  4,269         8.75%             8.75%
-   M3     vertical    7,320         0.73%             0.71%
-   M4     horizontal  3,431         1.24%             1.24%
-   M5     vertical    5,490         8.79%             8.79%
-   M6     horizontal  2,573         6.41%             6.77%
-   M7     vertical    4,118         4.03%             9.38%
-   M8     horizontal  2,058         59.94%            59.94%
-   M9     vertical    3,293         60.83%            60.83%
-   =====  ==========  ============  ================  ================
+   =====  ==========  ============  ================  ================  ================
+   Layer  Direction   Tracks        Sign-off run 7    Rebuild 1 grid    Sign-off run 9
+   =====  ==========  ============  ================  ================  ================
+   M1     vertical    7,320         16.32%            16.32%            16.32%
+   M2     horizontal  4,269         8.75%             8.75%             8.75%
+   M3     vertical    7,320         0.73%             0.71%             0.71%
+   M4     horizontal  3,431         1.24%             1.24%             1.24%
+   M5     vertical    5,490         8.79%             8.79%             8.79%
+   M6     horizontal  2,573         6.41%             6.77%             6.31%
+   M7     vertical    4,118         4.03%             9.38%             9.31%
+   M8     horizontal  2,058         59.94%            59.94%            59.94%
+   M9     vertical    3,293         60.83%            60.83%            60.83%
+   =====  ==========  ============  ================  ================  ================
 
-M5 is unchanged, and so is M6 in the channels. The M6 share over the die
-rises by 0.35 points, all of it over the tag and bitmap macros, whose own
-M6 pairs are denser. M7 more than doubles in share. M7 is not a bus layer
-(run 7 routed 25,035 um of signal wire on it, against 97,578 um on M5), and
-the strips left to the top level stay free of supply wires (33.56% of the
-M7 track length).
+M5 is unchanged, and so is M6 in the channels. On the grid of rebuild 1
+the M6 share over the die rises by 0.35 points, all of it over the tag and
+bitmap macros, whose own M6 pairs are denser. In the release run M6
+takes 6.31%, 0.10 points less than in run 7; its own M6 pairs over the
+bitmap and tag macros come every 10.112 and 10.752 um (section 5.2, grid
+log of rebuild 8). M7 more than doubles in share. M7 is not a bus layer,
+but it carries more signal wire than before: run 7 routed 25,035 um of
+signal wire on it against 97,578 um on M5, and sign-off run 9 81,615 um
+against 127,773 um. The strips left to the top level stay free of supply
+wires (33.56% of the M7 track length in both runs).
 
 5.4 Probe on the run-7 layout
 -----------------------------
@@ -281,7 +292,17 @@ the same copy. It gave the same special wiring as ``build/flow/final.odb``
    M7 step
    new grid, frame macro's VDD M6   19.09 mV, 2.727%    13.82 mV, 1.974%    frame macro pin, both rails
    over the middle of its pins
+   sign-off run 9 (rebuild 8, the   15.71 mV, 2.245%    13.12 mV, 1.875%    frame macro pin, both rails
+   grid of ``05ba4cb`` rebuilt)
    ===============================  ==================  ==================  ===================================
+
+The last row is the release run, not a probe: sign-off run 9 on the layout
+that rebuild 8 built with the grid of commit ``05ba4cb`` from a clean
+checkout, with 91.3 mW of power in the throughput run (the ir check of
+``build/signoff/sharda_rhe/report.json``; ``runs/ir-map.png``). Its
+worst point on both rails is the frame macro's pin (154.03, 135.50 um on
+VDD, 154.03, 135.12 um on VSS), and VDD misses the aim of 2.2% by 0.045
+points (0.3 mV) while it keeps 1.1 mV of the 16.8 mV limit.
 
 On the new grid the rows at the east end of the channel of bits 255:0 read
 11.5 mV on VDD, where run 7 read 16.0 mV, and the worst logic is the clock
