@@ -84,13 +84,15 @@ $(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_nets.tcl flow/port_budgets.tcl flow/
 	@mkdir -p $(LOG_DIR)
 	ECO_LOG=$(LOG_DIR)/eco2.log flow/eco_round.sh $(OPENROAD)
 
-# The swap stage (vt) reads the last ECO round taken: ECO_LAST. In pass 4 the
-# second round's detailed route did not converge (2,066 violations after
-# seven rounds, against 28,706 after the first; runs/route-5.rst), so it
-# was stopped and the chain goes on from the first round. 'make eco2' still
-# runs the second round, and ECO_LAST=eco2 puts it in the chain.
+# The swap stage (vt) reads the last ECO round taken: ECO_LAST. The second
+# round (eco2) reads the first round's extraction and repairs the pins that
+# the first left over the slew limit, on nets that it built and judged on
+# their placement (flow/eco.tcl); with nothing to repair it copies the
+# first round through. In pass 4 a second round did not converge (2,066
+# violations after seven rounds, against 28,706 after the first;
+# runs/route-5.rst): ECO_LAST=eco takes the first round alone.
 
-ECO_LAST ?= eco
+ECO_LAST ?= eco2
 export ECO_LAST
 
 # Nets of the markers that the last round's detailed router left, routed
@@ -158,8 +160,13 @@ vt-selftest:
 	@echo "vt-selftest: the kit's twins passed, the moved pin failed the check"
 
 # The marker report that the last ECO round's detailed route writes beside
-# its database. A round that finds nothing to repair copies its input
-# through and writes no report (flow/eco.tcl), and the reroute stage then
-# stops here.
-$(FLOW_DIR)/$(ECO_LAST)_drc.rpt: $(FLOW_DIR)/$(ECO_LAST).odb
+# its database; a round that finds nothing to repair copies its input's
+# report through (flow/eco.tcl). The round writes the report before it
+# renames its database into place, so the report is always the older of
+# the two: it follows the database as an order-only prerequisite, or make
+# would take the report for out of date after every round, run this rule,
+# and then count the reroute stage and all after it as out of date too
+# (release 1.0's 'make handoff' in the release clone did so). A missing
+# report stops the build here.
+$(FLOW_DIR)/$(ECO_LAST)_drc.rpt: | $(FLOW_DIR)/$(ECO_LAST).odb
 	@test -f $@ || { echo "$@: no marker report beside $(ECO_LAST).odb; the reroute stage needs the one its router wrote"; exit 1; }

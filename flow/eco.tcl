@@ -64,6 +64,20 @@ foreach corner {slow fast} {
   if {[dict get $slack $corner hold] < 0} { lappend misses "hold at $corner" }
 }
 
+# Pins over the SDC's transition and capacitance limits, on the previous
+# stage's extraction. The round's own repair judges the nets that it makes
+# on their placement, and a long one reads short there: on rebuild 8 the
+# first round put the 53 test-enable pins of u_trk's frame gates on one
+# new BUFx24 (wire21782, 249.5 um routed, 205 um of it on M2 and M3),
+# which its estimate gave 133 ps at the farthest pin and its extraction
+# 366 ps. A second round (eco2, the default ECO_LAST in flow/backend.mk)
+# therefore reads the first round's extraction and repairs what it left.
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+puts [format "eco: %d pins over the slew limit, %d over the capacitance limit, on the extraction of %s" \
+  $slew_misses $cap_misses $from]
+if {$slew_misses > 0 || $cap_misses > 0} { lappend misses "slew or capacitance" }
+
 # The incremental global route starts ahead of every edit: a net that an
 # edit creates or changes after this point is routed at its end. Started
 # after the edits, it left the eight input-buffer nets of the pass-3 second
@@ -133,7 +147,12 @@ puts "eco: repairing [join $misses {, }]"
 # repaired to within 10% of the limits (25 ps of the 250 ps slew limit).
 set before $before_placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -repair_tns 100
+# The setup repair removes no buffer. Its first move (UnbufferMove) merges
+# a buffer's loads onto the net ahead of it, judged on the estimate: on
+# rebuild 8 it took place10397 out, net10398 went from 13 to 25 loads
+# (186.7 um routed), and 24 of them read up to 339 ps of slew at sign-off
+# (u_trk.g_slot[25].frame[26]$_DFF_P_/D) against the 250 ps limit.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 
