@@ -37,7 +37,7 @@ The stages are listed in the following table.
    groute       flow/groute.tcl         groute.odb              global route, repair, antennas
    route        flow/route.tcl          route.odb, route.spef   detailed route, extraction
    eco          flow/eco.tcl            eco.odb, eco.spef       repair round 1 on the routing
-   eco2         flow/eco.tcl            eco2.odb, eco2.spef     repair round 2 (ECO_LAST=eco2)
+   eco2         flow/eco.tcl            eco2.odb, eco2.spef     repair round 2, slow nets split
    reroute      flow/reroute.tcl        reroute.odb, .spef      nets of the ECO router's
                                                                 markers again, or a copy
    vt           flow/vt.tcl             vt.odb, vt.spef         Vt swaps for hold and setup
@@ -79,12 +79,30 @@ can still rip up a routed clock net while it repairs the region of the
 edits; nothing in the flow prevents that yet.
 
 The chain goes on from the last round taken, ``ECO_LAST`` in
-``flow/backend.mk`` (``eco`` by default): in pass 4 the second round's
-detailed route stopped converging at about 2,000 violations and was
-stopped (``runs/route-5.rst``), so the chain runs one round; ``make eco2``
-still runs the second, and ``ECO_LAST=eco2`` puts it in the chain. The
-second round of pass 6 did not converge either (2,544 violations after
-five rounds; ``runs/route-7.rst``).
+``flow/backend.mk``, ``eco2`` by default since rebuild 9. The first round
+repairs the design rules with ``repair_design``, which buffers a net along
+its placement estimate, and that estimate reads long nets of many loads
+far short of their extraction. On rebuild 8 the first round hung the 53
+test-enable pins of ``u_trk``'s frame gates on one BUFx24 (``wire21782``):
+its estimate gave 133 ps at the farthest pin, the routed net was 249.5 um
+long (205 um of it on M2 and M3) with 14.2 kOhm and 44.6 fF extracted,
+and the pin read 366 ps against the SDC's 250 ps. The second round reads
+the first round's extraction, counts the pins over the slew and
+capacitance limits as a miss, and splits each net of 8 or more loads over
+the limit into groups of nearly equal count by position, each with a
+BUFx8 at its centre (``flow/slow_nets.tcl`` derives the number of groups
+from the extracted slews); ``repair_design`` then handles the rest. A
+round that finds no miss copies its input through. ``ECO_LAST=eco`` takes
+the first round alone. In pass 4 and pass 6 a second round, which then
+repeated the first round's repairs on a larger set of misses, did not
+converge (about 2,000 violations after seven rounds, ``runs/route-5.rst``;
+2,544 after five, ``runs/route-7.rst``).
+
+Both rounds run ``repair_timing -setup`` with ``-skip_buffer_removal``.
+The resizer's first setup move takes buffers out and hangs their loads on
+the net before them, judged on the estimate: on rebuild 8 it took
+``place10397`` out, ``net10398`` went from 13 to 25 loads, and 24 of them
+read up to 339 ps of slew at sign-off.
 
 The port budgets of ``constraints/func.sdc`` count from the register whose
 clock arrival lies nearest the mean (``at_mean_arrival``), and the SDC

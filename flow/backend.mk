@@ -73,14 +73,14 @@ $(FLOW_DIR)/route.odb: flow/route.tcl $(BACKEND_TCL) $(FLOW_DIR)/groute.odb
 $(FLOW_DIR)/eco.odb: export ECO_SCRIPT := flow/eco.tcl
 $(FLOW_DIR)/eco.odb: export ECO_FROM := route
 $(FLOW_DIR)/eco.odb: export ECO_TO   := eco
-$(FLOW_DIR)/eco.odb: flow/eco.tcl flow/eco_nets.tcl flow/port_budgets.tcl flow/eco_round.sh flow/port_registers.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco.odb: flow/eco.tcl flow/eco_nets.tcl flow/slow_nets.tcl flow/port_budgets.tcl flow/eco_round.sh flow/port_registers.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/route.odb
 	@mkdir -p $(LOG_DIR)
 	ECO_LOG=$(LOG_DIR)/eco.log flow/eco_round.sh $(OPENROAD)
 
 $(FLOW_DIR)/eco2.odb: export ECO_SCRIPT := flow/eco.tcl
 $(FLOW_DIR)/eco2.odb: export ECO_FROM := eco
 $(FLOW_DIR)/eco2.odb: export ECO_TO   := eco2
-$(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_nets.tcl flow/port_budgets.tcl flow/eco_round.sh flow/port_registers.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/eco2.odb: flow/eco.tcl flow/eco_nets.tcl flow/slow_nets.tcl flow/port_budgets.tcl flow/eco_round.sh flow/port_registers.tcl flow/supply_eco.tcl $(BACKEND_TCL) $(FLOW_DIR)/eco.odb
 	@mkdir -p $(LOG_DIR)
 	ECO_LOG=$(LOG_DIR)/eco2.log flow/eco_round.sh $(OPENROAD)
 

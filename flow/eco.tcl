@@ -9,6 +9,7 @@ source flow/port_registers.tcl
 source flow/supply_eco.tcl
 source flow/eco_nets.tcl
 source flow/port_budgets.tcl
+source flow/slow_nets.tcl
 set from $::env(ECO_FROM)
 set to   $::env(ECO_TO)
 load_corners $flow_dir/$from.odb
@@ -108,6 +109,18 @@ set slew_margin     10
 set slow_outputs [buffer_slow_outputs BUFx4_ASAP7_75t_L [expr {$data_slew_limit * (100 - $slew_margin) / 100.0}]]
 if {[llength $slow_outputs]} { lappend misses "outputs over the slew limit" }
 lappend port_nets {*}$slow_outputs
+
+# A round that reads an earlier round's extraction (eco2 reads eco) splits
+# the nets of 8 or more loads that it reads over the repair's target (the
+# limit less the margin), since the earlier round's repair_design buffered
+# such nets on their estimate and left them over the limit
+# (flow/slow_nets.tcl); the first round, on the route's extraction, leaves
+# them to repair_design. The group buffers are BUFx8, a third of the
+# BUFx24 that drove all 53 loads of wire21782.
+if {$from ne "route"} {
+  lappend port_nets {*}[split_slow_nets BUFx8_ASAP7_75t_L \
+    [expr {$data_slew_limit * (100 - $slew_margin) / 100.0}] 8]
+}
 
 # ============================================================================
 # Supply grid
