@@ -346,13 +346,24 @@ from freeze on.
 
 The integration notes for the top level are in ``doc/integration.rst``.
 
-13. Release 1.0
-===============
+13. Releases
+============
 
 Release 1.0 is the layout of rebuild 8: ``make signoff THREADS=12`` in a
 fresh clone of commit ``05ba4cb``, whose views stage ran on with the fix
 of commit ``1db937b`` (``runs/route-12.rst`` section 5). Its sign-off run,
 run 9, reads ``SIGNOFF FAIL`` on the slew items of the electrical check
-(53 pins over the SDC's 250 ps at SS, ``signoff/pending``) and passes the
-other 26 checks; the block is therefore released without being signed
-off, and the README lists what is open.
+(53 pins over the SDC's 250 ps at SS) and passes the other 26 checks; it
+was released without being signed off.
+
+Release 1.1 is the layout of rebuild 9: ``make signoff THREADS=12`` in a
+fresh clone of commit ``9f92a6a``, moved to commit ``78fe2b2`` while its
+first ECO round ran, so that the second round and every stage after it
+ran ``78fe2b2`` (``runs/route-13.rst`` section 1). Its own sign-off run,
+run 10, failed only on the pending row of the slew miss, which had nothing
+left under it. With the row removed (commit ``a3154e3``), ``make signoff``
+in the same clone built no stage again and sign-off run 11 reads
+``SIGNOFF PASS``: no pin over the 250 ps limit (worst 248.3 ps at SS),
+setup +5.1 ps at SS and hold +6.6 ps at FF. Release 1.1 is signed off. A
+clean rebuild of the final commit by that one command has not been run
+(README section 3).

@@ -76,12 +76,23 @@ this file.
    route-9h    detail route  -74.8      -819.2    -22.4 SS  --         0       --          route-12.rst
    eco-9h      ECO round     -37.7      -186.4    +3.6 FF   --         0       68,361      route-12.rst
    vt-9h       Vt swaps      +5.2       0         +7.0 FF   --         0       68,361      route-12.rst
+   place-9i    placement     +51.9      0         not run   not run    --      57,164      route-13.rst
+   cts-9i      clock tree    +4.7       0         +3.1 FF   not run    --      66,899      route-13.rst
+   groute-9i   global route  +6.1       0         +5.7 FF   0          --      67,330      route-13.rst
+   route-9i    detail route  -74.8      -819.2    -22.4 SS  --         0       --          route-13.rst
+   eco-9i      ECO round 1   -36.3      -199.3    +3.7 FF   --         0       68,362      route-13.rst
+   eco2-9i     ECO round 2   -20.1      -115.1    +6.6 FF   --         0       68,410      route-13.rst
+   vt-9i       Vt swaps      +5.1       0         +6.6 FF   --         0       68,410      route-13.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
 
 Runs cts-9f to vt-9f are rebuild 6 and runs place-9h to vt-9h rebuild 8,
-the release run (``runs/route-12.rst``); sign-off runs 8 and 9 judged
-them and failed on the electrical check's slew items alone. Rebuild 8 is
-the layout of release 1.0. Runs cts-9b to eco-9d are rebuilds 2 to 4
+the release run of release 1.0 (``runs/route-12.rst``); sign-off runs 8
+and 9 judged them and failed on the electrical check's slew items alone.
+Runs place-9i to vt-9i are rebuild 9, with a second ECO round that splits
+the nets the first round left over the slew limit (``runs/route-13.rst``);
+sign-off run 10 failed only on the pending row that had nothing left
+under it, and run 11, with the row removed, reads SIGNOFF PASS. Rebuild 9
+is the layout of release 1.1. Runs cts-9b to eco-9d are rebuilds 2 to 4
 (``runs/route-11.rst``).
 
 Pass 8 (runs cts-8p, cts-8 and groute-8) builds the tree to the skew
