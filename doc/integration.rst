@@ -17,24 +17,30 @@ placed four times, one copy per channel, beside that channel's DRAM
 controller. Its function, ports and registers are specified in
 ``doc/interface.rst``, and its implementation in ``doc/plan.rst``.
 
-The figures below come from the release run, rebuild 8: ``make signoff
-THREADS=12`` in a fresh clone of commit ``05ba4cb``, whose views stage ran
-on with the fix of commit ``1db937b`` (``runs/route-12.rst``). They are
-read from its whole sign-off run, sign-off run 9
-(``build/signoff/sharda_rhe/``), from the own checks and the scan-shift
-simulation of the same ``make signoff`` (``build/checks/``,
-``build/scan/``) and from its flow logs and views (``build/flow/``).
-Sign-off run 9 read ``SIGNOFF FAIL``: 26 checks passed, and the
-electrical check failed on 53 pins over the SDC's 250 ps transition limit
-at SS (54 at FF; the worst 354 ps at SS, on the test enable of the clock
-gate ``u_trk.g_slot[41].u_frame_gate``), so the block is not signed off.
-The hand-off set was gathered from the same build (section 2). Every
-figure in the tables was found in the release run's outputs, and the few
-figures of sign-off run 7 (pass 7, ``runs/signoff-5.rst``) that the text
-keeps for comparison are marked as such. Each table of figures is
-preceded by a comment in the source that names the run it comes from.
-Figures that rest on the kit's typical-only SRAM views are estimates
-(section 11).
+The figures below come from the release run of release 1.1, rebuild 9:
+``make signoff THREADS=12`` in a fresh clone of commit ``9f92a6a``, moved
+to commit ``78fe2b2`` while its first ECO round ran
+(``runs/route-13.rst``). Its own sign-off, sign-off run 10, failed only
+because a row of ``signoff/pending`` had no miss left under it, and commit
+``a3154e3`` removed the row. The figures are read from sign-off run 11 on
+the same build (``build/signoff/sharda_rhe/``), from the own checks and
+the scan-shift simulation of the command that ran it (``build/checks/``,
+``build/scan/``) and from the flow logs and views of rebuild 9
+(``build/flow/``). Sign-off run 11 read ``SIGNOFF PASS``: 27 checks
+passed, and lock, frozen, antenna, rebuilt, levels, faults and record were
+not applicable. Its electrical check found no pin over the SDC's 250 ps
+transition limit; the worst data slew is 248.3 ps at SS, on
+``place11701/A``. Its clocks check read the worst slew at a register clock
+pin as 56.3 ps at TT, on ``u_trk.g_slot[59].frame[9]$_DFF_P_/CLK``,
+against a limit of 60 ps. Release 1.0 was rebuild 8, which sign-off run 9
+did not sign off (53 pins over the 250 ps transition limit at SS,
+``runs/route-12.rst``). The hand-off set was gathered from rebuild 9
+(section 2). Every figure in the tables was found in the release run's
+outputs, and the few figures of sign-off run 7 (pass 7,
+``runs/signoff-5.rst``) that the text keeps for comparison are marked as
+such. Each table of figures is preceded by a comment in the source that
+names the run it comes from. Figures that rest on the kit's typical-only
+SRAM views are estimates (section 11).
 
 2. Hand-off views
 =================
@@ -96,7 +102,7 @@ budgets: the setup arcs of ``rst_n`` and ``presetn`` count from the clock
 pin and so include the block's insertion delay.
 
 ASAP7 has one set of extraction rules, so the slow and fast SPEF hold the
-same parasitics, and the two files of rebuild 8 differ only in their date
+same parasitics, and the two files of rebuild 9 differ only in their date
 line. The committed SDCs source ``/opt/signoff/sdc.tcl`` to count port
 budgets from the mean clock arrival (section 7). The SDCs of the hand-off
 do not need it, because their reference registers are written out.
@@ -105,15 +111,17 @@ The hand-off checks on the views of pass 7, as first written, passed the
 abstract and the SPEF and failed the timing views, whose clock-to-output
 came from ``write_timing_model`` alone and was up to 54.6 ps late
 (``doc/handoff_checks.rst`` section 3). On the release run every check
-passed: ``make handoff THREADS=4 HANDOFF_REBUILD=0`` in the rebuild-8
-clone gathered 13 files, the abstract matched the layout at all 1,442
-pins, the timing views matched flat timing within 0.43 ps at SS and
-0.19 ps at FF (late and early clock-to-output included), and both SPEFs
-annotated every net but the 26 inputs without a load
-(``runs/handoff-checks-release.txt``). ``HANDOFF_REBUILD=0`` was needed
-because the marker report of the ECO round is older than its database, so
-a plain ``make handoff`` would have run the reroute, swap, final, GDS and
-views stages again.
+passed: ``make handoff THREADS=4`` on rebuild 9, after its sign-off run,
+built no stage again, gathered 13 files, the abstract matched the layout
+at all 1,442 pins, the timing views matched flat timing within 0.51 ps at
+SS and 0.22 ps at FF (late and early clock-to-output included), and both
+SPEFs annotated every net but the 26 inputs without a load
+(``runs/handoff-checks-release.txt``). On rebuild 8 the same checks
+passed with ``make handoff THREADS=4 HANDOFF_REBUILD=0``, which was
+needed there because the marker report of the ECO round was older than
+its database, so a plain ``make handoff`` would have run the reroute,
+swap, final, GDS and views stages again; the report now follows its
+database as an order-only prerequisite (``flow/backend.mk``).
 
 3. Placement
 ============
@@ -125,9 +133,9 @@ The block is a rectangle with the long edge south. Its size is fixed since
 RTL freeze (``doc/plan.rst`` section 11) and is a sign-off goal. Its figures
 are given in the following table.
 
-.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), build/signoff/sharda_rhe/report.json, placement check; taps from build/checks/util.log of the same make signoff.
+.. Figures: sign-off run 11 (rebuild 9, commits 9f92a6a and 78fe2b2), build/signoff/sharda_rhe/report.json, placement check; taps from build/checks/util.log of the command that ran sign-off run 11.
 
-.. table:: Outline (sign-off run 9)
+.. table:: Outline (sign-off run 11)
 
    ==============================  =======================================
    Figure                          Value
@@ -135,7 +143,7 @@ are given in the following table.
    die                             263.52 x 164.70 um (43,401.7 um2)
    core                            261.36 x 162.54 um, 1.08 um inside
                                    each die edge
-   standard-cell instances         68,361, cell area 10,443.4 um2 (taps
+   standard-cell instances         68,410, cell area 10,447.9 um2 (taps
                                    and fill left out)
    tap cells                       7,443, 217.0 um2
    macros                          11, 12,515.3 um2
@@ -144,7 +152,7 @@ are given in the following table.
    ==============================  =======================================
 
 Four copies take 4 x 43,401.7 = 173,606.9 um2 of the expander's die.
-``runs/route-12-overview.png`` shows the layout of rebuild 8 with M8 and
+``runs/route-13-overview.png`` shows the layout of rebuild 9 with M8 and
 M9 hidden: the macros, the standard cells by kind, the two south channels
 and the reserved M7 strips (``scripts/layout_overview.py`` on
 ``build/flow/final.gds`` and the hand-off LEF).
@@ -196,11 +204,11 @@ bump.
 
 The following table gives, at each edge, how far the block's shapes reach
 and where the bump pattern stands around it. It is taken from the LEF of
-rebuild 8, from ``signoff/power_sources.toml`` and from ``doc/power.rst``.
+rebuild 9, from ``signoff/power_sources.toml`` and from ``doc/power.rst``.
 
-.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), its LEF (build/flow/views/sharda_rhe.lef, build/handoff/sharda_rhe.lef), the core margin from build/signoff/sharda_rhe/report.json, and signoff/power_sources.toml.
+.. Figures: sign-off run 11 (rebuild 9, commits 9f92a6a and 78fe2b2), its LEF (build/flow/views/sharda_rhe.lef, build/handoff/sharda_rhe.lef), the core margin from build/signoff/sharda_rhe/report.json, and signoff/power_sources.toml.
 
-.. table:: Block edges (LEF of rebuild 8)
+.. table:: Block edges (LEF of rebuild 9)
 
    ======  ==============  ===============  ==============================================
    Edge    Cells start     M9 straps end    Bump pads of the pattern
@@ -235,9 +243,9 @@ at the south end of a west group. The ports' function is specified in
 ``doc/interface.rst`` section 2, and the pin groups are listed in the
 following table.
 
-.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), pin centres in its LEF (build/flow/views/sharda_rhe.lef, build/handoff/sharda_rhe.lef); positions passed over from build/flow/logs/pdn.log.
+.. Figures: sign-off run 11 (rebuild 9, commits 9f92a6a and 78fe2b2), pin centres in its LEF (build/flow/views/sharda_rhe.lef, build/handoff/sharda_rhe.lef); positions passed over from build/flow/logs/pdn.log.
 
-.. table:: Pin groups (LEF of rebuild 8)
+.. table:: Pin groups (LEF of rebuild 9)
 
    ======  ===========================================  =====  ==================  ======
    Edge    Ports, west to east or                       Layer  Span along the      Pitch
@@ -263,7 +271,7 @@ following table.
 
 The M5 rows keep 0.1 um clear of the grid's M5 straps, so a row steps over
 the pin positions beside each strap (99 positions in all, grid log of
-rebuild 8). Within the spans above this leaves 12 gaps of 1.056 to 1.152
+rebuild 9). Within the spans above this leaves 12 gaps of 1.056 to 1.152
 um: three in each half of ``dram_rd_data_data`` and in the ``cmd_*``
 group, and one in each of the other M5 groups. The M3 and M4 groups have
 no gap.
@@ -283,9 +291,9 @@ north-to-south buses in nine strips, evenly spread, which the LEF leaves
 open and the block's own M7 and supply avoid. The block leaves no
 horizontal layer to the top. The strips are listed in the following table.
 
-.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), make check-lef of its make signoff on its LEF (build/flow/views/sharda_rhe.lef, the hand-off LEF).
+.. Figures: sign-off run 11 (rebuild 9, commits 9f92a6a and 78fe2b2), check_lef.py at the start of the command that ran sign-off run 11, on its LEF (build/flow/views/sharda_rhe.lef, the hand-off LEF).
 
-.. table:: Reserved M7 strips (LEF of rebuild 8)
+.. table:: Reserved M7 strips (LEF of rebuild 9)
 
    =====  ======================  =====  ======================
    Strip  x (um)                  Strip  x (um)
@@ -298,8 +306,8 @@ horizontal layer to the top. The strips are listed in the following table.
    =====  ======================  =====  ======================
 
 Each strip is 9.856 um wide and runs the whole height, 0 to 164.70 um. The
-strips take 88.704 um of the 263.52 um width (33.7%, LEF of rebuild 8),
-and 33.56% of the M7 track length (own checks of rebuild 8). ``make
+strips take 88.704 um of the 263.52 um width (33.7%, LEF of rebuild 9),
+and 33.56% of the M7 track length (own checks of rebuild 9). ``make
 check-lef`` reads every strip open and the rest of M7 obstructed, and the
 tracks check finds no signal or supply shape inside a strip. The top's buses
 in the strips keep the kit's M7 spacing to the block's M7 at the strip
@@ -307,9 +315,9 @@ edges.
 
 The supply's share of each layer's tracks is given in the following table.
 
-.. Figures: tracks check of rebuild 8's make signoff (sign-off run 9, commit 05ba4cb), build/checks/tracks.log; the same table is track_share.txt in the hand-off.
+.. Figures: tracks check of rebuild 9's own checks (the command that ran sign-off run 11, commits 9f92a6a and 78fe2b2), build/checks/tracks.log; the same table is track_share.txt in the hand-off of rebuild 9.
 
-.. table:: Supply's share of the tracks (rebuild 8, own checks)
+.. table:: Supply's share of the tracks (rebuild 9, own checks)
 
    =====  ==========  ======  ======
    Layer  Direction   Tracks  Supply
@@ -328,13 +336,13 @@ The supply's share of each layer's tracks is given in the following table.
 The block's supply pins are its M9 straps, 1.44 um wide and 1.071 to
 163.629 um in y: VSS from x = 2.34 um and VDD from x = 4.78 um, each rail
 repeating every 5 um (52 straps of each). Under them, 65 M8 straps of
-1.44 um (32 VDD, 33 VSS) run east to west (grid log of rebuild 8). A bump
+1.44 um (32 VDD, 33 VSS) run east to west (grid log of rebuild 9). A bump
 pad (16 um square) wholly over the block therefore lies over three M9
 straps of its own rail, and the top connects each pad to those three.
 Sign-off fed each such pad at nine points, three along each strap, and
 each half pad of column 0 and row 0 at the straps within the die
 (``doc/power.rst`` section 2): 89 points of VDD and 87 of VSS over 12 pads
-each (sign-off run 9, ir check).
+each (sign-off run 11, ir check).
 
 6. Supply
 =========
@@ -348,9 +356,9 @@ macro and 4 mW for the bitmap macro at 1 GHz, so the power and every drop
 below are estimates. The figures of one copy are given in the following
 table.
 
-.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), power and ir checks (build/signoff/sharda_rhe/report.json, ir/VDD.voltage.csv, ir/VSS.voltage.csv).
+.. Figures: sign-off run 11 (rebuild 9, commits 9f92a6a and 78fe2b2), power and ir checks (build/signoff/sharda_rhe/report.json, ir/VDD.voltage.csv, ir/VSS.voltage.csv).
 
-.. table:: Power and static IR drop of one copy (sign-off run 9, estimates)
+.. table:: Power and static IR drop of one copy (sign-off run 11, estimates)
 
    ==================================  ======================  ======================
    Figure                              VDD                     VSS
@@ -386,7 +394,7 @@ budget for the levels above has not been set, and the block's limit (2.4%
 at peak) was set for the block alone.
 
 The IR map of the peak is ``runs/ir-map.png`` (``make ir-map`` on the ir
-folder of sign-off run 9), and ``ir_map.png`` in the hand-off, drawn from
+folder of sign-off run 11), and ``ir_map.png`` in the hand-off, drawn from
 the same folder. ``doc/power.rst`` section 3 explains how to read it.
 
 7. Clocks
@@ -398,31 +406,31 @@ so the top drives one pin of each per copy. The top balances its tree to
 the mean arrival at the block's registers, the insertion delay in the
 following table, because the port budgets count from that arrival.
 
-.. Figures: own clock checks of rebuild 8's make signoff (sign-off run 9, commit 05ba4cb; build/checks/clock_slow.log, clock_fast.log, with build/flow/vt.spef), and the clocks check of sign-off run 9 for TT (report.json).
+.. Figures: own clock checks of rebuild 9 (the command that ran sign-off run 11, commits 9f92a6a and 78fe2b2; build/checks/clock_slow.log, clock_fast.log, with build/flow/vt.spef), and the clocks check of sign-off run 11 for TT (report.json).
 
-.. table:: Register clock arrival (sign-off run 9)
+.. table:: Register clock arrival (sign-off run 11)
 
    =====  ======  =========  ================  ========  ========  ========
    Clock  Corner  Registers  Insertion (mean)  Earliest  Latest    Spread
    =====  ======  =========  ================  ========  ========  ========
-   clk    SS      12,168     395.1 ps          325.3 ps  481.7 ps  156.4 ps
-   clk    TT      --         291.2 ps          --        --        --
-   clk    FF      12,168     233.1 ps          191.0 ps  277.4 ps  86.5 ps
-   pclk   SS      57         61.9 ps           60.1 ps   63.1 ps   3.0 ps
+   clk    SS      12,168     394.6 ps          324.8 ps  481.2 ps  156.4 ps
+   clk    TT      --         290.8 ps          --        --        --
+   clk    FF      12,168     232.8 ps          190.7 ps  277.0 ps  86.3 ps
+   pclk   SS      57         61.9 ps           60.2 ps   63.2 ps   3.0 ps
    pclk   TT      --         45.9 ps           --        --        --
-   pclk   FF      57         36.6 ps           35.1 ps   37.6 ps   2.5 ps
+   pclk   FF      57         36.7 ps           35.2 ps   37.7 ps   2.5 ps
    =====  ======  =========  ================  ========  ========  ========
 
 The TT means are sign-off's, and no report of the run gives the register
 count, the earliest or the latest arrival at TT. The port-path registers
-(1,646 on ``clk``) stand within 32.7 ps of the mean at SS
-(``u_dram.wr_skid_data[453]``), 16.8 ps at TT (``cpl_trk_data[56]``) and
-15.3 ps at FF (``dram_wr_data[291]``), against a limit of 50 ps, and the
-51 on ``pclk`` within 1.8 ps (sign-off run 9, clocks check). The Liberty
+(1,646 on ``clk``) stand within 32.1 ps of the mean at SS
+(``u_dram.wr_skid_data[453]``), 16.7 ps at TT (``cpl_trk_data[56]``) and
+15.5 ps at FF (``dram_wr_data[291]``), against a limit of 50 ps, and the
+51 on ``pclk`` within 1.8 ps (sign-off run 11, clocks check). The Liberty
 views carry the tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on the clock pins: for ``clk`` 285.1 and
-453.1 ps (rising) in ``sharda_rhe_slow`` and 175.7 and 268.0 ps in
-``sharda_rhe_fast`` (views of rebuild 8).
+``max_clock_tree_path`` arcs on the clock pins: for ``clk`` 284.7 and
+452.7 ps (rising) in ``sharda_rhe_slow`` and 175.5 and 267.6 ps in
+``sharda_rhe_fast`` (views of rebuild 9).
 
 The port budgets are the specification's, set in ``constraints/func.sdc``
 against the register nearest the mean arrival at each corner. An input must
@@ -451,55 +459,58 @@ with 5% derates on cells and wires and 10% on the macros.
 8. Timing margin left to the top
 ================================
 
-Setup is met at SS with 5.2 ps to spare and hold at FF with 7.0 ps to spare
-(sign-off run 9). The top's own timing adds the uncertainty of its tree at
+Setup is met at SS with 5.1 ps to spare and hold at FF with 6.6 ps to spare
+(sign-off run 11). The top's own timing adds the uncertainty of its tree at
 each copy and, in flat timing, reads hold inside a block 4 to 6 ps worse
 than the block alone (``signoff help closing``). The block keeps a 6 ps
-hold margin, and in sign-off run 9 every endpoint keeps it at every corner.
+hold margin, and in sign-off run 11 every endpoint keeps it at every corner.
 The worst slack of each check and corner in mode ``func`` is given in the
 following table. Mode ``shift`` has the same worst hold at each corner and
 at least 6,836 ps of setup.
 
-.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), slack check and timing/func/{SS,TT,FF}/sta.tsv (slack of every endpoint, output ports included).
+.. Figures: sign-off run 11 (rebuild 9, commits 9f92a6a and 78fe2b2), slack check and timing/func/{SS,TT,FF}/sta.tsv (slack of every endpoint, output ports included).
 
-.. table:: Worst slack (sign-off run 9)
+.. table:: Worst slack (sign-off run 11)
 
    ======  ======  =========  ==========================================================================
    Check   Corner  Slack      Path
    ======  ======  =========  ==========================================================================
-   setup   SS      +5.2 ps    ``u_trk.post_slot[2]`` to ``cpl_trk_data[54]``
-   setup   TT      +190.7 ps  ``u_trk.g_slot[44].frame[24]`` to port ``scan_out[5]``
-   setup   FF      +255.5 ps  ``u_trk.g_slot[44].frame[24]`` to port ``scan_out[5]``
-   hold    SS      +12.5 ps   port ``scan_in[5]`` to ``copy_req_slot[0]`` (scan input)
-   hold    TT      +11.3 ps   port ``scan_in[5]`` to ``copy_req_slot[0]`` (scan input)
-   hold    FF      +7.0 ps    port ``scan_in[5]`` to ``copy_req_slot[0]`` (scan input)
+   setup   SS      +5.1 ps    ``u_trk.post_slot[2]`` to ``cpl_trk_data[29]``
+   setup   TT      +194.7 ps  port ``cmd_valid`` to ``cmd_ready``
+   setup   FF      +260.8 ps  ``u_trk.g_slot[44].frame[24]`` to port ``scan_out[5]``
+   hold    SS      +14.0 ps   ``alloc_id[2]`` to ``u_trk.g_slot[60].id[2]``
+   hold    TT      +14.4 ps   ``cwr_data[241]`` to ``dram_wr_data[241]``
+   hold    FF      +6.6 ps    ``u_dram.wr_skid_data[261]`` to ``dram_wr_data[261]``
    ======  ======  =========  ==========================================================================
 
-The endpoints nearest a miss are listed in the following table. At SS, 23
-endpoints have less than 20 ps of setup slack, 21 of them
+The endpoints nearest a miss are listed in the following table. At SS, 22
+endpoints have less than 20 ps of setup slack, 20 of them
 ``cpl_trk_data[*]`` from ``u_trk.post_slot[*]``. At FF, no endpoint has
-less than 6 ps of hold slack, and 46 have less than 10 ps: 19 register
-paths into the data inputs of ``dram_wr_data[*]``, 10 input-port paths
-from ``dram_rd_data_data``, 5 scan hops (SI inputs, one of them from
-``scan_in[5]``) and 12 others.
+less than 6 ps of hold slack, and 17 have less than 10 ps: 6 input-port
+paths from ``dram_rd_data_data``, 4 register paths into
+``u_cmd.completion_entry[*]`` from ``cpl_trk_data[11]``, 2 input-port
+paths from ``redir_req_addr``, 2 register paths into the data inputs of
+the frame and bitmap macros, 2 scan hops (SI inputs, one of them from
+``scan_in[1]``) and 1 register path into the data input of
+``dram_wr_data[261]``.
 
-.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), timing/func/SS/sta.tsv and timing/func/FF/sta.tsv (slack of every endpoint).
+.. Figures: sign-off run 11 (rebuild 9, commits 9f92a6a and 78fe2b2), timing/func/SS/sta.tsv and timing/func/FF/sta.tsv (slack of every endpoint).
 
-.. table:: Endpoints nearest a miss (sign-off run 9)
+.. table:: Endpoints nearest a miss (sign-off run 11)
 
    ======  ======  ========  ==============================================================
    Check   Corner  Slack     Endpoint, from
    ======  ======  ========  ==============================================================
-   setup   SS      +5.2 ps   ``cpl_trk_data[54]``, from ``u_trk.post_slot[2]``
-   setup   SS      +5.4 ps   ``cpl_trk_data[39]``, from ``u_trk.post_slot[3]``
-   setup   SS      +6.3 ps   ``cam_search_hit``, from ``alloc_old[23]``
-   setup   SS      +6.5 ps   ``cpl_trk_data[31]``, from ``u_trk.post_slot[2]``
-   hold    FF      +7.0 ps   ``copy_req_slot[0]`` (SI), from port ``scan_in[5]``
-   hold    FF      +7.2 ps   ``dram_wr_data[261]``, from ``u_dram.wr_skid_data[261]``
-   hold    FF      +7.4 ps   ``dram_wr_data[217]``, from ``u_dram.wr_skid_data[217]``
-   hold    FF      +7.6 ps   ``dram_wr_data[214]``, from ``cwr_data[214]``
-   hold    FF      +7.9 ps   ``dram_wr_data[188]``, from ``cwr_data[188]``
-   hold    FF      +7.9 ps   ``u_trk.g_slot[35].id[5]``, from ``alloc_id[5]``
+   setup   SS      +5.1 ps   ``cpl_trk_data[29]``, from ``u_trk.post_slot[2]``
+   setup   SS      +5.2 ps   ``cpl_trk_data[52]``, from ``u_trk.post_slot[4]``
+   setup   SS      +5.2 ps   ``cpl_trk_data[38]``, from ``u_trk.post_slot[2]``
+   setup   SS      +5.4 ps   ``cpl_trk_data[31]``, from ``u_trk.post_slot[2]``
+   hold    FF      +6.6 ps   ``dram_wr_data[261]``, from ``u_dram.wr_skid_data[261]``
+   hold    FF      +7.8 ps   ``wd_in[2]`` of the frame macro, from ``u_trk.head_frame[2]``
+   hold    FF      +8.5 ps   ``u_cmd.completion_entry[487]``, from ``cpl_trk_data[11]``
+   hold    FF      +9.5 ps   ``u_cmd.completion_entry[351]``, from ``cpl_trk_data[11]``
+   hold    FF      +9.5 ps   ``cbeat_data[454]``, from port ``dram_rd_data_data[454]``
+   hold    FF      +9.6 ps   ``cbeat_data[459]``, from port ``dram_rd_data_data[459]``
    ======  ======  ========  ==============================================================
 
 The worst paths in full are in ``runs/paths/`` (``worst_paths.txt`` and one
@@ -507,32 +518,32 @@ report a mode, corner and check). The margin at the ports, against the
 budgets of section 7, is given for each port group in the following table,
 as the worst slack of the paths that start or end at the group's ports.
 
-.. Figures: sign-off run 9 (rebuild 8, commit 05ba4cb), timing/func/SS/sta.tsv and timing/func/FF/sta.tsv, worst slack of the paths from or to each group's ports.
+.. Figures: sign-off run 11 (rebuild 9, commits 9f92a6a and 78fe2b2), timing/func/SS/sta.tsv and timing/func/FF/sta.tsv, worst slack of the paths from or to each group's ports.
 
-.. table:: Slack at the ports against their budgets (sign-off run 9)
+.. table:: Slack at the ports against their budgets (sign-off run 11)
 
    ==========================================  =========  =========  =========  =========
    Ports                                       Input      Input      Output     Output
                                                setup SS   hold FF    setup SS   hold FF
    ==========================================  =========  =========  =========  =========
-   ``dram_rd_data_*``                          374.4 ps   8.8 ps     --         --
-   ``dram_rd_req_ready``, ``dram_rd_req_*``    257.5 ps   25.2 ps    419.9 ps   24.5 ps
-   ``dram_wr_ready``, ``dram_wr_*``            24.2 ps    42.7 ps    398.7 ps   27.0 ps
-   ``dram_rd_credit``                          --         --         431.7 ps   67.7 ps
-   ``cmd_*``                                   80.5 ps    10.6 ps    342.1 ps   46.4 ps
-   ``lock_*``                                  243.9 ps   10.2 ps    334.8 ps   40.3 ps
-   ``redir_req_*``                             141.6 ps   9.6 ps     339.0 ps   43.8 ps
-   ``redir_rsp_*``                             --         --         209.8 ps   29.5 ps
-   ``apb_*``                                   5,172 ps   14.6 ps    5,320 ps   34.9 ps
-   ``scan_in[*]``, ``scan_out[*]``             267.3 ps   7.0 ps     79.8 ps    57.3 ps
+   ``dram_rd_data_*``                          375.2 ps   9.5 ps     --         --
+   ``dram_rd_req_ready``, ``dram_rd_req_*``    258.0 ps   25.3 ps    413.8 ps   24.8 ps
+   ``dram_wr_ready``, ``dram_wr_*``            24.0 ps    43.1 ps    398.1 ps   27.0 ps
+   ``dram_rd_credit``                          --         --         431.7 ps   68.0 ps
+   ``cmd_*``                                   80.5 ps    11.3 ps    342.1 ps   46.8 ps
+   ``lock_*``                                  243.5 ps   10.8 ps    335.8 ps   40.4 ps
+   ``redir_req_*``                             141.7 ps   9.8 ps     334.1 ps   46.4 ps
+   ``redir_rsp_*``                             --         --         209.3 ps   30.4 ps
+   ``apb_*``                                   5,174 ps   14.6 ps    5,320 ps   34.9 ps
+   ``scan_in[*]``, ``scan_out[*]``             267.8 ps   9.9 ps     85.0 ps    57.3 ps
    ==========================================  =========  =========  =========  =========
 
 The hold margin at the inputs depends on the top's drivers. Sign-off times
 the ports with a ``BUFx4_ASAP7_75t_L`` driving each input. The views' own
-sessions of rebuild 8, which have no driving cell on the inputs, read
+sessions of rebuild 9, which have no driving cell on the inputs, read
 +4.4 ps of worst hold at FF (``build/flow/logs/views_fast.log``) against
-sign-off's +7.0 ps, and -0.4 ps of hold and +7.5 ps of setup at SS
-(``build/flow/logs/views_slow.log``) against +12.5 ps and +5.2 ps. The
+sign-off's +6.6 ps, and +10.8 ps of hold and +8.3 ps of setup at SS
+(``build/flow/logs/views_slow.log``) against +14.0 ps and +5.1 ps. The
 sessions also differ in their extraction and in the reference register
 chosen at the mean, and the difference was not traced to one cause. The
 top must time the block's inputs with its own drivers.
@@ -544,9 +555,9 @@ Every flip-flop is a scan flip-flop. The chains are stitched by location
 after placement, one clock domain per chain, so no chain needs a lock-up
 latch. The chains are listed in the following table.
 
-.. Figures: build/flow/scan_chains_final.txt and the scan-shift simulation (build/scan/simulate.log) of rebuild 8's make signoff (sign-off run 9, commit 05ba4cb).
+.. Figures: build/flow/scan_chains_final.txt of rebuild 9 and the scan-shift simulation (build/scan/simulate.log) of the command that ran sign-off run 11 (commits 9f92a6a and 78fe2b2).
 
-.. table:: Scan chains (rebuild 8)
+.. table:: Scan chains (rebuild 9)
 
    =====  ==========  ===========  =====  ======  ========================
    Chain  Input       Output       Clock  Length  Data out against data in
@@ -573,8 +584,8 @@ block, counted from the mean arrival as in section 7. Loading the longest
 chain takes 1,907 cycles, 19.07 us. ``test_mode`` bypasses both reset
 synchronisers, so the internal resets follow ``rst_n`` and ``presetn``
 directly. The scan-shift simulation on the final netlist flushed every
-chain in 1,923 cycles with no mismatch (SCAN PASS, rebuild 8's ``make
-signoff``). In functional use the top ties ``test_mode`` and
+chain in 1,923 cycles with no mismatch (SCAN PASS, rebuild 9, in the
+command that ran sign-off run 11). In functional use the top ties ``test_mode`` and
 ``scan_en`` to 0. No ATPG patterns are part of the hand-off.
 
 Memory BIST runs March C- over all 11 macros, one after another, in the
@@ -584,7 +595,7 @@ section 7.1): ``MBIST_CTRL`` (0x028) starts it when the engine is idle,
 flag a macro, and ``MBIST_SEL`` (0x030) with ``MBIST_FAIL`` (0x034) gives a
 macro's first failing address. While it runs, ``cmd_ready`` and
 ``redir_req_ready`` are 0. The bench runs ``mbist`` and ``mbist_fault``
-passed on the synthesised and the final netlists in sign-off run 9.
+passed on the synthesised and the final netlists in sign-off run 11.
 
 10. Rules for the neighbours
 ============================
@@ -639,7 +650,7 @@ layout. The following figures rest on those views and are estimates.
 * The power of the macros (their Liberty views and the specification's
   3 mW and 4 mW at 1 GHz), so the peak power of section 6 and both IR
   drops. The worst drop of both rails is at the 64x28 macro (sign-off
-  run 9).
+  run 11).
 * The macros' layout. The GDS holds them as empty cells, and DRC and LVS
   took them as black boxes with the pins of their LEF, so the top's DRC and
   LVS on a real memory layout were not run.
@@ -651,6 +662,6 @@ The following were not run for this hand-off: a placement of the four
 copies in a top, the top's flat timing across the copies, an IR analysis
 with the package and the top's grid, any orientation other than R0, and an
 LVS with devices (the kit has no LVS deck, so sign-off traced the GDS's
-metal and vias to the cells' pins). Sign-off's DRC in run 9 ran 258 rules
+metal and vias to the cells' pins). Sign-off's DRC in run 11 ran 258 rules
 on 92 of the die's 459 windows and does not judge 16 rules that stock
-blocks break too (136,942 markers in those rules).
+blocks break too (136,879 markers in those rules).

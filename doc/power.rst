@@ -83,7 +83,7 @@ nominal value stops the script, since it shows a wrong supply.
 ``make ir-map`` draws the map from ``build/signoff/sharda_rhe/ir`` (another
 folder with ``IR_DIR=...``) into ``build/power/ir_map.png``, or into
 ``runs/ir-map.png`` with ``OUT=runs/ir-map.png``. ``runs/ir-map.png`` is
-the map of sign-off run 9 (rebuild 8), whose worst drops are 15.71 mV
+the map of sign-off run 11 (rebuild 9), whose worst drops are 15.72 mV
 (2.245%) on VDD and 13.12 mV (1.875%) on VSS, both at the pin of the frame
 macro (``u_trk.u_frame_ram``). The script prints the worst
 drop of each rail in mV and in percent of the supply, with its position,
@@ -224,16 +224,16 @@ run 7, from the hand-off set gathered on its final database
 ``flow/pdn.tcl`` as built in the first clean rebuild of pass 8
 (``scripts/check_tracks.tcl`` on that rebuild's global-route database,
 ``runs/route-10.rst``; the grid does not change after the grid stage), and
-the release run, sign-off run 9 of rebuild 8 (``track_share.txt`` of its
+the release run, sign-off run 11 of rebuild 9 (``track_share.txt`` of its
 hand-off set, written by ``make handoff`` from ``scripts/check_tracks.tcl``
-on its final database, ``runs/handoff-checks-release.txt``).
+on its final database, and the tracks check of its own checks).
 
-.. Figures: sign-off run 7 (pass 7); rebuild 1 (commit 60b1af6), global-route database; sign-off run 9 (rebuild 8, commit 05ba4cb), build/handoff/track_share.txt and build/checks/tracks.log.
+.. Figures: sign-off run 7 (pass 7); rebuild 1 (commit 60b1af6), global-route database; sign-off run 11 (rebuild 9, commits 9f92a6a and 78fe2b2), build/handoff/track_share.txt and build/checks/tracks.log.
 
 .. table:: Grid's share of the tracks, M1 to M9, whole die
 
    =====  ==========  ============  ================  ================  ================
-   Layer  Direction   Tracks        Sign-off run 7    Rebuild 1 grid    Sign-off run 9
+   Layer  Direction   Tracks        Sign-off run 7    Rebuild 1 grid    Sign-off run 11
    =====  ==========  ============  ================  ================  ================
    M1     vertical    7,320         16.32%            16.32%            16.32%
    M2     horizontal  4,269         8.75%             8.75%             8.75%
@@ -251,10 +251,10 @@ the M6 share over the die rises by 0.35 points, all of it over the tag and
 bitmap macros, whose own M6 pairs are denser. In the release run M6
 takes 6.31%, 0.10 points less than in run 7; its own M6 pairs over the
 bitmap and tag macros come every 10.112 and 10.752 um (section 5.2, grid
-log of rebuild 8). M7 more than doubles in share. M7 is not a bus layer,
+log of rebuild 9). M7 more than doubles in share. M7 is not a bus layer,
 but it carries more signal wire than before: run 7 routed 25,035 um of
-signal wire on it against 97,578 um on M5, and sign-off run 9 81,615 um
-against 127,773 um. The strips left to the top level stay free of supply
+signal wire on it against 97,578 um on M5, and sign-off run 11 81,914 um
+against 127,798 um. The strips left to the top level stay free of supply
 wires (33.56% of the M7 track length in both runs).
 
 5.4 Probe on the run-7 layout
@@ -292,12 +292,12 @@ the same copy. It gave the same special wiring as ``build/flow/final.odb``
    M7 step
    new grid, frame macro's VDD M6   19.09 mV, 2.727%    13.82 mV, 1.974%    frame macro pin, both rails
    over the middle of its pins
-   sign-off run 9 (rebuild 8, the   15.71 mV, 2.245%    13.12 mV, 1.875%    frame macro pin, both rails
-   grid of ``05ba4cb`` rebuilt)
+   sign-off run 11 (rebuild 9, the  15.72 mV, 2.245%    13.12 mV, 1.875%    frame macro pin, both rails
+   grid of ``9f92a6a`` rebuilt)
    ===============================  ==================  ==================  ===================================
 
-The last row is the release run, not a probe: sign-off run 9 on the layout
-that rebuild 8 built with the grid of commit ``05ba4cb`` from a clean
+The last row is the release run, not a probe: sign-off run 11 on the layout
+that rebuild 9 built with the grid of commit ``9f92a6a`` from a clean
 checkout, with 91.3 mW of power in the throughput run (the ir check of
 ``build/signoff/sharda_rhe/report.json``; ``runs/ir-map.png``). Its
 worst point on both rails is the frame macro's pin (154.03, 135.50 um on
@@ -318,7 +318,8 @@ VSS rises by 0.5 mV there, and the cells beside the bitmap macro read at
 most 7.91 mV on VDD and 5.81 mV on VSS, against 7.91 and 5.56 mV with the
 denser own M6.
 
-The last row was a try at the frame macro. Its own VDD M6 strap was
+The row "new grid, frame macro's VDD M6 over the middle of its pins" was
+a try at the frame macro. Its own VDD M6 strap was
 placed over the middle of its pins, which left one VDD M6 strap over the
 macro where the grid has two. The pin read 19.09 mV, so the M6 straps'
 joins to the own M7 pairs count for more than the M5 length to the point
