@@ -358,8 +358,8 @@ was released without being signed off.
 
 Release 1.1 is the layout of rebuild 9: ``make signoff THREADS=12`` in a
 fresh clone of commit ``9f92a6a``, moved to commit ``78fe2b2`` while its
-first ECO round ran, so that the second round and every stage after it
-ran ``78fe2b2`` (``runs/route-13.rst`` section 1). Its own sign-off run,
+first ECO round ran, so that the second try of that round and every stage
+after it ran ``78fe2b2`` (``runs/route-13.rst`` section 1). Its own sign-off run,
 run 10, failed only on the pending row of the slew miss, which had nothing
 left under it. With the row removed (commit ``a3154e3``), ``make signoff``
 in the same clone built no stage again and sign-off run 11 reads

@@ -17,14 +17,16 @@ the stage logs and reports in ``build/flow/`` of that clone
 (``logs/*.log``, ``*_clock.rpt``, ``*_paths.rpt``) and, for sign-off, from
 ``build/signoff/sharda_rhe/report.json``.
 
-The clone was moved to commit ``78fe2b2`` at 08:40 UTC, while the first
-ECO round ran; that commit adds ``flow/slow_nets.tcl`` and the call that
-the second round makes to it. The first round's second try had started
-at 08:39:31 on the script of ``9f92a6a``, and the new call is made only
-by a round that reads another round's database, so every stage up to
-and including the first round ran the same code as a clean build of
-``78fe2b2`` would; the second round and every stage after it ran
-``78fe2b2``.
+The clone was moved to commit ``78fe2b2`` at 08:37 UTC (its reflog),
+while the first ECO round's first try ran on the script of ``9f92a6a``;
+that commit adds ``flow/slow_nets.tcl`` and the call that the second
+round makes to it. The first try stopped with DRT-1231 at 08:39, and
+``flow/eco_round.sh`` started the second try, whose database the build
+kept, on the script of ``78fe2b2``. The new call is made only by a round
+that reads another round's database; in the first round the new commit
+only defines the procedures, so the first round ran the same code in
+both tries. No stage before the first round reads a changed file. The
+second round and every stage after it ran ``78fe2b2``.
 
 2. The cause, and the attempt
 =============================
