@@ -36,7 +36,11 @@ against a limit of 60 ps. Release 1.0 was rebuild 8, which sign-off run 9
 did not sign off (53 pins over the 250 ps transition limit at SS,
 ``runs/route-12.rst``). The hand-off set was gathered from rebuild 9
 (section 2). Every figure in the tables was found in the release run's
-outputs, and the few figures of sign-off run 7 (pass 7,
+outputs. Rebuild 10, the same command in a fresh clone of commit
+``2549b47`` that stayed on that commit, built the same layout (final DEF
+and netlists byte for byte those of rebuild 9), and its sign-off run 12
+reads ``SIGNOFF PASS`` with every figure of run 11; its hand-off checks
+printed the same lines (``runs/route-14.rst``). The few figures of sign-off run 7 (pass 7,
 ``runs/signoff-5.rst``) that the text keeps for comparison are marked as
 such. Each table of figures is preceded by a comment in the source that
 names the run it comes from. Figures that rest on the kit's typical-only

@@ -364,6 +364,8 @@ run 10, failed only on the pending row of the slew miss, which had nothing
 left under it. With the row removed (commit ``a3154e3``), ``make signoff``
 in the same clone built no stage again and sign-off run 11 reads
 ``SIGNOFF PASS``: no pin over the 250 ps limit (worst 248.3 ps at SS),
-setup +5.1 ps at SS and hold +6.6 ps at FF. Release 1.1 is signed off. A
-clean rebuild of the final commit by that one command has not been run
-(README section 3).
+setup +5.1 ps at SS and hold +6.6 ps at FF. Release 1.1 is signed off.
+Rebuild 10, the same command in a fresh clone of commit ``2549b47`` that
+stayed on that commit, built the same layout (its final DEF and netlists
+byte for byte rebuild 9's), and its sign-off run, run 12, reads
+``SIGNOFF PASS`` with every figure of run 11 (``runs/route-14.rst``).

@@ -83,7 +83,8 @@ nominal value stops the script, since it shows a wrong supply.
 ``make ir-map`` draws the map from ``build/signoff/sharda_rhe/ir`` (another
 folder with ``IR_DIR=...``) into ``build/power/ir_map.png``, or into
 ``runs/ir-map.png`` with ``OUT=runs/ir-map.png``. ``runs/ir-map.png`` is
-the map of sign-off run 11 (rebuild 9), whose worst drops are 15.72 mV
+the map of sign-off run 11 (rebuild 9); the map of sign-off run 12
+(rebuild 10, the same layout) is byte for byte the same. Its worst drops are 15.72 mV
 (2.245%) on VDD and 13.12 mV (1.875%) on VSS, both at the pin of the frame
 macro (``u_trk.u_frame_ram``). The script prints the worst
 drop of each rail in mV and in percent of the supply, with its position,

@@ -17,8 +17,11 @@ layout, rebuild 9 (``runs/route-13.rst``), which ran every bench run on
 the RTL and on the synthesised and final netlists, the latter from four
 start states each (``seed1``, ``seed2``, ``seed3`` and all ones). The flow
 figures come from the stages and own checks of rebuild 9
-(``doc/checks.rst``). Run 11 reads SIGNOFF PASS. The README names the
-commit of each run.
+(``doc/checks.rst``). Run 11 reads SIGNOFF PASS. Rebuild 10, one
+``make signoff`` in a fresh clone of commit ``2549b47``, built the same
+layout, and its sign-off run 12 reads SIGNOFF PASS with every figure and
+verdict of run 11 (``runs/route-14.rst``), so the table holds for run 12
+too. The README names the commit of each run.
 
 .. table:: Review covers
 

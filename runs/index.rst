@@ -83,6 +83,13 @@ this file.
    eco-9i      ECO round 1   -36.3      -199.3    +3.7 FF   --         0       68,362      route-13.rst
    eco2-9i     ECO round 2   -20.1      -115.1    +6.6 FF   --         0       68,410      route-13.rst
    vt-9i       Vt swaps      +5.1       0         +6.6 FF   --         0       68,410      route-13.rst
+   place-9j    placement     +51.9      0         not run   not run    --      57,164      route-14.rst
+   cts-9j      clock tree    +4.7       0         +3.1 FF   not run    --      66,899      route-14.rst
+   groute-9j   global route  +6.1       0         +5.7 FF   0          --      67,330      route-14.rst
+   route-9j    detail route  -74.8      -819.2    -22.4 SS  --         0       --          route-14.rst
+   eco-9j      ECO round 1   -36.3      -199.3    +3.7 FF   --         0       68,362      route-14.rst
+   eco2-9j     ECO round 2   -20.1      -115.1    +6.6 FF   --         0       68,410      route-14.rst
+   vt-9j       Vt swaps      +5.1       0         +6.6 FF   --         0       68,410      route-14.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
 
 Runs cts-9f to vt-9f are rebuild 6 and runs place-9h to vt-9h rebuild 8,
@@ -91,8 +98,13 @@ and 9 judged them and failed on the electrical check's slew items alone.
 Runs place-9i to vt-9i are rebuild 9, with a second ECO round that splits
 the nets the first round left over the slew limit (``runs/route-13.rst``);
 sign-off run 10 failed only on the pending row that had nothing left
-under it, and run 11, with the row removed, reads SIGNOFF PASS. Rebuild 9
-is the layout of release 1.1. Runs cts-9b to eco-9d are rebuilds 2 to 4
+under it, and run 11, with the row removed, reads SIGNOFF PASS. Runs
+place-9j to vt-9j are rebuild 10, ``make signoff THREADS=12`` in a fresh
+clone of commit ``2549b47``: its stage logs equal rebuild 9's but for
+times, and its final DEF is byte for byte rebuild 9's, so its rows repeat
+rebuild 9's figures; sign-off run 12, made by the same command, reads
+SIGNOFF PASS with every figure of run 11 (``runs/route-14.rst``). That
+layout is release 1.1. Runs cts-9b to eco-9d are rebuilds 2 to 4
 (``runs/route-11.rst``).
 
 Pass 8 (runs cts-8p, cts-8 and groute-8) builds the tree to the skew
