@@ -131,6 +131,41 @@ proc build_htree {clock_net leaves span tap_size node_size buffer_master tap_mas
 }
 
 # ============================================================================
+# Repeaters on long arms
+# ============================================================================
+
+# A wire of the tree from a node to a cell of the level below that runs
+# over max_length um (Manhattan, centre to centre) gets a repeater of the
+# given master at its midpoint; detailed placement then moves it to the
+# nearest free site. On release 1.1's placement the routed arms of about
+# 53 um (level 1 to level 2) reached their nodes with 53 to 63 ps of slew
+# and 11 ps of wire delay at SS, and the root's four arms of about 106 um
+# with 198 to 223 ps and 62 to 70 ps (probe t9r; 124 to 133 ps and 35 to
+# 38 ps in rebuild 11's route), so that the arms alone moved the mean by
+# 32 ps between two routes. Returns the repeaters.
+proc repeat_long_arms {node max_length master_name} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set net    [[$node findITerm Y] getNet]
+  lassign [leaf_centre $node] node_x node_y
+  set repeaters {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    lassign [leaf_centre $sink] sink_x sink_y
+    if {abs($sink_x - $node_x) + abs($sink_y - $node_y) <= $max_length * $dbu} continue
+    set repeater [tree_buffer $master clkarm_[$sink getName] \
+      [expr {($node_x + $sink_x) / 2}] [expr {($node_y + $sink_y) / 2}]]
+    $iterm disconnect
+    $iterm connect [[$repeater findITerm Y] getNet]
+    [$repeater findITerm A] connect $net
+    lappend repeaters $repeater
+  }
+  return $repeaters
+}
+
+# ============================================================================
 # Balance by size
 # ============================================================================
 

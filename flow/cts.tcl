@@ -57,6 +57,15 @@ puts "leaf drivers: [llength $leaf_gates] clock gates, [llength $free_leaves] re
 # over the redirect pipeline drove 16 taps and was the latest branch on
 # the release-1.1 placement.
 build_htree [[port clk] getNet] [concat $leaf_gates $free_leaves $macro_leaves] 40.0 16 8 BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# Arms over 60 um get a repeater at their midpoint (flow/clock_tree.tcl):
+# on this die the root's four arms of about 106 um, and no other. The
+# port's own wire to the root (82 um) keeps none: its slew ends at the
+# root's input and the register pins' slews do not see it.
+set arm_repeaters {}
+foreach node [lmap inst [$block getInsts] {expr {[string match clktree_* [$inst getName]] ? $inst : [continue]}}] {
+  lappend arm_repeaters {*}[repeat_long_arms $node 60.0 BUFx16f_ASAP7_75t_L]
+}
+puts "clock H-tree: [llength $arm_repeaters] arm repeaters: [lmap r $arm_repeaters {$r getName}]"
 detailed_placement
 global_connect
 
@@ -68,10 +77,12 @@ estimate_parasitics -placement
 # keeps the register clock pins under 54 ps at TT. Allowing the trunk 60 ps
 # (85 ps is the clock nets' limit) left the taps further apart (probe t7).
 set trunk_sizes {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-foreach level {1 2} {
-  set nodes [lmap inst [$block getInsts] {expr {[string match clktree_${level}_* [$inst getName]] ? $inst : [continue]}}]
+foreach level {arm 1 2} {
+  set pattern [expr {$level eq "arm" ? "clkarm_*" : "clktree_${level}_*"}]
+  set nodes [lmap inst [$block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
+  if {![llength $nodes]} continue
   lassign [balance_by_size $nodes $trunk_sizes 40.0 [arrival_percentile $nodes 0.8]] before after target swapped
-  puts [format "clock H-tree: level %d, %d nodes, spread %.1f to %.1f ps at SS, %d resized" $level [llength $nodes] $before $after $swapped]
+  puts [format "clock H-tree: level %s, %d nodes, spread %.1f to %.1f ps at SS, %d resized" $level [llength $nodes] $before $after $swapped]
 }
 set taps [lmap inst [$block getInsts] {expr {[string match clktap_* [$inst getName]] ? $inst : [continue]}}]
 lassign [balance_by_size $taps $trunk_sizes 40.0 [arrival_percentile $taps 0.8]] before after target swapped

@@ -56,12 +56,18 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_si
 # stage (flow/vt.tcl) then works to the 6 ps. A miss is a negative slack.
 set hold_margin 10
 
+# Setup is repaired to the 20 ps of margin that release 1.2 asks of the
+# sign-off run at SS (signoff/sharda_rhe.toml, doc/clock.rst section 1);
+# a slack under it is a miss. Release 1.1 repaired to 0 and signed off at
+# +5.1 ps.
+set setup_margin 20
+
 report_figures $from
 clock_report $from $flow_dir/${from}_clock.rpt
 set slack   [slack_figures]
 set misses  {}
 foreach corner {slow fast} {
-  if {[dict get $slack $corner wns] < 0} { lappend misses "setup at $corner" }
+  if {[dict get $slack $corner wns] < $setup_margin} { lappend misses "setup at $corner" }
   if {[dict get $slack $corner hold] < 0} { lappend misses "hold at $corner" }
 }
 
@@ -165,7 +171,7 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 # rebuild 8 it took place10397 out, net10398 went from 13 to 25 loads
 # (186.7 um routed), and 24 of them read up to 339 ps of slew at sign-off
 # (u_trk.g_slot[25].frame[26]$_DFF_P_/D) against the 250 ps limit.
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 

@@ -73,6 +73,9 @@ path_reports global
 # routed again incrementally; detailed placement legalises the new and
 # resized cells in between.
 set hold_margin 6
+# Setup to the sign-off run's 20 ps (signoff/sharda_rhe.toml), as in the
+# ECO rounds (flow/eco.tcl)
+set setup_margin 20
 global_route -start_incremental
 repair_design
 global_connect
@@ -82,7 +85,7 @@ estimate_parasitics -global_routing
 report_figures design
 
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 global_connect
 detailed_placement

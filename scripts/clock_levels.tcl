@@ -40,7 +40,7 @@ proc plain {name} {
 # ============================================================================
 
 # Names given by the tree builder and by the flow's own edits, first match
-# wins. clktree_*, clktap_* and clkleaf_* are the H-tree of release 1.2
+# wins. clktree_*, clkarm_*, clktap_* and clkleaf_* are the H-tree of release 1.2
 # (flow/clock_tree.tcl); the other names are those of release 1.1, whose
 # padding cells add delay only: the builder's level balancing (delaybuf_*),
 # the tree stage ahead of clock gates (clkdelay_N), and ahead of port
@@ -60,6 +60,7 @@ set name_kinds {
   clkleaf_macro_*     {macro buffer}
   clkleaf_*           builder
   clktap_*            {tap buffer}
+  clkarm_*            builder
   clktree_*           builder
 }
 set padding_kinds {{builder delay buffer} {gate delay buffer} {port delay buffer}}
