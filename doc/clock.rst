@@ -12,8 +12,9 @@ Sharda-RHE clock trees
 The ``clk`` tree of release 1.2 is built by the flow's own script
 (``flow/clock_tree.tcl``, ``flow/clock_gates.tcl``), not by the tree
 builder. Every register and macro clock pin of ``clk`` stands the same
-number of cells from the port (five for a register or a macro
-clock pin, four for a clock gate's clock pin). The depth follows from the size of
+number of cells from the port (six for a register or a macro
+clock pin, five for a clock gate's clock pin, with the arm repeaters of
+section 1.2). The depth follows from the size of
 the core and the span of a leaf cluster, and no delay buffer pads any
 branch. ``pclk`` (57 registers at 10 ns) keeps the builder's tree.
 
@@ -96,10 +97,24 @@ eight, all at the box's centre and fed from its level-1 node, so the depth
 stays the same. Without that limit one level-2 node, over the redirect
 pipeline, drove 16 taps and was the latest branch on the release-1.1
 placement (probe t4). The legaliser moves a node or tap whose centre falls
-on a macro to the nearest free site. A register's clock therefore passes five cells: root, level 1,
-level 2, tap and leaf driver. The tree of release 1.1 passed 10.8 cells on
+on a macro to the nearest free site. A register's clock therefore passes six cells: root, arm
+repeater, level 1, level 2, tap and leaf driver. The tree of release 1.1 passed 10.8 cells on
 the mean for an ungated register and 9.7 for a gated one, of which 40% and
 29% of the arrival at SS was delay buffers (section 3).
+
+An arm of the tree longer than 60 um, measured centre to centre from a
+node to a cell of the level below, gets a repeater (BUFx16f) at its
+midpoint, which the legaliser moves to the nearest free site
+(``repeat_long_arms`` in ``flow/clock_tree.tcl``). On this die that is
+the root's four arms of about 106 um and no other; the arms from level 1
+to level 2 are about 53 um. The repeaters were added after the plan was
+reviewed, from the routes of rebuild 11 and probe t9r (section 4): the
+unbuffered arms reached the level-1 nodes with 124 to 133 ps of slew at
+SS in the one route and 198 to 223 ps in the other, with 35 to 38 ps and
+62 to 70 ps of wire delay, while the 53 um arms of level 1 took 53 to 63
+ps of slew and 11 ps of wire delay. The four repeaters are balanced by
+size as a level of their own. The port's own wire to the root (82 um)
+keeps no repeater: its slew ends at the root's input.
 
 BUFx16f is used for the trunk and the taps because it has about a fifth
 less delay than BUFx12 at the trunk's loads (39.6 ps against 49.1 ps at
@@ -116,7 +131,9 @@ level 2 (16 taps, 63.4 fF, 65 ps output slew against the 85 ps limit of
 clock nets), 51.5 ps at the tap (12 leaf drivers, 25.2 fF) and 41.0 ps in
 the leaf buffer: 312 ps in all. Each cell costs 30 to 60 ps at SS, so the
 insertion follows the number of cells, and five is the fewest that reach
-about 1,300 leaf drivers with fanouts of at most 16.
+about 1,300 leaf drivers with fanouts of at most 16; the sixth, the arm
+repeater, replaces the root's long unbuffered arms, whose delay and slew
+followed the router's choice of layers.
 
 After the tree is built, each level is balanced by size, from the root
 down (``balance_by_size``): every node, tap and leaf driver is tried in
@@ -143,7 +160,7 @@ chain is cut at registers within 10 ps of the mean at both corners
 (``flow/scan_chains.tcl``), as in release 1.1. A hop across a leaf, tap or
 level-2 boundary sees the skew between the two leaves, and the hold repair
 of the tree stage buffers it (68 scan-hop buffers in probe t4f). The tree has no mode- or
-corner-dependent cell: the same five cells stand on every path at SS and at
+corner-dependent cell: the same six cells stand on every path at SS and at
 FF, so the spread at FF follows from that at SS.
 
 The port budgets are counted from the mean clock arrival of all registers
@@ -275,6 +292,8 @@ table.
                split for span, trunk slew 60 ps
    t8          t7 with trunk slew 40 ps                     282.8 / 182.6    87.6 / 49.8      +28.1 / +22.0     --          --
    t9          t6, nodes of at most 8 taps (kept)           282.3 / 182.9    57.9 / 38.1      +23.0 / +16.7     --          --
+   t10         t9 with a repeater on each arm over 60 um    282.9 / 179.3    58.1 / 38.4      +23.2 / +16.9     --          --
+               (kept)
    ==========  ===========================================  ===============  ===============  ================  ==========  ========
 
 The builder's tree with gate copies (a1, a2) is 86 ps shallower than

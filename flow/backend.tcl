@@ -212,3 +212,20 @@ proc clock_report {stage file} {
     report_clock_skew -setup -scenes $corner -digits 1
   }
 }
+
+# ============================================================================
+# Hold repair
+# ============================================================================
+
+# Hold repair may use the kit's hold buffers, HB1xp67 to HB4xp67 (LVT),
+# which the platform's *xp* pattern otherwise bars (flow/libraries.tcl):
+# each gives more delay for its area than a BUFx2, so an input that needs
+# 30 to 40 ps at FF takes one cell instead of two. Setup repair and the
+# design-rule repair keep them barred, since a hold buffer on a late path
+# only slows it.
+proc repair_hold {args} {
+  set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  unset_dont_use $hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $hold_cells
+}

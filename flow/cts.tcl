@@ -162,7 +162,7 @@ report_figures budgets
 set hold_margin 6
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 global_connect
 detailed_placement
 optimize_mirroring

@@ -172,7 +172,7 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 # (186.7 um routed), and 24 of them read up to 339 ps of slew at sign-off
 # (u_trk.g_slot[25].frame[26]$_DFF_P_/D) against the 250 ps limit.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 global_connect
 
 # Unchanged cells stay where they are; only new and resized ones move.

@@ -86,7 +86,7 @@ report_figures design
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 global_connect
 detailed_placement
 check_placement -verbose
