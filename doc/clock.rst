@@ -294,6 +294,9 @@ table.
    t9          t6, nodes of at most 8 taps (kept)           282.3 / 182.9    57.9 / 38.1      +23.0 / +16.7     --          --
    t10         t9 with a repeater on each arm over 60 um    282.9 / 179.3    58.1 / 38.4      +23.2 / +16.9     --          --
                (kept)
+   t10f        t10 through the whole stage                  281.3 / 178.1    57.3 / 36.5      +20.0 / +13.8     --          4,229
+   t11         t10f, hold repair with the kit's hold        281.3 / 178.1    57.3 / 36.5      +20.0 / +13.8     --          1,455
+               buffers HB1xp67 to HB4xp67 (kept)
    ==========  ===========================================  ===============  ===============  ================  ==========  ========
 
 The builder's tree with gate copies (a1, a2) is 86 ps shallower than
@@ -375,6 +378,22 @@ level-1 nodes take the whole difference between the arms and 5% OCV on
 both sides (review case CR-4): after the route the CAM compare into
 ``cam_search_hit`` read -53.9 ps and two ``cpl_trk_data`` bits -30.8 and
 -5.4 ps.
+
+Probe t10 adds a repeater at the midpoint of each of the root's four arms
+(section 1.2). At the tree stage, on placement estimates, it changes the
+figures by less than a picosecond: the estimate puts every clock wire on
+M5, where a 106 um arm is short enough. What it changes is the routed
+arm, which the route of the next build measures. Probe t10f ran the
+whole tree stage with it: 4,229 hold buffers, 3,416 of them at port
+inputs, whose minimum input delay of 0 from the mean arrival
+(``constraints/func.sdc``) leaves each input short by the hold
+uncertainty (10 ps), the 6 ps margin, the register's hold time and the
+5% late derate on its clock. Probe t11 let the hold
+repair use the kit's hold buffers HB1xp67 to HB4xp67 (``repair_hold``
+in ``flow/backend.tcl``), which the platform's ``*xp*`` pattern bars
+everywhere else: 1,455 hold buffers (1,138 at port inputs), with the same
+setup (+18.7 ps at SS) and hold (+5.1 ps at FF, against +2.3 ps in t10f)
+after the stage, and 160 um2 less cell area.
 
 5. Tree stage of release 1.1
 ============================

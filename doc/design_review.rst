@@ -135,6 +135,12 @@ cover names the run that shows the fix, or the item that is still open.
    CR-11  low       wrong or untraceable figures: BUFx16f       figures corrected from the kit's Liberty    ``doc/clock.rst``
                     against BUFx12, trunk loads, cells before   and from the probes' path reports           section 1
                     a gate's clock pin, table ranges
+   CR-12  high      found after the review, in the routes of    a repeater at the midpoint of each arm      rebuild 13 route: arms
+                    rebuild 11 and probe t9r: the root's four   over 60 um (``doc/clock.rst`` section       reach level 1 with 28
+                    unbuffered arms of about 106 um reached     1.2)                                        to 31 ps of slew;
+                    level 1 with 124 to 223 ps of slew, and                                                 root to level-1 output
+                    the mean moved by 32 ps between two routes                                              87 to 93 ps
+                    of the same tree
    =====  ========  ==========================================  ==========================================  =========================
 
 3. State

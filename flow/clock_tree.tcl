@@ -166,6 +166,31 @@ proc repeat_long_arms {node max_length master_name} {
 }
 
 # ============================================================================
+# Repeater at the clock pin
+# ============================================================================
+
+# A buffer just inside the core at the point nearest the port's pin takes
+# the port's whole load, so that the port's driver sees only the buffer's
+# input. Returns the buffer.
+proc pin_repeater {bterm master_name name} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set box   [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+  set net      [$bterm getNet]
+  set repeater [tree_buffer [[ord::get_db] findMaster $master_name] $name $x $y]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $repeater} continue
+    $iterm disconnect
+    $iterm connect [[$repeater findITerm Y] getNet]
+  }
+  [$repeater findITerm A] connect $net
+  return $repeater
+}
+
+# ============================================================================
 # Balance by size
 # ============================================================================
 

@@ -58,14 +58,21 @@ puts "leaf drivers: [llength $leaf_gates] clock gates, [llength $free_leaves] re
 # the release-1.1 placement.
 build_htree [[port clk] getNet] [concat $leaf_gates $free_leaves $macro_leaves] 40.0 16 8 BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # Arms over 60 um get a repeater at their midpoint (flow/clock_tree.tcl):
-# on this die the root's four arms of about 106 um, and no other. The
-# port's own wire to the root (82 um) keeps none: its slew ends at the
-# root's input and the register pins' slews do not see it.
+# on this die the root's four arms of about 106 um, and no other.
 set arm_repeaters {}
 foreach node [lmap inst [$block getInsts] {expr {[string match clktree_* [$inst getName]] ? $inst : [continue]}}] {
   lappend arm_repeaters {*}[repeat_long_arms $node 60.0 BUFx16f_ASAP7_75t_L]
 }
 puts "clock H-tree: [llength $arm_repeaters] arm repeaters: [lmap r $arm_repeaters {$r getName}]"
+
+# The port's 82 um to the root, driven by the SDC's BUFx4, took 48.5 ps
+# and reached the root with 114 ps of slew on rebuild 13's extraction
+# (22.9 fF, 1.44 kohm on M7), against 35.6 ps and 72 ps on the tree
+# stage's estimate. With a BUFx16f driving that net, the same extraction
+# put the root's output 28 ps earlier. The buffer stands beside the pin.
+set port_repeater [pin_repeater [port clk] BUFx16f_ASAP7_75t_L clkport_0]
+puts "clock H-tree: [$port_repeater getName] beside the clk pin"
+
 detailed_placement
 global_connect
 

@@ -100,6 +100,10 @@ this file.
    route-t9r   detail route  -53.9      -99.4     -10.9 FF  --         0       63,659      route-15.rst
    eco-t9r     ECO round 1   -39.8      -39.8     +3.7 FF   --         0       64,472      route-15.rst
    eco2-t9r    ECO round 2   -13.1      -13.1     +10.0 FF  --         0       64,515      route-15.rst
+   cts-t10f    clock tree    +18.7      0         +2.3 FF   not run    --      63,286      doc/clock.rst
+   cts-t11     clock tree    +18.7      0         +5.1 FF   not run    --      60,512      doc/clock.rst
+   cts-12      clock tree    +17.7      0         +4.0 FF   not run    --      63,395      route-16.rst
+   groute-12   global route  +22.4      0         +6.0 FF   0          --      63,618      route-16.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
 
 Runs cts-9f to vt-9f are rebuild 6 and runs place-9h to vt-9h rebuild 8,

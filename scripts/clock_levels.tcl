@@ -61,6 +61,7 @@ set name_kinds {
   clkleaf_*           builder
   clktap_*            {tap buffer}
   clkarm_*            builder
+  clkport_*           builder
   clktree_*           builder
 }
 set padding_kinds {{builder delay buffer} {gate delay buffer} {port delay buffer}}
