@@ -12,8 +12,8 @@ Sharda-RHE clock trees
 The ``clk`` tree of release 1.2 is built by the flow's own script
 (``flow/clock_tree.tcl``, ``flow/clock_gates.tcl``), not by the tree
 builder. Every register and macro clock pin of ``clk`` stands the same
-number of cells from the port (six for a register or a macro
-clock pin, five for a clock gate's clock pin, with the arm repeaters of
+number of cells from the port (seven for a register or a macro
+clock pin, six for a clock gate's clock pin, with the repeaters of
 section 1.2). The depth follows from the size of
 the core and the span of a leaf cluster, and no delay buffer pads any
 branch. ``pclk`` (57 registers at 10 ns) keeps the builder's tree.
@@ -97,8 +97,8 @@ eight, all at the box's centre and fed from its level-1 node, so the depth
 stays the same. Without that limit one level-2 node, over the redirect
 pipeline, drove 16 taps and was the latest branch on the release-1.1
 placement (probe t4). The legaliser moves a node or tap whose centre falls
-on a macro to the nearest free site. A register's clock therefore passes six cells: root, arm
-repeater, level 1, level 2, tap and leaf driver. The tree of release 1.1 passed 10.8 cells on
+on a macro to the nearest free site. A register's clock therefore passes seven cells: the pin repeater, root,
+arm repeater, level 1, level 2, tap and leaf driver. The tree of release 1.1 passed 10.8 cells on
 the mean for an ungated register and 9.7 for a gated one, of which 40% and
 29% of the arrival at SS was delay buffers (section 3).
 
@@ -113,8 +113,21 @@ unbuffered arms reached the level-1 nodes with 124 to 133 ps of slew at
 SS in the one route and 198 to 223 ps in the other, with 35 to 38 ps and
 62 to 70 ps of wire delay, while the 53 um arms of level 1 took 53 to 63
 ps of slew and 11 ps of wire delay. The four repeaters are balanced by
-size as a level of their own. The port's own wire to the root (82 um)
-keeps no repeater: its slew ends at the root's input.
+size as a level of their own.
+
+The port's own wire to the root (82 um) is driven by a BUFx16f beside the
+``clk`` pin (``pin_repeater``), so that the port's driver (the SDC's
+BUFx4) sees only that buffer's input. On rebuild 13's extraction the
+port's wire was 22.9 fF and 1.44 kohm, on M7, and took 48.5 ps at SS with
+114 ps of slew at the root's input, where the tree stage's estimate gave
+35.6 ps and 72 ps. With a BUFx16f as the port's driving cell on the same
+extracted net, the root's output read 28 ps earlier (67.7 against
+95.7 ps), but that model leaves out the buffer's own delay. As built in
+rebuild 14 the pin repeater took 23.8 ps itself, the wire to the root
+22.5 ps, and the root's output read 92.8 ps, 2.9 ps earlier than in
+rebuild 13; the mean at the route was 4.6 ps lower (``runs/route-16.rst``
+section 4). On the tree stage's estimate it adds 1.7 ps to the mean
+(probe t14).
 
 BUFx16f is used for the trunk and the taps because it has about a fifth
 less delay than BUFx12 at the trunk's loads (39.6 ps against 49.1 ps at
@@ -131,9 +144,10 @@ level 2 (16 taps, 63.4 fF, 65 ps output slew against the 85 ps limit of
 clock nets), 51.5 ps at the tap (12 leaf drivers, 25.2 fF) and 41.0 ps in
 the leaf buffer: 312 ps in all. Each cell costs 30 to 60 ps at SS, so the
 insertion follows the number of cells, and five is the fewest that reach
-about 1,300 leaf drivers with fanouts of at most 16; the sixth, the arm
-repeater, replaces the root's long unbuffered arms, whose delay and slew
-followed the router's choice of layers.
+about 1,300 leaf drivers with fanouts of at most 16. The arm repeater
+replaces the root's long unbuffered arms, whose delay and slew followed
+the router's choice of layers, and the pin repeater keeps the port's
+weak driver off the 82 um wire to the root.
 
 After the tree is built, each level is balanced by size, from the root
 down (``balance_by_size``): every node, tap and leaf driver is tried in
@@ -160,7 +174,7 @@ chain is cut at registers within 10 ps of the mean at both corners
 (``flow/scan_chains.tcl``), as in release 1.1. A hop across a leaf, tap or
 level-2 boundary sees the skew between the two leaves, and the hold repair
 of the tree stage buffers it (68 scan-hop buffers in probe t4f). The tree has no mode- or
-corner-dependent cell: the same six cells stand on every path at SS and at
+corner-dependent cell: the same seven cells stand on every path at SS and at
 FF, so the spread at FF follows from that at SS.
 
 The port budgets are counted from the mean clock arrival of all registers
@@ -297,6 +311,12 @@ table.
    t10f        t10 through the whole stage                  281.3 / 178.1    57.3 / 36.5      +20.0 / +13.8     --          4,229
    t11         t10f, hold repair with the kit's hold        281.3 / 178.1    57.3 / 36.5      +20.0 / +13.8     --          1,455
                buffers HB1xp67 to HB4xp67 (kept)
+   t12         t10 with a repeater at the midpoint of the   289.9 / 184.5    58.1 / 38.4      +23.2 / +16.9     --          --
+               port's wire
+   t13         t10, trunk and taps balanced to their        284.9 / 179.6    55.8 / 36.2      +19.6 / +14.4     --          --
+               earliest arrival, not the 80th percentile
+   t14         t10 with a repeater beside the clk pin       284.6 / 185.2    58.1 / 38.4      +23.2 / +16.9     --          --
+               (kept)
    ==========  ===========================================  ===============  ===============  ================  ==========  ========
 
 The builder's tree with gate copies (a1, a2) is 86 ps shallower than
@@ -394,6 +414,22 @@ in ``flow/backend.tcl``), which the platform's ``*xp*`` pattern bars
 everywhere else: 1,455 hold buffers (1,138 at port inputs), with the same
 setup (+18.7 ps at SS) and hold (+5.1 ps at FF, against +2.3 ps in t10f)
 after the stage, and 160 um2 less cell area.
+
+Rebuild 13 (``runs/route-16.rst``) routed the tree of t10 with the hold
+buffers of t11 at 303.9 ps mean at SS, 22.7 ps over its tree stage. On
+its extraction nearly all of the difference lay ahead of the level-1
+nodes: the port's wire to the root took 12.9 ps more than on the
+estimate and the root 5.7 ps more, from the 114 ps slew at its input.
+Three changes ahead of the root were tried at the tree stage. A repeater
+at the midpoint of the port's wire (t12) added 7.0 ps to the estimated
+mean. Balancing the trunk and taps to their earliest arrival (t13)
+showed that the balancing costs the mean nothing: it added 2.0 ps,
+since some weaker sizes are faster at the taps' loads. A repeater beside
+the pin (t14) added 1.7 ps on the estimate, and on rebuild 13's
+extraction a BUFx16f as the port's driving cell put the root's output
+28 ps earlier, so it was kept; built, in rebuild 14, it gained 2.9 ps at
+the root's output and 4.6 ps on the routed mean, since the driving-cell
+model had left out the buffer's own 23.8 ps.
 
 5. Tree stage of release 1.1
 ============================

@@ -40,12 +40,15 @@ set block [ord::get_db_block]
 
 # Hold: the margin of the repair rounds (flow/eco.tcl), which covers the 4
 # to 6 ps by which hold inside a block reads worse in a top's flat timing.
-# Setup: paths within 5 ps of a miss at SS get SLVT cells (pass 5 ended
-# with 1.5 ps to spare); a hold swap keeps every setup path through its
-# cell at least 20 ps (2% of the period) from a miss, so that it cannot
-# make a path the worst one at SS.
+# Setup: paths within 20 ps of a miss at SS get SLVT cells, the margin
+# that release 1.2 asks of the sign-off run (signoff/sharda_rhe.toml). The
+# second ECO round repairs slew alone when setup meets its margin, and its
+# own route can take the margin back: on rebuild 14 setup went from +31.6
+# to +9.0 ps there. A hold swap keeps every setup path through its cell
+# at least 20 ps (2% of the period) from a miss, so that it cannot make a
+# path the worst one at SS.
 set hold_margin  6.0
-set setup_target 5.0
+set setup_target 20.0
 set setup_floor  20.0
 
 report_figures $from

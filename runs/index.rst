@@ -104,6 +104,10 @@ this file.
    cts-t11     clock tree    +18.7      0         +5.1 FF   not run    --      60,512      doc/clock.rst
    cts-12      clock tree    +17.7      0         +4.0 FF   not run    --      63,395      route-16.rst
    groute-12   global route  +22.4      0         +6.0 FF   0          --      63,618      route-16.rst
+   cts-13      clock tree    +17.7      0         +4.2 FF   not run    --      60,551      route-16.rst
+   groute-13   global route  +27.9      0         +6.0 FF   0          --      60,694      route-16.rst
+   route-13    detail route  -38.1      -59.3     -4.1 FF   --         0       60,694      route-16.rst
+   eco-13      ECO round 1   stopped    --        --        --         --      --          route-16.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
 
 Runs cts-9f to vt-9f are rebuild 6 and runs place-9h to vt-9h rebuild 8,
