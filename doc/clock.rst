@@ -431,6 +431,15 @@ extraction a BUFx16f as the port's driving cell put the root's output
 the root's output and 4.6 ps on the routed mean, since the driving-cell
 model had left out the buffer's own 23.8 ps.
 
+Rebuild 14 (``runs/route-16.rst`` section 4), with the pin repeater, routed
+the tree at 299.3 ps mean at SS and 194.7 ps at FF, spread 54.0 and
+35.9 ps, and its sign-off runs 14 and 15 read 299.0 ps, a spread of
+54.2 ps at SS, 5.93 mW of clock power, 50.4 ps of clock-pin slew at TT and
+the farthest port-path register 20.9 ps from the mean at SS, with 1,789
+hold buffers in all. The same flow on release 1.1's placement (probe
+t14r, section 6 of that record) routed the tree at 289.1 ps, against
+331.1 ps for probe t9r with the arms unbuffered.
+
 5. Tree stage of release 1.1
 ============================
 

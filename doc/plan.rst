@@ -385,4 +385,10 @@ Release 1.2 changes the clock tree of ``clk`` (``doc/clock.rst`` section 1)
 and sizes the grid from the corrected peak (``doc/power.rst`` section 6).
 It is built by the flow on ``main``; until one clean rebuild of it reads
 ``SIGNOFF PASS`` with its targets met, release 1.1 stays the current
-release, and its layout is built from commit ``a886d53``.
+release, and its layout is built from commit ``a886d53``. The first
+build of it to reach sign-off, rebuild 14 (commit ``4059075``), missed
+the setup goal alone (+9.0 ps at SS against 20 ps, sign-off run 14,
+``runs/route-16.rst``). The same clone, moved to commit ``7e72a48``,
+whose swap stage aims at 20 ps, built that stage and those after it again,
+and sign-off run 15 reads ``SIGNOFF PASS`` with every goal met (setup
++31.0 ps); a layout from two commits does not declare the release.

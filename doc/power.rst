@@ -433,6 +433,15 @@ whether the new grid routes; the release rebuild shows that. The feed
 points of ``signoff/power_sources.toml`` are unchanged, since the upper
 mesh is.
 
+Rebuild 14 (``runs/route-16.rst``) routed this grid with no router
+violation, and sign-off runs 14 and 15 read 1.355% (9.49 mV, at
+``hold14732``, 78.9, 14.3 um) on VDD and 1.197% (8.38 mV, at
+``place13306``, 185.2, 11.9 um) on VSS, at 56.1 mW of peak power, of which
+36.1 mW is the macros'. The logic drew less than in release 1.1 (the
+clock tree 5.93 mW against 7.96 mW, and 1,789 hold buffers against
+7,601), and the highest drop moved from the clock feed buffer between the
+halves to the south band.
+
 6.4 Track shares
 ----------------
 

@@ -68,8 +68,8 @@ puts "clock H-tree: [llength $arm_repeaters] arm repeaters: [lmap r $arm_repeate
 # The port's 82 um to the root, driven by the SDC's BUFx4, took 48.5 ps
 # and reached the root with 114 ps of slew on rebuild 13's extraction
 # (22.9 fF, 1.44 kohm on M7), against 35.6 ps and 72 ps on the tree
-# stage's estimate. With a BUFx16f driving that net, the same extraction
-# put the root's output 28 ps earlier. The buffer stands beside the pin.
+# stage's estimate. With this buffer beside the pin, rebuild 14's root
+# input saw 72 ps of slew and the routed mean fell by 4.6 ps.
 set port_repeater [pin_repeater [port clk] BUFx16f_ASAP7_75t_L clkport_0]
 puts "clock H-tree: [$port_repeater getName] beside the clk pin"
 

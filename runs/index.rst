@@ -108,6 +108,14 @@ this file.
    groute-13   global route  +27.9      0         +6.0 FF   0          --      60,694      route-16.rst
    route-13    detail route  -38.1      -59.3     -4.1 FF   --         0       60,694      route-16.rst
    eco-13      ECO round 1   stopped    --        --        --         --      --          route-16.rst
+   cts-14      clock tree    +17.7      0         +4.2 FF   not run    --      60,589      route-16.rst
+   groute-14   global route  +22.7      0         +6.0 FF   0          --      60,694      route-16.rst
+   route-14    detail route  -63.4      -63.4     -1.8 FF   --         0       60,694      route-16.rst
+   eco-14      ECO round 1   +31.6      0         +8.5 FF   --         0       61,199      route-16.rst
+   eco2-14     ECO round 2   +9.0       0         +10.0 FF  --         0       61,221      route-16.rst
+   vt-14       Vt swaps      +9.0       0         +10.0 FF  --         0       61,221      route-16.rst
+   vt-14b      Vt swaps      +31.0      0         +10.0 FF  --         0       61,221      route-16.rst
+   route-t14r  detail route  -64.8      -112.6    -9.2 FF   --         --      60,650      route-16.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
 
 Runs cts-9f to vt-9f are rebuild 6 and runs place-9h to vt-9h rebuild 8,

@@ -157,3 +157,86 @@ was the CAM compare again, ``alloc_old[5]`` to ``cam_search_hit``
 50.5 fF, wire that global route's estimate had read lighter (+22.7 ps
 there). The first ECO round's setup repair, to its 20 ps margin, took the
 17 endpoints under the margin to +31.6 ps on the round's own extraction.
+The second round read +31.6 ps, so it repaired only the 15 pins over
+the slew target (and added 12 hold buffers); its own route then took
+setup to +9.0 ps at SS, on the same CAM compare. The swap stage, whose
+setup target was still release 1.1's 5 ps, made no setup swap.
+
+The build ended with sign-off run 14 (``make signoff``'s own run, with
+``--record``), at 05:32 UTC. It reads ``SIGNOFF FAIL`` on one item: the
+goal ``setup_slack_ns``, 0.009044 ns against at least 0.020. The other
+27 checks passed, and every other goal of release 1.2 was met, as the
+following table gives.
+
+.. table:: Release-1.2 targets in sign-off run 14
+
+   ==========================================  ===========  ===============================
+   Figure                                      Target       Run 14
+   ==========================================  ===========  ===============================
+   ``clk`` mean insertion at SS                300 ps       299.0 ps
+   ``clk`` register spread, SS / FF            90 / 50 ps   54.2 ps (goal) / 36.0 ps
+                                                            (second ECO round's report)
+   clock network power                         6.4 mW       5.93 mW
+   setup at SS                                 +20 ps       +9.0 ps (``alloc_old[3]`` to
+                                                            ``cam_search_hit``), missed
+   hold at FF, both modes                      +6 ps        +10.0 ps
+   hold buffers                                5,000        1,789 (1,531 tree, 77 global
+                                                            route, 169 and 12 ECO rounds)
+   worst data slew, any corner                 240 ps       224.2 ps at SS (``place8649/A``)
+   clock-pin slew at TT                        54 ps        50.4 ps
+   port-path registers from the mean           30 ps        20.9 ps at SS, 14.7 ps at FF
+   static IR drop at peak, per rail            1.8%         VDD 1.355%, VSS 1.197%
+   ==========================================  ===========  ===============================
+
+Power in the throughput run was 56.1 mW (36.1 mW of macros), and the
+layout has 61,221 instances. The worst path of each mode, corner and
+check in run 14 (``scripts/worst_paths.py`` on the run's timing folder)::
+
+   mode   corner check  slack ns  startpoint -> endpoint
+   func   FF     setup    0.2520  cmd_valid -> u_cmd.capture_select[0]$_SDFF_PP1_
+   func   FF     hold     0.0100  inval_index[4]$_DFF_P_ -> u_lock.entry_bucket[188]$_DFF_P_
+   func   SS     setup    0.0090  alloc_old[3]$_DFF_P_ -> cam_search_hit$_SDFF_PP0_
+   func   SS     hold     0.0293  scan_in[4] -> u_trk.g_slot[37].frame[9]$_DFF_P_
+   func   TT     setup    0.1759  dram_wr_ready -> dram_wr_data[407]$_DFFE_PP_
+   func   TT     hold     0.0176  u_trk.u_redir.r2_addr[33]$_DFF_P_ -> u_trk.u_redir.r1_addr[11]$_DFF_P_
+   shift  FF     hold     0.0100  inval_index[4]$_DFF_P_ -> u_lock.entry_bucket[188]$_DFF_P_
+   shift  SS     setup    6.8904  rst_n -> u_mbist.u_run_icg.u_cell_leaf2
+
+The goal missed is the one that the swap stage did not aim at. Its setup
+target is now 20 ps (``flow/vt.tcl``, commit ``7e72a48``); see section 5.
+
+5. Swap stage to the 20 ps margin
+=================================
+
+Commit ``7e72a48`` sets the swap stage's setup target to 20 ps. The
+clone of rebuild 14 was moved to that commit and ``make signoff
+THREADS=12`` run again in it from 05:33 UTC; make built the swap stage
+and every stage after it (final database, GDS, views), since
+``flow/vt.tcl`` had changed, and no stage before it. The swap stage
+read::
+
+   vt: setup cam_search_hit$_SDFF_PP0_/D                          +9.0 ->  +31.0 ps
+   vt: setup: 4 cells to SLVT, 0 endpoints still below 20.0 ps
+   vt: hold: 0 endpoints below 6.0 ps at FF
+
+Sign-off run 15, the command's own run with ``--record``, reads
+``SIGNOFF PASS sharda_rhe: 28 passed``, with all 17 goals met: setup
++31.0 ps at SS, hold +10.0 ps at FF, and every other figure of section 4
+unchanged (the swaps change no wire). This layout is therefore built
+from two commits, ``4059075`` up to the last ECO round's reroute stage
+and ``7e72a48`` from the swap stage on, and is not the clean rebuild that
+release 1.2 asks for; a fresh clone of one commit must repeat it.
+
+6. Routed probe on release 1.1's placement
+==========================================
+
+The flow of ``4059075`` was also run at 3 threads from the stitched
+database of rebuild 10 (release 1.1's placement) through the route stage
+(probe t14r, ``make build/flow/route.odb``, 03:09 to about 06:00 UTC).
+Its tree stage added 1,485 hold buffers, global route read +33.4 ps of
+setup at SS after repair and hold +6.1 ps at FF, and the route read the
+tree at 289.1 ps mean at SS and 187.3 ps at FF, spread 57.7 and 41.7 ps,
+against 331.1 ps in probe t9r, the same placement with the root's arms
+unbuffered. Setup after that route read -64.8 ps, again on the CAM
+compare (``alloc_old[27]`` to ``cam_search_hit``), and -15.9 ps on
+``cpl_trk_data[51]``; the probe stopped there, before the ECO rounds.
