@@ -39,7 +39,7 @@ The first round's findings and their fixes are in the following table.
                                                                 quarantine after freeing
    DR-4   high      out-of-order data overwrites a line still   the read tag names the landing slot;        run test=random
                     in use                                      requests only into free slots               (out-of-order seed)
-   DR-5   medium    invalidation behind a fill lands late       valid bits in flip-flops, cleared in the    run test=bucket
+   DR-5   medium    invalidation behind a fill lands late       valid bits in flip-flops, cleared in the    run test=cache
                                                                 release cycle
    DR-6   high      gated banks keep scan or power-up state     reset ORed into the gate enable of every    run test=reset;
                     through reset                               bank with a reset value                     gate-level runs

@@ -137,12 +137,12 @@ A MOVE names a bucket, a tag and a new frame ``N``. It runs in five steps.
    ``A``. The MOVE is refused, with no copy and the bucket unchanged, when:
    the tag is absent (status 1); ``A`` or ``N`` is the old frame of a live
    tracker slot, or ``A`` equals ``N`` (status 2); the entry's count is 255
-   (status 3). Otherwise the count is raised by one, a tracker slot is
-   allocated, and the bucket is written through to DRAM. The lock is
-   released once that write has been accepted at the DRAM write port. The
-   engine's extra reference keeps the front end from freeing ``A`` while it
-   moves. Software names only a free frame as ``N``; the engine does not check
-   it beyond the CAM.
+   (status 3). Where both apply, the status is 2. Otherwise the count is
+   raised by one, a tracker slot is allocated, and the bucket is written
+   through to DRAM. The lock is released once that write has been accepted
+   at the DRAM write port. The engine's extra reference keeps the front end
+   from freeing ``A`` while it moves. Software names only a free frame as
+   ``N``; the engine does not check it beyond the CAM.
 2. Allocate. The slot records ``A`` and ``N`` and is fresh: every lookup of
    ``A`` answers the old address until the slot's first line is written.
 3. Copy. The 64 lines of ``A`` are read and written to ``N``, one line per
@@ -212,6 +212,9 @@ redirects lookups of ``A`` to ``N1``.
    6       BAD_OP           unknown op code
    ======  ===============  ====================================================
 
+For status 1, CPL_OLD reads 0 and CPL_NEW the command's frame. FLUSH,
+INVALIDATE and status 6 read 0 in both.
+
 The front end must not share a frame beyond a count of 254, so that the
 engine's reference fits. A MOVE that finds 255 is refused (status 3).
 
@@ -224,8 +227,9 @@ At most one entry names a given bucket.
 
 A front-end claim is accepted on ``lock_claim_valid & lock_claim_ready``.
 ``lock_claim_ready`` is 1 whenever the core is out of reset. It falls at the
-fourth rising edge of ``clk`` after ``rst_n`` is asserted, as the internal reset
-begins, and rises in the first cycle after the internal reset ends. Each
+third rising edge of ``clk`` after ``rst_n`` is asserted, one edge before the
+internal reset begins, and rises at the third rising edge after ``rst_n`` is
+released, in the first cycle after the internal reset ends. Each
 accepted claim gets exactly one answer, ``lock_grant_valid`` with
 ``lock_grant_ok``, three cycles after it is accepted, and answers come in
 claim order. A claim is granted when no entry names the bucket, no claim
@@ -241,9 +245,11 @@ cycle apart never take the same free entry.
 When an engine claim of bucket ``B`` is refused, ``B`` is reserved for the
 engine: front-end claims of ``B`` are refused, and the engine wins a tie on
 ``B``, until the engine's claim of ``B`` is granted. The engine is then granted
-within two claims of the front end's release of ``B``, so the front end cannot
-hold off a commit for longer than it holds the lock. The front end must hold
-a lock for a bounded time.
+within two claims of the front end's release of ``B``; before it claims ``B``
+again the engine runs any commit step that is ready, so the wait also depends
+on those steps' fills and bucket writes. The front end cannot hold off a
+commit for longer than it holds the lock. The front end must hold a lock for
+a bounded time.
 
 ``lock_release_valid`` releases the front end's lock on
 ``lock_release_bucket``. There is no ready: a release is taken in every cycle
@@ -254,7 +260,12 @@ end's own write of the bucket must have been accepted by the DRAM controller
 before it releases the lock.
 
 The engine's claims do not use the ports. An engine claim is resolved by the
-same rules and its answer is not visible outside.
+same rules and its answer is not visible outside. The engine holds a bucket's
+lock from the grant of its claim until the step's bucket write is accepted at
+the DRAM write port, or until the step ends with no write. A prepare step also
+holds it while a member waits for a free slot and while a refused member waits
+for room in the completion queue, so that hold ends only as earlier slots
+drain and software pops completions.
 
 5. Redirect lookups
 ===================
@@ -330,8 +341,10 @@ The registers live in the ``clk`` domain and are reached through a handshake
 across the clock domains. Every access takes a few ``pclk`` cycles with
 ``apb_pready`` low. Accesses to an unmapped address, writes to a read-only
 register, and every access made while the core is in reset complete with
-``apb_pslverr`` 1 and no effect. The registers are listed in the following
-table. Offsets are byte addresses; bits not listed read 0.
+``apb_pslverr`` 1 and no effect. An address that is not a multiple of 4 is
+unmapped. A read of CPL_POP or MBIST_CTRL returns 0, without ``apb_pslverr``,
+and has no effect. The registers are listed in the following table. Offsets
+are byte addresses; bits not listed read 0.
 
 .. table:: Register map
 
@@ -412,15 +425,20 @@ The internal reset of the core begins at the fourth rising edge of ``clk``
 after ``rst_n`` is asserted and ends three edges after ``rst_n`` is released.
 The APB side's reset likewise begins at the fourth rising edge of ``pclk``
 after ``presetn`` is asserted.
-While the core is in reset, ``cmd_ready``, ``lock_claim_ready`` and
-``redir_req_ready`` are 0, ``lock_grant_valid``, ``redir_rsp_valid``,
+``cmd_ready``, ``lock_claim_ready`` and ``redir_req_ready`` fall at the third
+rising edge of ``clk`` after ``rst_n`` is asserted, one edge before the
+internal reset begins, and rise at the third rising edge after ``rst_n`` is
+released, in the first cycle after the internal reset ends.
+While the core is in reset, ``lock_grant_valid``, ``redir_rsp_valid``,
 ``dram_rd_req_valid``, ``dram_wr_valid`` and ``dram_rd_credit`` are 0, releases
 are ignored, and APB accesses end with ``apb_pslverr``. An APB access whose
-``apb_pready`` would rise three or more ``pclk`` cycles after ``rst_n`` is
-asserted ends with ``apb_pslverr`` and has no effect. One that completes
-sooner may end normally, and its register access then took place before the
-reset. An APB access takes five ``pclk`` cycles (``apb_pready`` low for three),
-or six when it follows another with no idle cycle. An access interrupted by
+``apb_pready`` rises at the fourth or a later rising edge of ``pclk`` after
+``rst_n`` is asserted ends with ``apb_pslverr`` and has no effect. One that
+ends at an earlier edge may end normally, and its register access then took
+place before the reset. An APB access takes five ``pclk`` cycles
+(``apb_pready`` low for three), or six when it follows another with no idle
+cycle; one set up in the first two ``pclk`` cycles after the internal reset
+of the core ends can take up to two cycles more. An access interrupted by
 ``presetn`` may or may not take effect. The first cycle after the internal
 reset ends accepts transfers on every port.
 
@@ -429,4 +447,12 @@ resets follow ``rst_n`` and ``presetn`` directly, so the tester controls them
 from the scan ports' clock.
 
 The DRAM controller and the front end must be reset together with the engine
-(``rst_n``): the engine forgets held locks, credits and reads in flight.
+(``rst_n``): the engine forgets held locks, credits and reads in flight. A
+transfer accepted after ``rst_n`` is asserted and before the internal reset
+begins may be lost: a claim or a lookup may get no answer, and a command no
+completion. The neighbours, reset with the engine, drop it as well.
+
+A core reset does not restore the bucket table. A MOVE cut between its
+prepare write and its commit write leaves its entry's count one higher. Its
+completion is lost, as is that of a MOVE cut after its commit write, so
+software checks the entries of the MOVEs whose completions it has not read.

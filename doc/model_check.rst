@@ -194,9 +194,11 @@ that the RTL and testbench must share.
 * A release is registered and applied in the next cycle. A claim compared in
   the cycle of its release sees the bucket held and is refused.
 * The engine holds at most two locks and has one claim in flight.
-* A group is formed when its prepare starts, from MOVEs already queued, and
-  takes only as many members as there are free slots. The group's first
-  allocated member leads it; refused members drop out of the commit.
+* A group takes consecutive MOVEs of its bucket from the queue head while
+  its prepare step runs, up to four. A member that passes the checks of
+  step 1 waits for a free slot, and the engine holds the bucket's lock while
+  it waits. The group's first allocated member leads it; refused members drop
+  out of the commit.
 * The front end raises a count only while it is below 254, so a count of 255
   is seen only when the DRAM image already holds it (status 3).
 * Software names only a free frame as the new frame. The engine does not
@@ -218,6 +220,11 @@ APB, read credits, the completion queue's size and the DRAM port arbitration
 are left out. The protocol model takes the lock table as atomic, and the cycle
 model does not hold the cache valid bits. Groups of three and four MOVEs, more
 than two slots, and more than one front-end operation in flight are not
+checked. The protocol model forms a group differently from the RTL: it
+starts a prepare only when a slot is free, and forms the group when the
+prepare starts, from the MOVEs already queued, with a second member only
+when a second slot is free. No member of the model waits for a slot while
+the engine holds the lock, so that wait, and the lock hold it adds, are not
 checked. The first protocol model had four frames and ran past the time
 limit (over 36 million states in 300 s), so it was cut to three frames, which
 still hold a frame moved twice. Liveness is checked only as the absence of
