@@ -127,7 +127,12 @@ set_false_path -hold -from [get_ports presetn]
 
 # The APB handshake holds request and answer stable until the other side's
 # synchronised strobe has been seen, at least two core cycles, so each
-# crossing is bounded by one core period and has no hold check.
+# crossing is bounded by one core period and has no hold check. The
+# completion queue's pointers cross in Gray code, one bit changing per step,
+# and its clear request and acknowledge are levels held until seen; the
+# bound keeps the bits of a pointer within one core period of each other.
+# Its entries are written at least one pclk cycle before the APB side sees
+# the pointer that names them.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 

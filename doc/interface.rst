@@ -120,8 +120,10 @@ It holds eight 64-bit entries, entry ``i`` in line bits ``64*i+63 : 64*i``.
    7:0    count      reference count; an entry with count 0 is empty
    =====  =========  ====================================================
 
-The bucket cache holds 256 buckets, direct mapped by ``b[7:0]``. A line is
-filled from DRAM on a miss and every change the engine makes is written
+The bucket cache holds 256 buckets, direct mapped by ``b[7:0]``. Its tag is
+the whole line address, ``BKT_BASE`` included, so a line read under one
+``BKT_BASE`` is a miss under another and a change of ``BKT_BASE`` needs no
+FLUSH. A line is filled from DRAM on a miss and every change the engine makes is written
 through to DRAM in the same bucket step, so DRAM always holds the engine's
 latest copy. A line is never written back later. The engine reads and
 changes bucket ``b`` only while it holds ``b``'s lock.
@@ -187,7 +189,7 @@ op code posts a completion with status 6 and does nothing else.
 ---------------
 
 Each command posts exactly one completion to the eight-entry completion
-queue, which is read through APB (section 7). A MOVE refused at step 1 posts
+queue, which is read through APB (section 7) on the ``pclk`` side. A MOVE refused at step 1 posts
 at once. A MOVE that reaches step 2 posts when its slot is freed after the
 drain, and those completions post in allocation order. When the queue is full,
 posting waits, and a slot waiting to post stays live.
@@ -337,9 +339,13 @@ over copy reads and bucket writes win over copy writes.
 7. APB registers
 ================
 
-The registers live in the ``clk`` domain and are reached through a handshake
-across the clock domains. Every access takes a few ``pclk`` cycles with
-``apb_pready`` low. Accesses to an unmapped address, writes to a read-only
+The completion registers (CPL_COUNT, CPL_ID, CPL_OLD, CPL_NEW, CPL_POP and
+CPL_TAKE) are read on the ``pclk`` side from the completion queue, which the
+core writes across the clock domains: an access to one of them takes two
+``pclk`` cycles, with ``apb_pready`` 1 in its first access cycle, also back to
+back. The other registers live in the ``clk`` domain and are reached through a
+handshake across the clock domains: an access takes five ``pclk`` cycles, six
+back to back (section 8). Accesses to an unmapped address, writes to a read-only
 register, and every access made while the core is in reset complete with
 ``apb_pslverr`` 1 and no effect. An address that is not a multiple of 4 is
 unmapped. A read of CPL_POP or MBIST_CTRL returns 0, without ``apb_pslverr``,
@@ -367,13 +373,20 @@ are byte addresses; bits not listed read 0.
                                               [26:16] fail flag of macros 10 to 0
    0x030   MBIST_SEL       RW    0            [3:0] macro index for MBIST_FAIL
    0x034   MBIST_FAIL      RO    0            [31] failed, [7:0] first failing address
+   0x040   CPL_TAKE        RO    0            [27:0] old frame of the head; the read
+                                              removes the head
    ======  ==============  ====  ===========  ===========================================
 
 ``idle`` in STATUS is 1 when no tracker slot is live, ``RD_CREDITS`` is 129,
 no lock is held by the engine, the command queue is empty, no bucket step is
 in progress or waiting, and the copy engine has nothing queued or in flight. Reading the
 completion fields with the queue empty returns 0. A pop of an empty queue has
-no effect.
+no effect. A completion is counted in CPL_COUNT at most three ``pclk`` cycles
+after the core posts it, and a popped entry takes a new completion a few
+``clk`` cycles after the pop. Software that reads CPL_ID and CPL_TAKE for each
+completion, back to back, takes a completion in 40 ns, within the 64.5 ns of
+a MOVE at the full line rate (``doc/plan.rst`` section 3.3), so completions
+do not hold back a sustained copy.
 
 A write to BKT_BASE or DRAIN_TIME while a command runs takes effect at a point
 of the software's choosing only if it waits for ``idle``: a bucket step or a
@@ -435,10 +448,16 @@ are ignored, and APB accesses end with ``apb_pslverr``. An APB access whose
 ``apb_pready`` rises at the fourth or a later rising edge of ``pclk`` after
 ``rst_n`` is asserted ends with ``apb_pslverr`` and has no effect. One that
 ends at an earlier edge may end normally, and its register access then took
-place before the reset. An APB access takes five ``pclk`` cycles
-(``apb_pready`` low for three), or six when it follows another with no idle
-cycle; one set up in the first two ``pclk`` cycles after the internal reset
-of the core ends can take up to two cycles more. An access interrupted by
+place before the reset. An APB access through the handshake takes five
+``pclk`` cycles (``apb_pready`` low for three), or six when it follows another
+with no idle cycle; one set up in the first two ``pclk`` cycles after the internal reset
+of the core ends can take up to two cycles more. An access to a completion
+register takes two ``pclk`` cycles; it ends with ``apb_pslverr`` while the APB
+side sees the core in reset through its synchroniser. A core reset clears the
+completion queue on both sides: the core raises a request to the APB side,
+which clears its read pointer and answers, and the queue takes no completion
+until that exchange has ended, a few ``pclk`` cycles after the internal reset
+ends; the completion registers read 0 meanwhile. An access interrupted by
 ``presetn`` may or may not take effect. The first cycle after the internal
 reset ends accepts transfers on every port.
 

@@ -119,7 +119,7 @@ The macros are listed in the following table.
    Index  Master              Count  Size (um)         Use
    =====  ==================  =====  ================  ===================================
    0-3    fakeram_256x128     4      16.72 x 84.00     bucket entries 2k, 2k+1 in macro k
-   4      fakeram7_256x32     1      8.36 x 42.00      bucket tag (bucket bits 23:8), parity
+   4      fakeram7_256x32     1      8.36 x 42.00      bucket tag (base, bits 23:8), parity
    5      fakeram7_64x28      1      14.63 x 6.00      new frame of each slot
    6      fakeregfile_64x64   1      8.36 x 28.00      line bitmaps, 1R1W, bit mask
    7-10   fakeram7_64x256     4      33.25 x 46.80     copy buffer, two banks of two

@@ -23,13 +23,15 @@ has ``rst`` ORed into its gate enable.
    Module      Function                                                    Macros
    ==========  ==========================================================  ===========
    rhe_cmd     four-entry command queue, eight-entry completion queue      none
+               (written on ``clk``; read by rhe_apb on ``pclk``)
    rhe_lock    32-entry lock table, front-end and engine claim ports       none
    rhe_bkt     bucket cache, MOVE prepare and commit, FLUSH, INVALIDATE    0 to 4
    rhe_trk     slots, CAM, staging, drain, completions; holds rhe_redir    5, 6
    rhe_redir   redirect pipeline R0 to R4                                  reads 5, 6
    rhe_copy    copy engine and 128-line buffer                             7 to 10
    rhe_dram    DRAM port registers, arbitration, credits, tag routing      none
-   rhe_apb     APB3 slave, clock-domain handshake, registers               none
+   rhe_apb     APB3 slave, clock-domain handshake, registers; completion   none
+               registers and the queue's read pointer on ``pclk``
    rhe_mbist   March C- controller over the 11 macros                      all, by mux
    ==========  ==========================================================  ===========
 
@@ -59,9 +61,19 @@ is one cycle long. Widths are those of ``rtl/sharda_rhe.sv``.
    =================  ==========================================================
    cpl_*_valid/ready  one completion, ``{id[7:0], status[3:0], old[27:0],
                       new[27:0]}`` in ``cpl_*_data[67:0]``, most significant first
-   cpl_count          entries waiting in the eight-entry queue
-   cpl_head           the oldest entry, 0 when the queue is empty
-   cpl_pop            pulse: remove the oldest entry; no effect when empty
+   cpl_entries        the eight queue entries (``clk`` registers), entry ``i`` in
+                      bits ``68*i+67 : 68*i``; rhe_apb reads the entry that its
+                      read pointer names once the write pointer has passed it
+   cpl_write_gray     write pointer (four bits, Gray code, ``clk`` register),
+                      synchronised into ``pclk`` by rhe_apb
+   cpl_read_gray      read pointer (four bits, Gray code, ``pclk`` register),
+                      synchronised into ``clk`` by rhe_cmd; an entry is written
+                      again only after the read pointer has passed it
+   cpl_clear_req      level from rhe_cmd, raised by the core reset: clear the
+                      read pointer; falls once acknowledged
+   cpl_clear_ack      level from rhe_apb: the read pointer is 0 and the request
+                      is seen; the queue takes completions only once the
+                      request and the acknowledge have both fallen
    =================  ==========================================================
 
 .. table:: Engine lock port (rhe_bkt and rhe_lock)

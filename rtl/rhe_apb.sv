@@ -27,9 +27,11 @@ module rhe_apb (
   input  logic         queue_empty,
   input  logic         bkt_idle,
   input  logic         copy_idle,
-  input  logic [3:0]   cpl_count,
-  input  logic [67:0]  cpl_head,
-  output logic         cpl_pop,
+  input  logic [543:0] cpl_entries,
+  input  logic [3:0]   cpl_write_gray,
+  output logic [3:0]   cpl_read_gray,
+  input  logic         cpl_clear_req,
+  output logic         cpl_clear_ack,
 
   output logic         mbist_start,
   input  logic         mbist_active,
@@ -56,6 +58,10 @@ module rhe_apb (
   localparam logic [3:0] REG_MBIST_SEL    = 4'd12;
   localparam logic [3:0] REG_MBIST_FAIL   = 4'd13;
 
+  // CPL_TAKE lies outside the first sixteen words
+  localparam logic [11:0] ADDR_CPL_TAKE   = 12'h040;
+  localparam int          COMPLETIONS     = 8;
+
   localparam logic [31:0] BLOCK_ID        = 32'h5248_4501;
   localparam logic [7:0]  DRAIN_RESET     = 8'd4;
   localparam logic [7:0]  CREDITS_HOME    = 8'd129;
@@ -77,10 +83,27 @@ module rhe_apb (
 
   logic        address_mapped;
   logic        register_read_only;
+  logic        address_take;
+  logic        address_completion;
+  logic        select;
   logic        capture;
+  logic        local_access;
   logic        answered;
   logic        finish;
   logic        raise;
+
+  // completion registers
+  logic [3:0]  write_gray_sync;
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [3:0]  completion_count;
+  logic        completion_any;
+  logic [67:0] completion_head;
+  logic [31:0] completion_value;
+  logic        local_error;
+  logic        take;
+  logic        clear_req_sync;
+  logic        completion_open;
 
   // clk-domain answer, read by pclk only while answered
   logic        ack;
@@ -113,7 +136,12 @@ module rhe_apb (
 
   // address decode
   always_comb begin
-    address_mapped     = apb_paddr[11:6] == 6'd0 && apb_paddr[1:0] == 2'd0 && apb_paddr[5:2] <= REG_MBIST_FAIL;
+    address_take       = apb_paddr == ADDR_CPL_TAKE;
+    address_mapped     = (apb_paddr[11:6] == 6'd0 && apb_paddr[1:0] == 2'd0 && apb_paddr[5:2] <= REG_MBIST_FAIL)
+                         || address_take;
+    address_completion = address_take
+                         || (apb_paddr[11:6] == 6'd0 && apb_paddr[1:0] == 2'd0
+                             && apb_paddr[5:2] >= REG_CPL_COUNT && apb_paddr[5:2] <= REG_CPL_POP);
     register_read_only = 1'b1;
     case (apb_paddr[5:2])
       REG_BKT_BASE:   register_read_only = 1'b0;
@@ -123,6 +151,9 @@ module rhe_apb (
       REG_MBIST_SEL:  register_read_only = 1'b0;
       default:        register_read_only = 1'b1;
     endcase
+    if (address_take) begin
+      register_read_only = 1'b1;
+    end
   end
 
   // handshake control
@@ -130,7 +161,9 @@ module rhe_apb (
   // phase by presetn is taken up again. A new request waits until the
   // acknowledge of the previous one has returned to 0.
   always_comb begin
-    capture  = apb_psel && !pending && !(apb_penable && apb_pready);
+    select   = apb_psel && !pending && !(apb_penable && apb_pready);
+    capture  = select && !address_completion;
+    local_access = select && address_completion;
     answered = request && ack_sync;
     finish   = pending && (answered || core_reset);
     raise    = (capture || pending) && !request && !ack_sync && !core_reset;
@@ -162,14 +195,95 @@ module rhe_apb (
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
-      apb_pready  <= finish;
-      apb_pslverr <= (pending && core_reset) || (answered && error_hold);
+      apb_pready  <= finish || local_access;
+      apb_pslverr <= (pending && core_reset) || (answered && error_hold) || (local_access && local_error);
     end
   end
 
   // clk-domain answer sampled only under the synchronised acknowledge
   always_ff @(posedge pclk) begin
-    apb_prdata <= (answered && !core_reset && !error_hold && !hold_write) ? read_hold : '0;
+    if (local_access) begin
+      apb_prdata <= (!local_error && !apb_pwrite) ? completion_value : '0;
+    end else begin
+      apb_prdata <= (answered && !core_reset && !error_hold && !hold_write) ? read_hold : '0;
+    end
+  end
+
+  // ==========================================================================
+  // Completion registers, on pclk
+  // ==========================================================================
+
+  // The completion registers are read here, with no wait state, from the
+  // completion queue that the command unit writes on clk. This side holds
+  // the read pointer and sees the write pointer through a synchroniser, in
+  // Gray code. An entry is stable once the pointer that names it has
+  // arrived, so it is read here directly. The pointer belongs to the core:
+  // the core reset clears it, the APB reset does not.
+  rhe_sync #(
+    .WIDTH (4)
+  ) u_write_gray_sync (
+    .clk      (pclk),
+    .async_in (cpl_write_gray),
+    .sync_out (write_gray_sync)
+  );
+
+  // Gray to binary
+  assign write_pointer[3] = write_gray_sync[3];
+  assign write_pointer[2] = ^write_gray_sync[3:2];
+  assign write_pointer[1] = ^write_gray_sync[3:1];
+  assign write_pointer[0] = ^write_gray_sync[3:0];
+
+  // the core's request to clear the read pointer, acknowledged once it is 0
+  rhe_sync #(
+    .WIDTH (1)
+  ) u_clear_req_sync (
+    .clk      (pclk),
+    .async_in (cpl_clear_req),
+    .sync_out (clear_req_sync)
+  );
+
+  assign completion_open  = !clear_req_sync && !cpl_clear_ack;
+  assign completion_count = write_pointer - read_pointer;
+  assign completion_any   = completion_open && completion_count != '0;
+  assign completion_head  = cpl_entries[68*read_pointer[2:0] +: 68];
+
+  // a write to a read-only completion register, or any access in reset
+  assign local_error = core_reset || (apb_pwrite && register_read_only);
+
+  // a write of CPL_POP or a read of CPL_TAKE removes the head
+  assign take = local_access && !local_error && completion_any
+                && (apb_pwrite ? apb_paddr[5:2] == REG_CPL_POP : address_take);
+
+  always_comb begin
+    completion_value = '0;
+    if (address_take) begin
+      completion_value[27:0] = completion_head[55:28];
+    end else begin
+      case (apb_paddr[5:2])
+        REG_CPL_COUNT: completion_value[3:0]  = completion_count;
+        REG_CPL_ID:    completion_value[11:0] = {completion_head[59:56], completion_head[67:60]};
+        REG_CPL_OLD:   completion_value[27:0] = completion_head[55:28];
+        REG_CPL_NEW:   completion_value[27:0] = completion_head[27:0];
+        default:       completion_value       = '0;
+      endcase
+    end
+    if (!completion_any) begin
+      completion_value = '0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (clear_req_sync) begin
+      read_pointer <= '0;
+    end else if (take && !preset) begin
+      read_pointer <= read_pointer + 4'd1;
+    end
+  end
+
+  // the Gray code is registered, so that only one bit changes per pop
+  always_ff @(posedge pclk) begin
+    cpl_read_gray <= read_pointer ^ (read_pointer >> 1);
+    cpl_clear_ack <= clear_req_sync && read_pointer == '0;
   end
 
   // ==========================================================================
@@ -226,12 +340,10 @@ module rhe_apb (
   always_ff @(posedge clk) begin
     if (rst) begin
       ack           <= 1'b0;
-      cpl_pop       <= 1'b0;
       start_refused <= 1'b0;
     end else begin
       // acknowledge follows the synchronised request
       ack     <= request_sync;
-      cpl_pop <= access_write && hold_index == REG_CPL_POP;
       if (start_write) begin
         start_refused <= !mbist_start;
       end
@@ -247,10 +359,6 @@ module rhe_apb (
       REG_DRAIN_TIME:   read_value[7:0] = drain_time;
       REG_STATUS:       read_value = {17'd0, live_count, 5'd0, queue_empty, mbist_active, idle};
       REG_RD_CREDITS:   read_value[7:0] = rd_credits;
-      REG_CPL_COUNT:    read_value[3:0] = cpl_count;
-      REG_CPL_ID:       read_value[11:0] = {cpl_head[59:56], cpl_head[67:60]};
-      REG_CPL_OLD:      read_value[27:0] = cpl_head[55:28];
-      REG_CPL_NEW:      read_value[27:0] = cpl_head[27:0];
       REG_MBIST_STATUS: read_value = {5'd0, mbist_fail, 13'd0, start_refused, mbist_done, mbist_active};
       REG_MBIST_SEL:    read_value[3:0] = mbist_sel;
       REG_MBIST_FAIL:   read_value = {mbist_sel_failed, 23'd0, mbist_sel_addr};

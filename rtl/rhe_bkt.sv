@@ -139,7 +139,7 @@ module rhe_bkt (
   logic [511:0] line;
   logic [127:0] data_read [4];
   logic [31:0]  tag_read_word;
-  logic [16:0]  tag_read;
+  logic [26:0]  tag_read;
   logic         line_valid;
   logic [LINES-1:0] cache_valid;
   logic         memory_enable;
@@ -206,9 +206,12 @@ module rhe_bkt (
   logic [3:0]   record_read_index;
   logic [3:0]   record_write_index;
 
+  // The tag word holds the bucket table's base as well, so that a line
+  // filled under one BKT_BASE is a miss under another.
   assign cache_hit = line_valid
                      && tag_read[15:0] == step_bucket[23:8]
-                     && tag_read[16] == tag_parity;
+                     && tag_read[16] == tag_parity
+                     && tag_read[26:17] == line_address[33:24];
 
   assign group_continues = member_count != 3'(MEMBERS)
                            && head_valid
@@ -814,7 +817,7 @@ module rhe_bkt (
     .ce         (memory_enable),
     .we         (memory_write),
     .addr       (step_bucket[7:0]),
-    .wdata      ({15'd0, tag_parity, step_bucket[23:8]}),
+    .wdata      ({5'd0, line_address[33:24], tag_parity, step_bucket[23:8]}),
     .bist_ce    (bist_ce[4]),
     .bist_we    (bist_we),
     .bist_addr  (bist_addr),
@@ -829,7 +832,7 @@ module rhe_bkt (
   // compared in the next. A release of this index in the capture cycle
   // clears the valid bit at its end, so it is masked here as well.
   always_ff @(posedge clk) begin
-    tag_read   <= tag_read_word[16:0];
+    tag_read   <= tag_read_word[26:0];
     line_valid <= cache_valid[step_bucket[7:0]] && !(inval_valid && inval_index == step_bucket[7:0]);
   end
 

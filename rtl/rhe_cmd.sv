@@ -28,9 +28,11 @@ module rhe_cmd (
   input  logic        cpl_trk_valid,
   output logic        cpl_trk_ready,
   input  logic [67:0] cpl_trk_data,
-  output logic [3:0]  cpl_count,
-  output logic [67:0] cpl_head,
-  input  logic        cpl_pop
+  output logic [543:0] cpl_entries,
+  output logic [3:0]  cpl_write_gray,
+  input  logic [3:0]  cpl_read_gray,
+  output logic        cpl_clear_req,
+  input  logic        cpl_clear_ack
 );
 
   localparam int COMMANDS    = 4;
@@ -132,42 +134,85 @@ module rhe_cmd (
   // Completion queue
   // ==========================================================================
 
-  logic [67:0] completion_entry [COMPLETIONS];
+  // The queue is written here on clk and read on pclk by the APB unit, which
+  // holds the read pointer. Each pointer crosses as a Gray code, so a
+  // synchroniser sees either its old or its new value. An entry is written
+  // in the cycle before its pointer moves, so it is stable when the reader
+  // sees the new pointer; the reader's pointer frees an entry only after the
+  // entry has been read.
   logic [67:0] completion_write_data;
-  logic [2:0]  completion_write_pointer;
-  logic [2:0]  completion_read_pointer;
+  logic [3:0]  completion_write_pointer;
+  logic [3:0]  completion_read_gray;
+  logic [3:0]  completion_read_pointer;
+  logic [3:0]  completion_count;
   logic        completion_full;
   logic        completion_push;
-  logic        completion_pop;
+  logic        clear_ack_sync;
+  logic        completion_closed;
+
+  rhe_sync #(
+    .WIDTH (4)
+  ) u_read_gray_sync (
+    .clk      (clk),
+    .async_in (cpl_read_gray),
+    .sync_out (completion_read_gray)
+  );
+
+  // Gray to binary
+  assign completion_read_pointer[3] = completion_read_gray[3];
+  assign completion_read_pointer[2] = ^completion_read_gray[3:2];
+  assign completion_read_pointer[1] = ^completion_read_gray[3:1];
+  assign completion_read_pointer[0] = ^completion_read_gray[3:0];
+
+  // A core reset clears the write pointer here and raises a request to the
+  // reader to clear its own; the request falls once the reader has
+  // acknowledged it with its pointer at 0, and the queue takes no completion
+  // until the acknowledge has fallen too. While the queue is closed no
+  // completion is written, so the reader, which sees a write pointer of 0,
+  // cannot move its pointer either.
+  rhe_sync #(
+    .WIDTH (1)
+  ) u_clear_ack_sync (
+    .clk      (clk),
+    .async_in (cpl_clear_ack),
+    .sync_out (clear_ack_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cpl_clear_req <= 1'b1;
+    end else if (clear_ack_sync) begin
+      cpl_clear_req <= 1'b0;
+    end
+  end
+
+  assign completion_closed = cpl_clear_req || clear_ack_sync;
+
+  // the count is at least the number of entries the reader still holds
+  assign completion_count = completion_closed ? 4'd0 : completion_write_pointer - completion_read_pointer;
 
   // the bucket unit has priority over the tracker
-  assign completion_full = cpl_count == 4'(COMPLETIONS);
+  assign completion_full = completion_closed || completion_count >= 4'(COMPLETIONS);
   assign cpl_bkt_ready   = !completion_full;
   assign cpl_trk_ready   = !completion_full && !cpl_bkt_valid;
 
   assign completion_push       = (cpl_bkt_valid && cpl_bkt_ready) || (cpl_trk_valid && cpl_trk_ready);
-  assign completion_pop        = cpl_pop && cpl_count != '0;
   assign completion_write_data = cpl_bkt_valid ? cpl_bkt_data : cpl_trk_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       completion_write_pointer <= '0;
-      completion_read_pointer  <= '0;
-      cpl_count                <= '0;
+    end else if (completion_push) begin
+      completion_write_pointer <= completion_write_pointer + 4'd1;
+    end
+  end
+
+  // the Gray code is registered, so that only one bit changes per push
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cpl_write_gray <= '0;
     end else begin
-      if (completion_push) begin
-        completion_write_pointer <= completion_write_pointer + 3'd1;
-      end
-
-      if (completion_pop) begin
-        completion_read_pointer <= completion_read_pointer + 3'd1;
-      end
-
-      case ({completion_push, completion_pop})
-        2'b10:   cpl_count <= cpl_count + 4'd1;
-        2'b01:   cpl_count <= cpl_count - 4'd1;
-        default: cpl_count <= cpl_count;
-      endcase
+      cpl_write_gray <= completion_write_pointer ^ (completion_write_pointer >> 1);
     end
   end
 
@@ -176,7 +221,7 @@ module rhe_cmd (
     logic        entry_write;
     logic [67:0] entry_data;
 
-    assign entry_write = completion_push && completion_write_pointer == 3'(i);
+    assign entry_write = completion_push && completion_write_pointer[2:0] == 3'(i);
 
     rhe_icg u_icg (
       .clk         (clk),
@@ -189,10 +234,8 @@ module rhe_cmd (
       entry_data <= completion_write_data;
     end
 
-    assign completion_entry[i] = entry_data;
+    assign cpl_entries[68*i +: 68] = entry_data;
   end
-
-  assign cpl_head = cpl_count != '0 ? completion_entry[completion_read_pointer] : '0;
 
   // ==========================================================================
   // Assertions
@@ -205,6 +248,6 @@ module rhe_cmd (
     command_count <= 3'(COMMANDS));
 
   completion_count_in_range: assert property (@(posedge clk) disable iff (rst)
-    cpl_count <= 4'(COMPLETIONS));
+    completion_count <= 4'(COMPLETIONS));
 
 endmodule

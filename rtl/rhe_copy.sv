@@ -58,16 +58,26 @@ module rhe_copy (
     end
   endfunction
 
-  function automatic logic [5:0] lowest_of_64(input logic [63:0] bits);
-    logic [7:0] group_any;
-    logic [2:0] group_low [8];
-    logic [2:0] group;
-    for (int g = 0; g < 8; g++) begin
+  // bank of the lowest landed line of a context: line {low, bank}
+  function automatic logic lowest_bank(input logic [1:0] any, input logic [1:0][4:0] low);
+    if (!any[0])
+      lowest_bank = 1'b1;
+    else if (!any[1])
+      lowest_bank = 1'b0;
+    else
+      lowest_bank = low[1] < low[0];
+  endfunction
+
+  function automatic logic [4:0] lowest_of_32(input logic [31:0] bits);
+    logic [3:0] group_any;
+    logic [2:0] group_low [4];
+    logic [1:0] group;
+    for (int g = 0; g < 4; g++) begin
       group_any[g] = |bits[8*g +: 8];
       group_low[g] = lowest_of_eight(bits[8*g +: 8]);
     end
-    group        = lowest_of_eight(group_any);
-    lowest_of_64 = {group, group_low[group]};
+    group        = 2'(lowest_of_eight({4'd0, group_any}));
+    lowest_of_32 = {group, group_low[group]};
   endfunction
 
   // ==========================================================================
@@ -281,48 +291,108 @@ module rhe_copy (
 
   // A beat's buffer write wins its bank, and the next cycle's beat is not
   // known in time. Beats of a frame returned in order alternate banks, so a
-  // read is picked only in the bank of the current beat. A wrong guess kills
-  // the read, and the line is picked again.
-  logic [1:0]  bank_allowed;
-  logic [63:0] candidate      [2];
-  logic [5:0]  candidate_line [2];
-  logic [1:0]  candidate_any;
+  // read is picked only in the bank of the current beat. In the first cycle
+  // without a beat after one, with reads still out (a fill's beat taking
+  // the read port's place in the stream), the next beat is most likely in
+  // the other bank from the last one, so the last beat's bank is taken
+  // first, and the other bank only when it has no landed line. Otherwise
+  // the lowest landed line is taken, which frees the slots in the order
+  // that the requests need them. A wrong guess kills the read, and the line
+  // is picked again.
+  logic [31:0] candidate     [2][2];
+  logic [1:0][4:0] candidate_low [2];
+  logic [1:0]  candidate_any [2];
+  logic [1:0]  context_any;
+  logic [1:0]  context_bank;
   logic [1:0]  ready_any;
+  logic [1:0]  fetch_held;
+  logic        last_bank;
+  logic [7:0]  reads_out;
+  logic        beat_last;
+  logic        beat_expected;
+  logic        crd_accept;
   logic        current_context;
   logic        pick_valid;
   logic        pick_context;
-  logic [5:0]  pick_line;
+  logic        pick_bank;
+  logic [4:0]  pick_low;
   logic [6:0]  pick_tag;
 
-  assign bank_allowed[0] = ~(cbeat_valid & cbeat_tag[6]);
-  assign bank_allowed[1] = ~(cbeat_valid & ~cbeat_tag[6]);
-
-  // candidates of each context, in line order
+  // candidates of each context and bank, in line order
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      for (int i = 0; i < 64; i++) begin
-        candidate[c][i] = slot_ready[(i % 2) * 64 + c * 32 + i / 2]
-                        & ~read_hit[(i % 2) * 64 + c * 32 + i / 2]
-                        & bank_allowed[i % 2];
+      for (int b = 0; b < 2; b++) begin
+        candidate[c][b]     = slot_ready[b * 64 + c * 32 +: 32] & ~read_hit[b * 64 + c * 32 +: 32];
+        candidate_any[c][b] = |candidate[c][b];
+        candidate_low[c][b] = lowest_of_32(candidate[c][b]);
       end
-      candidate_any[c]  = |candidate[c];
-      candidate_line[c] = lowest_of_64(candidate[c]);
-      ready_any[c]      = |{slot_ready[c * 32 +: 32], slot_ready[64 + c * 32 +: 32]};
+    end
+  end
+
+  // the bank each context reads from in this cycle
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      if (cbeat_valid) begin
+        context_bank[c] = cbeat_tag[6];
+        context_any[c]  = candidate_any[c][cbeat_tag[6]];
+      end else if (beat_expected) begin
+        context_bank[c] = candidate_any[c][last_bank] ? last_bank : ~last_bank;
+        context_any[c]  = candidate_any[c][0] | candidate_any[c][1];
+      end else begin
+        context_bank[c] = lowest_bank(candidate_any[c], candidate_low[c]);
+        context_any[c]  = candidate_any[c][0] | candidate_any[c][1];
+      end
     end
   end
 
   // stay with one context while it has landed lines
   always_comb begin
-    pick_context = candidate_any[current_context] ? current_context : ~current_context;
-    pick_valid   = |candidate_any;
-    pick_line    = pick_context ? candidate_line[1] : candidate_line[0];
-    pick_tag     = {pick_line[0], pick_context, pick_line[5:1]};
+    pick_context = context_any[current_context] ? current_context : ~current_context;
+    pick_valid   = |context_any;
+    pick_bank    = context_bank[pick_context];
+    pick_low     = candidate_low[pick_context][pick_bank];
+    pick_tag     = {pick_bank, pick_context, pick_low};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_bank <= 1'b0;
+      beat_last <= 1'b0;
+    end else begin
+      beat_last <= cbeat_valid;
+      if (cbeat_valid)
+        last_bank <= cbeat_tag[6];
+    end
+  end
+
+  // copy reads requested and not yet landed
+  assign crd_accept = crd_valid & crd_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reads_out <= '0;
+    else if (crd_accept & ~cbeat_valid)
+      reads_out <= reads_out + 8'd1;
+    else if (~crd_accept & cbeat_valid)
+      reads_out <= reads_out - 8'd1;
+  end
+
+  assign beat_expected = beat_last & (reads_out != '0);
+
+  // A line in the capture stage has left its ready bit, and a dropped one
+  // gets it back a cycle later: its context keeps the line until then, so
+  // that the line is picked again before the other context's stream.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      ready_any[c]  = |{slot_ready[c * 32 +: 32], slot_ready[64 + c * 32 +: 32]};
+      fetch_held[c] = fetch_valid & (fetch_tag[5] == 1'(c));
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       current_context <= 1'b0;
-    else if (!ready_any[current_context] && ready_any[~current_context])
+    else if (!ready_any[current_context] && !fetch_held[current_context] && ready_any[~current_context])
       current_context <= ~current_context;
   end
 

@@ -99,9 +99,11 @@ module sharda_rhe #(
   logic         cpl_trk_valid;
   logic         cpl_trk_ready;
   logic [67:0]  cpl_trk_data;
-  logic [3:0]   cpl_count;
-  logic [67:0]  cpl_head;
-  logic         cpl_pop;
+  logic [543:0] cpl_entries;
+  logic [3:0]   cpl_write_gray;
+  logic [3:0]   cpl_read_gray;
+  logic         cpl_clear_req;
+  logic         cpl_clear_ack;
 
   // engine lock port
   logic         eng_claim_valid;
@@ -221,9 +223,11 @@ module sharda_rhe #(
     .cpl_trk_valid (cpl_trk_valid),
     .cpl_trk_ready (cpl_trk_ready),
     .cpl_trk_data  (cpl_trk_data),
-    .cpl_count     (cpl_count),
-    .cpl_head      (cpl_head),
-    .cpl_pop       (cpl_pop)
+    .cpl_entries    (cpl_entries),
+    .cpl_write_gray (cpl_write_gray),
+    .cpl_read_gray  (cpl_read_gray),
+    .cpl_clear_req  (cpl_clear_req),
+    .cpl_clear_ack  (cpl_clear_ack)
   );
 
   // ==========================================================================
@@ -490,9 +494,11 @@ module sharda_rhe #(
     .queue_empty      (queue_empty),
     .bkt_idle         (bkt_idle),
     .copy_idle        (copy_idle),
-    .cpl_count        (cpl_count),
-    .cpl_head         (cpl_head),
-    .cpl_pop          (cpl_pop),
+    .cpl_entries      (cpl_entries),
+    .cpl_write_gray   (cpl_write_gray),
+    .cpl_read_gray    (cpl_read_gray),
+    .cpl_clear_req    (cpl_clear_req),
+    .cpl_clear_ack    (cpl_clear_ack),
     .mbist_start      (mbist_start),
     .mbist_active     (mbist_active),
     .mbist_done       (mbist_done),

@@ -107,6 +107,21 @@ scheme = "qualified"
 from   = ["u_apb.answer_all", "u_apb.error_hold"]
 reason = "the answer held on clk, read on pclk only under the synchronised acknowledge"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cpl_write_gray", "cpl_read_gray"]
+reason = "completion queue pointers in Gray code: the write pointer (clk) into the APB side, the read pointer (pclk) into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cpl_clear_req", "cpl_clear_ack"]
+reason = "completion queue clear after a core reset: the request (clk) and its acknowledge (pclk), each held until the other side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["cpl_entries"]
+reason = "completion queue entries written on clk, read on pclk only once the synchronised write pointer has passed them, and written again only once the synchronised read pointer has"
+
 # power at the peak: the steady state of the throughput run, a sustained copy
 # with a redirect lookup every cycle, between the FIGUREs that the run prints
 [power]
