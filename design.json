@@ -67,7 +67,8 @@
       "+test=apb",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=fakeram7_64x28 +sram_fault_word=37 +sram_couple=fakeram7_256x32 +sram_couple_word=100",
-      "+test=review"
+      "+test=review",
+      "+test=repairs"
     ]
   },
   "spec": "doc/interface.rst",

@@ -155,8 +155,9 @@ start state drives them until then.
                                        reset in test mode (below)
    8   ``+test=apb``                   every register, reset values, field widths, errors
                                        for read-only and unmapped addresses, access length
-                                       of five ``pclk`` cycles, ten completions through
-                                       ``CPL_*``
+                                       of five ``pclk`` cycles through the handshake and
+                                       two to the completion registers, ten completions
+                                       through ``CPL_*``
    9   ``+test=mbist``                 MBIST start refused during a copy and during a drain,
                                        then a passing MBIST after idle, ports held off while
                                        it runs, the cache empty after it
@@ -173,6 +174,14 @@ start state drives them until then.
                                        slots are reused, then DR-3 with every lookup hitting
                                        a live slot, then lookups of one old frame in every
                                        cycle from before allocation to after freeing
+   12  ``+test=repairs``               single MOVEs at 64 copy writes per 66 cycles (a line
+                                       refused behind a bucket write); groups of four at
+                                       read latency 21, then 20, at 99 per 100 cycles (a
+                                       fill's beat in the stream); the same sustained copy
+                                       with completions read through ``CPL_ID`` and
+                                       ``CPL_TAKE`` back to back, 99 per 100 cycles over
+                                       8,000 cycles; ``BKT_BASE`` 000 to 155 and back,
+                                       each with a fill and the new table's frame copied
    ==  ==============================  =====================================================
 
 The macro models in ``rtl/macros`` take the faults of run 10 from plusargs.

@@ -23,6 +23,8 @@ module rhe_copy (
   input  logic         cbeat_valid,
   input  logic [6:0]   cbeat_tag,
   input  logic [511:0] cbeat_data,
+  input  logic         cbeat_next_valid,
+  input  logic         cbeat_next_bank,
   output logic         cslot_free,
   output logic         cwr_valid,
   input  logic         cwr_ready,
@@ -58,7 +60,21 @@ module rhe_copy (
     end
   endfunction
 
-  // bank of the lowest landed line of a context: line {low, bank}
+  // entry flags in age order: bit k is entry head + k
+  function automatic logic [3:0] rotate_to_head(input logic [3:0] flags, input logic [1:0] first);
+    for (int k = 0; k < 4; k++)
+      rotate_to_head[k] = flags[2'(first + 2'(k))];
+  endfunction
+
+  function automatic logic [1:0] oldest_of_four(input logic [3:0] flags);
+    oldest_of_four = 2'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (flags[k])
+        oldest_of_four = 2'(k);
+    end
+  endfunction
+
+  // bank of the lowest landed line of an entry: line {low, bank}
   function automatic logic lowest_bank(input logic [1:0] any, input logic [1:0][4:0] low);
     if (!any[0])
       lowest_bank = 1'b1;
@@ -245,14 +261,12 @@ module rhe_copy (
   logic [SLOTS-1:0] req_hit;
   logic [SLOTS-1:0] beat_hit;
   logic [SLOTS-1:0] read_hit;
-  logic [SLOTS-1:0] read_done_hit;
   logic [SLOTS-1:0] fetch_hit;
   logic [SLOTS-1:0] fetch_take_hit;
   logic [SLOTS-1:0] fetch_drop_hit;
   logic [1:0]       read_valid;
   logic [6:0]       read_tag;
   logic             read_any;
-  logic             read_kill;
   logic             fetch_valid;
   logic [6:0]       fetch_tag;
   logic             fetch_take;
@@ -262,7 +276,6 @@ module rhe_copy (
     req_hit        = SLOTS'(req_go) << req_slot;
     beat_hit       = SLOTS'(cbeat_valid) << cbeat_tag;
     read_hit       = SLOTS'(read_any) << read_tag;
-    read_done_hit  = read_hit & {SLOTS{~read_kill}};
     fetch_hit      = SLOTS'(fetch_valid) << fetch_tag;
     fetch_take_hit = fetch_hit & {SLOTS{fetch_take}};
     fetch_drop_hit = fetch_hit & {SLOTS{fetch_drop}};
@@ -274,7 +287,7 @@ module rhe_copy (
       slot_ready <= '0;
     end else begin
       slot_busy  <= (slot_busy | req_hit) & ~fetch_take_hit;
-      slot_ready <= (slot_ready & ~read_done_hit) | beat_hit | fetch_drop_hit;
+      slot_ready <= (slot_ready & ~read_hit) | beat_hit | fetch_drop_hit;
     end
   end
 
@@ -289,111 +302,80 @@ module rhe_copy (
   // Read-out selection
   // ==========================================================================
 
-  // A beat's buffer write wins its bank, and the next cycle's beat is not
-  // known in time. Beats of a frame returned in order alternate banks, so a
-  // read is picked only in the bank of the current beat. In the first cycle
-  // without a beat after one, with reads still out (a fill's beat taking
-  // the read port's place in the stream), the next beat is most likely in
-  // the other bank from the last one, so the last beat's bank is taken
-  // first, and the other bank only when it has no landed line. Otherwise
-  // the lowest landed line is taken, which frees the slots in the order
-  // that the requests need them. A wrong guess kills the read, and the line
-  // is picked again.
-  logic [31:0] candidate     [2][2];
-  logic [1:0][4:0] candidate_low [2];
-  logic [1:0]  candidate_any [2];
-  logic [1:0]  context_any;
-  logic [1:0]  context_bank;
-  logic [1:0]  ready_any;
-  logic [1:0]  fetch_held;
-  logic        last_bank;
-  logic [7:0]  reads_out;
-  logic        beat_last;
-  logic        beat_expected;
-  logic        crd_accept;
-  logic        current_context;
-  logic        pick_valid;
-  logic        pick_context;
-  logic        pick_bank;
-  logic [4:0]  pick_low;
-  logic [6:0]  pick_tag;
+  // Lines are read out oldest frame first, and within a frame in line order:
+  // the requests run in that order and each waits for its slot, so lines
+  // freed in that order let them go on. A slot's owner bit and its context
+  // name the queue entry whose frame it holds.
+  //
+  // A beat's buffer write wins its bank. The read picked in this cycle is
+  // made in the next, with that cycle's beat, which the DRAM unit shows from
+  // its port: a read is picked only in the other bank from that beat, and
+  // from either bank when no copy beat follows. The three picks (bank 0
+  // only, bank 1 only, either bank) are made from registers alone, and the
+  // next beat only selects among them, so the port reaches a short path.
+  localparam int PICK_BANK0 = 0;
+  localparam int PICK_BANK1 = 1;
+  localparam int PICK_ANY   = 2;
 
-  // candidates of each context and bank, in line order
+  logic [31:0]     owned      [ENTRIES][2];
+  logic [1:0]      owned_any  [ENTRIES];
+  logic [1:0][4:0] owned_low  [ENTRIES];
+  logic [3:0]      entry_has  [3];
+  logic [3:0]      entry_bank [3];
+  logic [1:0]      mode_entry [3];
+  logic [2:0]      mode_valid;
+  logic [6:0]      mode_tag   [3];
+  logic            pick_valid;
+  logic [6:0]      pick_tag;
+
+  // landed lines of each entry's frame in each bank, in line order
   always_comb begin
-    for (int c = 0; c < 2; c++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       for (int b = 0; b < 2; b++) begin
-        candidate[c][b]     = slot_ready[b * 64 + c * 32 +: 32] & ~read_hit[b * 64 + c * 32 +: 32];
-        candidate_any[c][b] = |candidate[c][b];
-        candidate_low[c][b] = lowest_of_32(candidate[c][b]);
+        owned[e][b] = slot_ready[b * 64 + (e % 2) * 32 +: 32]
+                    & ~read_hit[b * 64 + (e % 2) * 32 +: 32]
+                    & ((e / 2) == 1 ? slot_owner[b * 64 + (e % 2) * 32 +: 32]
+                                    : ~slot_owner[b * 64 + (e % 2) * 32 +: 32]);
+        owned_any[e][b] = |owned[e][b];
+        owned_low[e][b] = lowest_of_32(owned[e][b]);
       end
     end
   end
 
-  // the bank each context reads from in this cycle
+  // for each pick, which entries have a line to read and in which bank
   always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      if (cbeat_valid) begin
-        context_bank[c] = cbeat_tag[6];
-        context_any[c]  = candidate_any[c][cbeat_tag[6]];
-      end else if (beat_expected) begin
-        context_bank[c] = candidate_any[c][last_bank] ? last_bank : ~last_bank;
-        context_any[c]  = candidate_any[c][0] | candidate_any[c][1];
-      end else begin
-        context_bank[c] = lowest_bank(candidate_any[c], candidate_low[c]);
-        context_any[c]  = candidate_any[c][0] | candidate_any[c][1];
-      end
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_has[PICK_BANK0][e]  = owned_any[e][0];
+      entry_bank[PICK_BANK0][e] = 1'b0;
+      entry_has[PICK_BANK1][e]  = owned_any[e][1];
+      entry_bank[PICK_BANK1][e] = 1'b1;
+      entry_has[PICK_ANY][e]    = |owned_any[e];
+      entry_bank[PICK_ANY][e]   = lowest_bank(owned_any[e], owned_low[e]);
     end
   end
 
-  // stay with one context while it has landed lines
+  // each pick takes the oldest entry with a line, counted from the head
   always_comb begin
-    pick_context = context_any[current_context] ? current_context : ~current_context;
-    pick_valid   = |context_any;
-    pick_bank    = context_bank[pick_context];
-    pick_low     = candidate_low[pick_context][pick_bank];
-    pick_tag     = {pick_bank, pick_context, pick_low};
+    for (int m = 0; m < 3; m++) begin
+      mode_entry[m] = head + oldest_of_four(rotate_to_head(entry_has[m], head));
+      mode_valid[m] = |entry_has[m];
+      mode_tag[m]   = {entry_bank[m][mode_entry[m]], mode_entry[m][0],
+                       owned_low[mode_entry[m]][entry_bank[m][mode_entry[m]]]};
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      last_bank <= 1'b0;
-      beat_last <= 1'b0;
+  // the next cycle's beat selects the pick
+  always_comb begin
+    if (!cbeat_next_valid) begin
+      pick_valid = mode_valid[PICK_ANY];
+      pick_tag   = mode_tag[PICK_ANY];
+    end else if (cbeat_next_bank) begin
+      pick_valid = mode_valid[PICK_BANK0];
+      pick_tag   = mode_tag[PICK_BANK0];
     end else begin
-      beat_last <= cbeat_valid;
-      if (cbeat_valid)
-        last_bank <= cbeat_tag[6];
+      pick_valid = mode_valid[PICK_BANK1];
+      pick_tag   = mode_tag[PICK_BANK1];
     end
-  end
-
-  // copy reads requested and not yet landed
-  assign crd_accept = crd_valid & crd_ready;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      reads_out <= '0;
-    else if (crd_accept & ~cbeat_valid)
-      reads_out <= reads_out + 8'd1;
-    else if (~crd_accept & cbeat_valid)
-      reads_out <= reads_out - 8'd1;
-  end
-
-  assign beat_expected = beat_last & (reads_out != '0);
-
-  // A line in the capture stage has left its ready bit, and a dropped one
-  // gets it back a cycle later: its context keeps the line until then, so
-  // that the line is picked again before the other context's stream.
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      ready_any[c]  = |{slot_ready[c * 32 +: 32], slot_ready[64 + c * 32 +: 32]};
-      fetch_held[c] = fetch_valid & (fetch_tag[5] == 1'(c));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      current_context <= 1'b0;
-    else if (!ready_any[current_context] && !fetch_held[current_context] && ready_any[~current_context])
-      current_context <= ~current_context;
   end
 
   // ==========================================================================
@@ -417,7 +399,6 @@ module rhe_copy (
   end
 
   assign read_any  = |read_valid;
-  assign read_kill = |(beat_write & read_valid);
 
   // The address select between the beat's tag and the read address sits
   // between the flip-flops and the BIST multiplexer: the beat is written in
@@ -484,7 +465,7 @@ module rhe_copy (
     if (rst)
       fetch_valid <= 1'b0;
     else
-      fetch_valid <= read_any & ~read_kill;
+      fetch_valid <= read_any;
   end
 
   always_ff @(posedge clk) begin
@@ -528,6 +509,10 @@ module rhe_copy (
     (!cbeat_valid || (slot_busy[cbeat_tag] && !slot_ready[cbeat_tag]
                       && !(read_any && read_tag == cbeat_tag)
                       && !(fetch_valid && fetch_tag == cbeat_tag))));
+
+  // a read never meets a beat in its bank
+  ap_read_clear_of_beat: assert property (@(posedge clk) disable iff (rst)
+    !(|(beat_write & read_valid)));
 
   ap_written_entry: assert property (@(posedge clk) disable iff (rst)
     (!wr_done_valid || written_hit != '0));

@@ -27,6 +27,8 @@ module rhe_dram (
   output logic         cbeat_valid,
   output logic [6:0]   cbeat_tag,
   output logic [511:0] cbeat_data,
+  output logic         cbeat_next_valid,
+  output logic         cbeat_next_bank,
   input  logic         cslot_free,
   input  logic         cwr_valid,
   output logic         cwr_ready,
@@ -78,6 +80,11 @@ module rhe_dram (
   assign cbeat_valid = beat_valid & ~beat_tag[7];
   assign cbeat_tag   = beat_tag[6:0];
   assign cbeat_data  = beat_data;
+
+  // the copy beat of the next cycle, straight from the port, so that the
+  // copy engine's read-out can keep clear of the bank it will write
+  assign cbeat_next_valid = dram_rd_data_valid & ~dram_rd_data_tag[7];
+  assign cbeat_next_bank  = dram_rd_data_tag[6];
   assign fill_valid  = beat_valid & beat_tag[7];
   assign fill_data   = beat_data;
 

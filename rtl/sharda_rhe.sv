@@ -152,6 +152,8 @@ module sharda_rhe #(
   logic         cbeat_valid;
   logic [6:0]   cbeat_tag;
   logic [511:0] cbeat_data;
+  logic         cbeat_next_valid;
+  logic         cbeat_next_bank;
   logic         cslot_free;
   logic         cwr_valid;
   logic         cwr_ready;
@@ -401,6 +403,8 @@ module sharda_rhe #(
     .cbeat_valid     (cbeat_valid),
     .cbeat_tag       (cbeat_tag),
     .cbeat_data      (cbeat_data),
+    .cbeat_next_valid (cbeat_next_valid),
+    .cbeat_next_bank (cbeat_next_bank),
     .cslot_free      (cslot_free),
     .cwr_valid       (cwr_valid),
     .cwr_ready       (cwr_ready),
@@ -446,6 +450,8 @@ module sharda_rhe #(
     .cbeat_valid        (cbeat_valid),
     .cbeat_tag          (cbeat_tag),
     .cbeat_data         (cbeat_data),
+    .cbeat_next_valid   (cbeat_next_valid),
+    .cbeat_next_bank    (cbeat_next_bank),
     .cslot_free         (cslot_free),
     .cwr_valid          (cwr_valid),
     .cwr_ready          (cwr_ready),

@@ -2,7 +2,9 @@
 // rhe_tb_apb.sv : APB3 master on the APB clock
 // ============================================================================
 
-module rhe_tb_apb (
+module rhe_tb_apb
+  import rhe_tb_pkg::*;
+(
   input  logic        pclk,
   input  logic        presetn,
 
@@ -22,7 +24,15 @@ module rhe_tb_apb (
   int   accesses       = 0;
   int   longest        = 0;
   int   shortest       = 1000;
+  int   fast_longest   = 0;
+  int   fast_shortest  = 1000;
+  int   fast_accesses  = 0;
   bit   busy           = 1'b0;
+
+  // back to back: an access called in the pclk cycle in which the previous
+  // one ended starts its setup phase at once, with no idle cycle
+  bit      back_to_back = 1'b0;
+  realtime last_end     = -1.0;
 
   // state of the access in progress, for tests that reset during one
   bit   in_access      = 1'b0;
@@ -45,7 +55,8 @@ module rhe_tb_apb (
     aborted = 1'b0;
     error   = 1'b0;
     read_data = '0;
-    @(posedge pclk);
+    if (!(back_to_back && last_end == $realtime))
+      @(posedge pclk);
     apb_psel    <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite  <= write;
@@ -73,15 +84,24 @@ module rhe_tb_apb (
       read_data = apb_prdata;
       error     = apb_pslverr;
       accesses++;
-      if (waited + 1 > longest)
-        longest = waited + 1;
-      if (waited + 1 < shortest)
-        shortest = waited + 1;
+      if (completion_register(address)) begin
+        fast_accesses++;
+        if (waited + 1 > fast_longest)
+          fast_longest = waited + 1;
+        if (waited + 1 < fast_shortest)
+          fast_shortest = waited + 1;
+      end else begin
+        if (waited + 1 > longest)
+          longest = waited + 1;
+        if (waited + 1 < shortest)
+          shortest = waited + 1;
+      end
     end
     apb_psel    <= 1'b0;
     apb_penable <= 1'b0;
     in_access    = 1'b0;
     busy         = 1'b0;
+    last_end     = $realtime;
   endtask
 
   // an access that presetn ended counts as an error

@@ -45,7 +45,14 @@ package rhe_tb_pkg;
   localparam logic [11:0] REG_MBIST_STATUS = 12'h02C;
   localparam logic [11:0] REG_MBIST_SEL    = 12'h030;
   localparam logic [11:0] REG_MBIST_FAIL   = 12'h034;
+  localparam logic [11:0] REG_CPL_TAKE     = 12'h040;
   localparam logic [31:0] ID_VALUE         = 32'h5248_4501;
+
+  // the completion registers answer on the APB side, without the handshake
+  function automatic bit completion_register(input logic [11:0] address);
+    return address == REG_CPL_COUNT || address == REG_CPL_ID || address == REG_CPL_OLD || address == REG_CPL_NEW ||
+           address == REG_CPL_POP || address == REG_CPL_TAKE;
+  endfunction
 
   // frames of the bench lie in 0x1000000 to 0x1FFFFFF, so lines 2^30 and up
   localparam logic [27:0] FRAME_FIRST = 28'h100_0000;

@@ -127,6 +127,7 @@ module rhe_tb_scoreboard
   logic [27:0]  pending_old     [$];
   logic [27:0]  pending_new     [$];
   bit           pending_frames  [$];
+  bit           pending_new_read [$];
 
   // lookups and claims in flight
   longint       lookup_cycle [$];
@@ -788,7 +789,7 @@ module rhe_tb_scoreboard
   // ==========================================================================
 
   function automatic void completion(input logic [7:0] id, input int outcome, input logic [27:0] old,
-                                     input logic [27:0] new_frame, input bit frames_read);
+                                     input logic [27:0] new_frame, input bit frames_read, input bit new_read);
     if (by_id[id] < 0 || state[by_id[id]] == DONE || state[by_id[id]] == ABORTED) begin
       fail($sformatf("completion of id %0d, which no waiting command has", id));
       return;
@@ -798,6 +799,7 @@ module rhe_tb_scoreboard
     pending_old.push_back(old);
     pending_new.push_back(new_frame);
     pending_frames.push_back(frames_read);
+    pending_new_read.push_back(new_read);
     settle(1'b0);
   endfunction
 
@@ -818,24 +820,26 @@ module rhe_tb_scoreboard
           pending_old.delete(position);
           pending_new.delete(position);
           pending_frames.delete(position);
+          pending_new_read.delete(position);
         end else begin
           position++;
         end
         continue;
       end
       check_completion(index, pending_status[position], pending_old[position], pending_new[position],
-                       pending_frames[position]);
+                       pending_frames[position], pending_new_read[position]);
       pending_command.delete(position);
       pending_status.delete(position);
       pending_old.delete(position);
       pending_new.delete(position);
       pending_frames.delete(position);
+      pending_new_read.delete(position);
       advance();
     end
   endfunction
 
   function automatic void check_completion(input int index, input int outcome, input logic [27:0] old,
-                                           input logic [27:0] new_frame, input bit frames_read);
+                                           input logic [27:0] new_frame, input bit frames_read, input bit new_read);
     int expected;
     if (verbose)
       $display("scoreboard cycle %0d: completion id %0d status %0d (state %0d)", cycle, id_of(index), outcome,
@@ -874,7 +878,7 @@ module rhe_tb_scoreboard
     if (outcome != expected)
       fail($sformatf("id %0d (op %0d, bucket %06h, tag %07h) completed with status %0d, expected %0d",
                      id_of(index), op_of(index), bucket_of(index), tag_of(index), outcome, expected));
-    if (frames_read && prepared[index] && (old != old_frame[index] || new_frame != new_of(index)))
+    if (frames_read && prepared[index] && (old != old_frame[index] || (new_read && new_frame != new_of(index))))
       fail($sformatf("id %0d completion frames %07h -> %07h, expected %07h -> %07h",
                      id_of(index), old, new_frame, old_frame[index], new_of(index)));
     if (prepared[index]) begin
@@ -928,6 +932,7 @@ module rhe_tb_scoreboard
     pending_old.delete();
     pending_new.delete();
     pending_frames.delete();
+    pending_new_read.delete();
     front_held.delete();
     claim_cycle.delete();
     claim_bucket.delete();

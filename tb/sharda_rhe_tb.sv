@@ -517,7 +517,18 @@ module sharda_rhe_tb;
 
   function automatic void completion_seen(input logic [7:0] id, input int status, input logic [27:0] old,
                                           input logic [27:0] new_frame);
-    u_sb.completion(id, status, old, new_frame, reader_frames);
+    u_sb.completion(id, status, old, new_frame, reader_frames, reader_frames);
+    completion_done(id, status, old);
+  endfunction
+
+  // read through CPL_ID and CPL_TAKE, which return no new frame
+  function automatic void completion_taken(input logic [7:0] id, input int status, input logic [27:0] old,
+                                           input bit old_read);
+    u_sb.completion(id, status, old, '0, old_read, 1'b0);
+    completion_done(id, status, old);
+  endfunction
+
+  function automatic void completion_done(input logic [7:0] id, input int status, input logic [27:0] old);
     completions_read++;
     id_status[id] = status;
     id_old[id]    = old;
@@ -1785,17 +1796,19 @@ module sharda_rhe_tb;
 
   task automatic test_apb();
     logic [31:0]  value;
-    logic [11:0]  read_only [9] = '{REG_ID, REG_STATUS, REG_RD_CREDITS, REG_CPL_COUNT, REG_CPL_ID, REG_CPL_OLD,
-                                    REG_CPL_NEW, REG_MBIST_STATUS, REG_MBIST_FAIL};
-    logic [11:0]  unmapped [5] = '{12'h038, 12'h03C, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0]  read_only [10] = '{REG_ID, REG_STATUS, REG_RD_CREDITS, REG_CPL_COUNT, REG_CPL_ID, REG_CPL_OLD,
+                                     REG_CPL_NEW, REG_MBIST_STATUS, REG_MBIST_FAIL, REG_CPL_TAKE};
+    logic [11:0]  unmapped [6] = '{12'h038, 12'h03C, 12'h044, 12'h100, 12'h800, 12'hFFC};
     int           ids [$];
     int           id;
     int           entry;
     logic [511:0] line;
 
     pause_reader();
-    u_apb.longest  = 0;
-    u_apb.shortest = 1000;
+    u_apb.longest       = 0;
+    u_apb.shortest      = 1000;
+    u_apb.fast_longest  = 0;
+    u_apb.fast_shortest = 1000;
     expect_read(REG_ID, ID_VALUE, "ID");
     expect_read(REG_BKT_BASE, 32'h0, "BKT_BASE reset value");
     expect_read(REG_DRAIN_TIME, 32'h4, "DRAIN_TIME reset value");
@@ -1805,6 +1818,8 @@ module sharda_rhe_tb;
     expect_read(REG_CPL_ID, 32'h0, "CPL_ID empty");
     expect_read(REG_CPL_OLD, 32'h0, "CPL_OLD empty");
     expect_read(REG_CPL_NEW, 32'h0, "CPL_NEW empty");
+    expect_read(REG_CPL_TAKE, 32'h0, "CPL_TAKE empty");
+    expect_read(REG_CPL_COUNT, 32'h0, "CPL_COUNT after a read of CPL_TAKE with the queue empty");
     expect_read(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS reset value");
     expect_read(REG_MBIST_SEL, 32'h0, "MBIST_SEL reset value");
     expect_read(REG_MBIST_FAIL, 32'h0, "MBIST_FAIL reset value");
@@ -1832,10 +1847,14 @@ module sharda_rhe_tb;
     apb_read(REG_CPL_POP, value);
     apb_read(REG_MBIST_CTRL, value);
     expect_read(REG_BKT_BASE, 32'h3FF, "BKT_BASE after errors");
-    $display("apb: 14 registers, %0d read-only writes and %0d unmapped accesses with pslverr; accesses took %0d to %0d pclk cycles",
-             $size(read_only), 2 * $size(unmapped), u_apb.shortest, u_apb.longest);
+    $display("apb: 15 registers, %0d read-only writes and %0d unmapped accesses with pslverr; accesses took %0d to %0d pclk cycles, %0d to %0d to the completion registers",
+             $size(read_only), 2 * $size(unmapped), u_apb.shortest, u_apb.longest, u_apb.fast_shortest,
+             u_apb.fast_longest);
     if (u_apb.shortest != 5 || u_apb.longest != 5)
       fail($sformatf("APB accesses after an idle cycle took %0d to %0d pclk cycles, not 5", u_apb.shortest, u_apb.longest));
+    if (u_apb.fast_shortest != 2 || u_apb.fast_longest != 2)
+      fail($sformatf("APB accesses to the completion registers took %0d to %0d pclk cycles, not 2", u_apb.fast_shortest,
+                     u_apb.fast_longest));
 
     set_bucket_base(10'h000);
     set_drain(4);
@@ -1858,6 +1877,10 @@ module sharda_rhe_tb;
       completion_seen(head[7:0], int'(head[11:8]), '0, '0);
       if (count == 0)
         repeat (100) @(posedge clk);
+
+      // A popped entry takes the next completion a few clk cycles after
+      // the pop, and CPL_COUNT counts it at most three pclk cycles later.
+      repeat (4) @(posedge pclk);
     end
     expect_read(REG_CPL_COUNT, 32'h0, "CPL_COUNT after all pops");
 
@@ -2284,6 +2307,452 @@ module sharda_rhe_tb;
   endtask
 
   // ==========================================================================
+  // Run 12: BKT_BASE change, copy rates and completion reads
+  // ==========================================================================
+
+  localparam int IDLE_LIMIT    = 8;
+  localparam int STREAM_GROUPS = 68;
+
+  // copy lines from their beat to their write, seen at the ports
+  bit           watch_lines           = 1'b0;
+  logic [33:0]  tag_address [0:127];
+  longint       landed_cycle [logic [33:0]];
+  logic [27:0]  old_of_new [logic [27:0]];
+  int           line_waits            = 0;
+  int           line_wait_max         = 0;
+  int           line_wait_least       = 1000;
+  int           lines_landed          = 0;
+  int           idle_run              = 0;
+  int           idle_run_max          = 0;
+  longint       idle_run_cycle        = 0;
+  int           idle_cycles           = 0;
+  logic [33:0]  fill_addresses [$];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dram_rd_req_valid && dram_rd_req_ready) begin
+        if (dram_rd_req_tag < FILL_TAG)
+          tag_address[dram_rd_req_tag[6:0]] = dram_rd_req_addr;
+        else
+          fill_addresses.push_back(dram_rd_req_addr);
+      end
+
+      // a cycle in which the write port takes nothing while copy lines have
+      // landed and wait to be written
+      if (watch_lines) begin
+        if (lines_landed > 0 && !(dram_wr_valid && dram_wr_ready)) begin
+          idle_run++;
+          idle_cycles++;
+          if (idle_run > idle_run_max) begin
+            idle_run_max   = idle_run;
+            idle_run_cycle = cycle;
+          end
+        end else begin
+          idle_run = 0;
+        end
+      end
+
+      if (watch_lines && dram_rd_data_valid && dram_rd_data_tag < FILL_TAG) begin
+        landed_cycle[tag_address[dram_rd_data_tag[6:0]]] = cycle;
+        lines_landed++;
+      end
+      if (watch_lines && dram_wr_valid && dram_wr_ready && old_of_new.exists(dram_wr_addr[33:6])) begin
+        logic [33:0] source;
+        int          waited;
+        source = {old_of_new[dram_wr_addr[33:6]], dram_wr_addr[5:0]};
+        if (landed_cycle.exists(source)) begin
+          waited = int'(cycle - landed_cycle[source]);
+          line_waits++;
+          lines_landed--;
+          if (waited < line_wait_least)
+            line_wait_least = waited;
+          if (waited > line_wait_max)
+            line_wait_max = waited;
+          landed_cycle.delete(source);
+        end
+      end
+    end
+  end
+
+  function automatic void clear_line_waits();
+    landed_cycle.delete();
+    line_waits      = 0;
+    line_wait_max   = 0;
+    line_wait_least = 1000;
+    lines_landed    = 0;
+    idle_run        = 0;
+    idle_run_max    = 0;
+    idle_run_cycle  = 0;
+    idle_cycles     = 0;
+  endfunction
+
+  function automatic string percent_text(input longint count, input longint cycles);
+    longint hundredths;
+    hundredths = (cycles > 0) ? (10000 * count) / cycles : 0;
+    return $sformatf("%0d.%02d%%", hundredths / 100, hundredths % 100);
+  endfunction
+
+  // longest run of consecutive cycles in a window, and the cycle it ends at
+  task automatic longest_run(input longint cycles [$], input longint first, input longint last, output int longest,
+                             output longint ending);
+    int     run;
+    longint previous;
+    longest  = 0;
+    ending   = 0;
+    run      = 0;
+    previous = -2;
+    foreach (cycles[index]) begin
+      if (cycles[index] < first || cycles[index] > last)
+        continue;
+      run      = (cycles[index] == previous + 1) ? run + 1 : 1;
+      previous = cycles[index];
+      if (run > longest) begin
+        longest = run;
+        ending  = previous;
+      end
+    end
+  endtask
+
+  // a bucket of eight entries with count 3 and tags that name the bucket
+  function automatic logic [511:0] stream_bucket(input logic [3:0] kind, input int number);
+    logic [511:0] line;
+    for (int index = 0; index < ENTRIES; index++)
+      line[64*index +: 64] = entry_word({kind, 8'(number), 16'(index + 1)}, fresh_frame(), 8'd3);
+    return line;
+  endfunction
+
+  function automatic int move_entry(input logic [23:0] bucket, input int entry);
+    logic [511:0] line;
+    logic [27:0]  frame;
+    line  = bucket_line(bucket);
+    frame = fresh_frame();
+    old_of_new[frame] = entry_frame(entry_of(line, entry));
+    return issue(OP_MOVE, bucket, entry_tag(entry_of(line, entry)), frame);
+  endfunction
+
+  // the window from the first copy write of command "first" to the last
+  // copy write of command "last", both scoreboard indices
+  task automatic write_window(input int first, input int last, output longint start, output longint finish);
+    start  = 64'h7FFF_FFFF_FFFF_FFFF;
+    finish = 0;
+    for (int index = first; index <= last; index++) begin
+      if (u_sb.first_write[index] != 0 && u_sb.first_write[index] < start)
+        start = u_sb.first_write[index];
+      if (u_sb.last_write[index] > finish)
+        finish = u_sb.last_write[index];
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // case 3: single MOVEs, a bucket write against the last landed line
+  // ------------------------------------------------------------------
+
+  // Forty MOVEs queued at once keep the copy streaming, and their prepare
+  // and commit writes take the write port at many points of the frames.
+  task automatic repairs_single();
+    localparam int MOVES = 40;
+    int          first_index;
+    int          ids [$];
+    longint      start;
+    longint      finish;
+    int          writes;
+    longint      length;
+    logic [23:0] bucket;
+
+    reader_frames = 1'b0;
+    lookup_target = {28'h2F0_0003, 6'd9};
+    lookup_mode   = LOOKUP_TARGET;
+    for (int count = 0; count < MOVES; count++) begin
+      bucket = {16'hA3A0 + 16'(count), 8'(count * 5 + 2)};
+      store_bucket(bucket, stream_bucket(4'hA, count));
+    end
+    clear_line_waits();
+    watch_lines = 1'b1;
+    first_index = u_sb.command_count + cmd_queue.size();
+    for (int count = 0; count < MOVES; count++) begin
+      bucket = {16'hA3A0 + 16'(count), 8'(count * 5 + 2)};
+      ids.push_back(move_entry(bucket, 0));
+    end
+    foreach (ids[index])
+      wait_done(ids[index], 40000);
+    watch_lines = 1'b0;
+
+    // The window holds 39 frames and about 78 bucket writes, one prepare
+    // and one commit for each MOVE; which of the first and last MOVEs'
+    // bucket writes fall inside it is allowed for with 4 cycles.
+    write_window(first_index + 1, first_index + MOVES - 1, start, finish);
+    writes = count_in(u_sb.copy_write_cycles, start, finish);
+    length = finish - start + 1;
+    $display("repairs: case 3: %0d single MOVEs: %0d copy writes in %0d cycles (%s), %0d bucket writes; write port idle with copy lines landed for %0d cycles, at most %0d in a row (ending at cycle %0d); lines waited %0d to %0d cycles from beat to write",
+             MOVES, writes, length, percent_text(writes, length), count_in(bucket_write_cycles, start, finish),
+             idle_cycles, idle_run_max, idle_run_cycle, line_wait_least, line_wait_max);
+    if (line_waits != LINES * MOVES)
+      fail($sformatf("repairs: case 3: %0d line waits measured, expected %0d", line_waits, LINES * MOVES));
+    if (66 * longint'(writes) < 64 * (length - 4))
+      fail($sformatf("repairs: case 3: copy writes %0d in %0d cycles (%s), less than 64 per 66 cycles", writes, length,
+                     percent_text(writes, length)));
+    if (idle_run_max > IDLE_LIMIT)
+      fail($sformatf("repairs: case 3: the write port took nothing for %0d cycles in a row (to cycle %0d) while copy lines waited, more than %0d",
+                     idle_run_max, idle_run_cycle, IDLE_LIMIT));
+    wait_idle(20000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // cases 2 and 4: groups of four, completions read back to back
+  // ------------------------------------------------------------------
+
+  bit take_on   = 1'b0;
+  bit take_busy = 1'b0;
+  int take_count_reads = 0;
+  int take_count_max   = 0;
+  int take_errors      = 0;
+  int take_completions = 0;
+
+  // software's loop: CPL_COUNT, then CPL_ID and CPL_TAKE of each completion
+  task automatic take_reader();
+    logic [31:0] count;
+    logic [31:0] head;
+    logic [31:0] old_word;
+    bit          error;
+    take_busy = 1'b1;
+    u_apb.back_to_back = 1'b1;
+    while (take_on) begin
+      u_apb.read(REG_CPL_COUNT, count, error);
+      take_count_reads++;
+      if (error) begin
+        fail("repairs: case 4: CPL_COUNT read ended with pslverr");
+        @(posedge pclk);
+        continue;
+      end
+      if (int'(count) > take_count_max)
+        take_count_max = int'(count);
+      for (int entry = 0; entry < int'(count[3:0]); entry++) begin
+        u_apb.read(REG_CPL_ID, head, error);
+        if (error) begin
+          fail("repairs: case 4: CPL_ID read ended with pslverr");
+          break;
+        end
+        u_apb.read(REG_CPL_TAKE, old_word, error);
+        if (error) begin
+          // pop it the old way, so that the copy rate is still measured
+          take_errors++;
+          if (take_errors == 1)
+            fail("repairs: case 4: CPL_TAKE read ended with pslverr; completions are popped through CPL_POP instead");
+          u_apb.write(REG_CPL_POP, 32'h1, error);
+          completion_taken(head[7:0], int'(head[11:8]), '0, 1'b0);
+        end else begin
+          completion_taken(head[7:0], int'(head[11:8]), old_word[27:0], 1'b1);
+        end
+        take_completions++;
+      end
+    end
+    u_apb.back_to_back = 1'b0;
+    take_busy = 1'b0;
+  endtask
+
+  task automatic repairs_stream();
+    logic [23:0] bucket;
+    int          id;
+    int          first_index;
+    longint      start;
+    longint      finish;
+    int          writes;
+    longint      length;
+    longint      stream_start;
+    longint      stream_end;
+    int          gap_longest;
+    longint      gap_end;
+
+    for (int group = 0; group < STREAM_GROUPS; group++) begin
+      bucket = {16'hB4B0 + 16'(group), 8'(group * 3 + 1)};
+      store_bucket(bucket, stream_bucket(4'hB, group));
+    end
+    id = issue(OP_FLUSH, '0, '0, '0);
+    wait_done(id, 20000);
+    wait_idle(20000);
+
+    pause_reader();
+    u_apb.fast_longest  = 0;
+    u_apb.fast_shortest = 1000;
+    take_on = 1'b1;
+    fork
+      take_reader();
+    join_none
+    lookup_target = {28'h2F0_0004, 6'd9};
+    lookup_mode   = LOOKUP_TARGET;
+    first_index   = u_sb.command_count + cmd_queue.size();
+
+    // Whether a fill's gap in the beats meets the read-out's bank guess
+    // depends on the parity of the read latency, so the first nine groups
+    // see 21 cycles and the rest 20.
+    u_dram.read_latency = 21;
+    fork
+      begin
+        while (u_sb.command_count <= first_index + 9 * GROUP_LIMIT || u_sb.first_read[first_index + 9 * GROUP_LIMIT] == 0)
+          @(posedge clk);
+        u_dram.read_latency = 20;
+      end
+    join_none
+    clear_line_waits();
+    watch_lines = 1'b1;
+    for (int group = 0; group < STREAM_GROUPS; group++) begin
+      bucket = {16'hB4B0 + 16'(group), 8'(group * 3 + 1)};
+      while (cmd_queue.size() >= 8)
+        @(posedge clk);
+      for (int member = 0; member < GROUP_LIMIT; member++)
+        void'(move_entry(bucket, member));
+    end
+    wait_idle(200000);
+    watch_lines = 1'b0;
+    take_on = 1'b0;
+    while (take_busy)
+      @(posedge pclk);
+    reader_on = 1'b1;
+    lookup_mode = LOOKUP_OFF;
+
+    // case 2: groups 2 to 8 and 12 to 18, before a full completion queue
+    // can hold back allocation
+    for (int part = 0; part < 2; part++) begin
+      int first_group;
+      int last_group;
+      first_group = (part == 0) ? 2 : 12;
+      last_group  = first_group + 6;
+      write_window(first_index + (first_group - 1) * GROUP_LIMIT, first_index + last_group * GROUP_LIMIT - 1, start, finish);
+      writes = count_in(u_sb.copy_write_cycles, start, finish);
+      length = finish - start + 1;
+      longest_run(write_gap_cycles, start, finish, gap_longest, gap_end);
+      $display("repairs: case 2: read latency %0d, groups %0d to %0d of four MOVEs: %0d copy writes in %0d cycles (%s), cycles %0d..%0d; %0d cycles without a copy write, %0d of them bucket writes, at most %0d in a row (to cycle %0d); %0d fills",
+               (part == 0) ? 21 : 20, first_group, last_group, writes, length, percent_text(writes, length), start, finish,
+               count_in(write_gap_cycles, start, finish), count_in(bucket_write_cycles, start, finish), gap_longest,
+               gap_end, count_in(fill_cycles, start, finish));
+      if (length <= 0 || 100 * longint'(writes) < 99 * length)
+        fail($sformatf("repairs: case 2: read latency %0d: copy writes %0d in %0d cycles (%s), less than 99 per 100 cycles",
+                       (part == 0) ? 21 : 20, writes, length, percent_text(writes, length)));
+    end
+
+    // case 4: cycles 8,000 to 16,000 of the stream
+    write_window(first_index, first_index + STREAM_GROUPS * GROUP_LIMIT - 1, stream_start, stream_end);
+    start  = stream_start + 8000;
+    finish = (stream_start + 16000 < stream_end) ? stream_start + 16000 : stream_end;
+    writes = count_in(u_sb.copy_write_cycles, start, finish);
+    length = finish - start + 1;
+    longest_run(write_gap_cycles, start, finish, gap_longest, gap_end);
+    $display("repairs: case 4: %0d MOVEs in %0d groups over cycles %0d..%0d; cycles %0d..%0d of the stream: %0d copy writes in %0d cycles (%s), %0d cycles without a copy write, %0d of them bucket writes, at most %0d in a row (to cycle %0d); %0d completions through CPL_ID and CPL_TAKE, CPL_COUNT read %0d times, at most %0d; completion registers took %0d to %0d pclk cycles back to back; write port idle with copy lines landed for %0d cycles, at most %0d in a row",
+             STREAM_GROUPS * GROUP_LIMIT, STREAM_GROUPS, stream_start, stream_end, start - stream_start,
+             finish - stream_start, writes, length, percent_text(writes, length), count_in(write_gap_cycles, start, finish),
+             count_in(bucket_write_cycles, start, finish), gap_longest, gap_end, take_completions, take_count_reads,
+             take_count_max, u_apb.fast_shortest, u_apb.fast_longest, idle_cycles, idle_run_max);
+    if (length < 6000)
+      fail($sformatf("repairs: case 4: the stream ended %0d cycles after its first write, too soon for the window",
+                     stream_end - stream_start));
+    else if (100 * longint'(writes) < 99 * length)
+      fail($sformatf("repairs: case 4: copy writes %0d in %0d cycles (%s), less than 99 per 100 cycles", writes, length,
+                     percent_text(writes, length)));
+    if (take_completions != STREAM_GROUPS * GROUP_LIMIT)
+      fail($sformatf("repairs: case 4: %0d completions read, expected %0d", take_completions,
+                     STREAM_GROUPS * GROUP_LIMIT));
+    if (u_apb.fast_shortest != 2 || u_apb.fast_longest != 2)
+      fail($sformatf("repairs: case 4: completion registers took %0d to %0d pclk cycles back to back, not 2",
+                     u_apb.fast_shortest, u_apb.fast_longest));
+  endtask
+
+  // ------------------------------------------------------------------
+  // case 1: a BKT_BASE change leaves no bucket of the old table cached
+  // ------------------------------------------------------------------
+
+  task automatic wait_status_idle();
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, value);
+      polls++;
+    end while (!value[0] && polls < 200);
+    if (!value[0])
+      fail($sformatf("repairs: case 1: STATUS reads %08h after %0d polls, not idle", value, polls));
+  endtask
+
+  // MOVE of the entry at "entry" in the table at "base", whose line the
+  // bench has just written; returns the check's verdict
+  task automatic move_after_base(input string label, input logic [9:0] base, input logic [23:0] bucket,
+                                 input int entry, input logic [511:0] line);
+    logic [33:0]  address;
+    logic [511:0] expected;
+    logic [511:0] written;
+    logic [27:0]  old;
+    logic [27:0]  frame;
+    int           id;
+    int           fills_before;
+    int           filled;
+    int           same;
+    address = {base, bucket};
+    old     = entry_frame(entry_of(line, entry));
+    u_dram.poke(address, line);
+    u_sb.poke(address, line);
+    wait_status_idle();
+    set_bucket_base(base);
+    fills_before = fill_addresses.size();
+    frame = fresh_frame();
+    id    = issue(OP_MOVE, bucket, entry_tag(entry_of(line, entry)), frame);
+    wait_done(id, 20000);
+    filled = 0;
+    for (int index = fills_before; index < fill_addresses.size(); index++)
+      filled += (fill_addresses[index] == address);
+    expected = line;
+    expected[64*entry +: 64] = entry_word(entry_tag(entry_of(line, entry)), frame, entry_count(entry_of(line, entry)));
+    written = u_dram.peek(address);
+    same = 0;
+    for (int index = 0; index < LINES; index++)
+      same += (u_dram.peek({frame, 6'(index)}) === u_dram.peek({old, 6'(index)}));
+    $display("repairs: case 1: %s: %0d fills of %09h; status %0d, old frame %07h (table's %07h); %0d of 64 lines of %07h equal to %07h; bucket after:%s",
+             label, filled, address, id_status[id], id_old[id], old, same, frame, old, bucket_text(written));
+    if (filled == 0)
+      fail($sformatf("repairs: case 1: %s: no fill of bucket line %09h", label, address));
+    if (written !== expected)
+      fail($sformatf("repairs: case 1: %s: bucket line %09h:%s; expected:%s", label, address, bucket_text(written),
+                     bucket_text(expected)));
+    if (same != LINES)
+      fail($sformatf("repairs: case 1: %s: %0d of 64 lines of the new frame %07h differ from the table's old frame %07h",
+                     label, LINES - same, frame, old));
+    if (id_status[id] != ST_OK || id_old[id] != old)
+      fail($sformatf("repairs: case 1: %s: completion status %0d old frame %07h, expected 0 and %07h", label,
+                     id_status[id], id_old[id], old));
+  endtask
+
+  task automatic repairs_base();
+    logic [23:0]  bucket;
+    logic [27:0]  tag;
+    logic [511:0] line;
+    int           entry;
+    bucket = 24'h5C_3A17;
+    tag    = 28'hC1A_0005;
+    entry  = 2;
+    reader_frames = 1'b1;
+
+    // the table at base 0, then another at 155 with the same tag in the
+    // same entry, then the first table rewritten while 155 is in use
+    line = stream_bucket(4'hC, 0);
+    line[64*entry +: 64] = entry_word(tag, fresh_frame(), 8'd5);
+    move_after_base("base 000, first MOVE", 10'h000, bucket, entry, line);
+    line = stream_bucket(4'hC, 1);
+    line[64*entry +: 64] = entry_word(tag, fresh_frame(), 8'd3);
+    move_after_base("base 000 to 155", 10'h155, bucket, entry, line);
+    line = stream_bucket(4'hC, 2);
+    line[64*entry +: 64] = entry_word(tag, fresh_frame(), 8'd7);
+    move_after_base("base 155 to 000", 10'h000, bucket, entry, line);
+    wait_idle(20000);
+  endtask
+
+  task automatic test_repairs();
+    set_bucket_base(10'h000);
+    set_drain(4);
+    u_dram.read_latency = 20;
+    repairs_single();
+    repairs_stream();
+    repairs_base();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2340,6 +2809,7 @@ module sharda_rhe_tb;
       "mbist":       test_mbist();
       "mbist_fault": test_mbist_fault();
       "review":      test_review();
+      "repairs":     test_repairs();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
