@@ -181,7 +181,11 @@ start state drives them until then.
                                        with completions read through ``CPL_ID`` and
                                        ``CPL_TAKE`` back to back, 99 per 100 cycles over
                                        8,000 cycles; ``BKT_BASE`` 000 to 155 and back,
-                                       each with a fill and the new table's frame copied
+                                       each with a fill and the new table's frame copied;
+                                       then the copy rate printed, with no bar, for a
+                                       controller that returns any ready beat (latency 20
+                                       to 30) and one that returns the newest ready beat
+                                       first (latency 20 to 60)
    ==  ==============================  =====================================================
 
 The macro models in ``rtl/macros`` take the faults of run 10 from plusargs.

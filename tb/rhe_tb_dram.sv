@@ -28,7 +28,7 @@ module rhe_tb_dram
 );
 
   // policies, set by the test
-  int out_of_order     = 0;
+  int out_of_order     = 0;     // 1: any ready beat, 2: the newest ready beat
   int read_latency     = 20;
   int latency_spread   = 0;
   int beat_gap_pct     = 0;
@@ -175,7 +175,7 @@ module rhe_tb_dram
           foreach (order[index]) begin
             if (slot_due[order[index]] <= cycle) begin
               ready_count++;
-              if ($urandom_range(ready_count - 1) == 0)
+              if (out_of_order == 2 || $urandom_range(ready_count - 1) == 0)
                 pick = index;
             end
           end

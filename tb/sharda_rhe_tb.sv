@@ -2743,6 +2743,70 @@ module sharda_rhe_tb;
     wait_idle(20000);
   endtask
 
+  // ------------------------------------------------------------------
+  // out-of-order return: the copy rate of a sustained copy, printed for
+  // the record (the specification sets no rate for this return order)
+  // ------------------------------------------------------------------
+
+  localparam int ORDER_GROUPS = 20;
+
+  task automatic repairs_order(input int order, input int spread, input logic [3:0] kind);
+    logic [23:0] bucket;
+    int          id;
+    int          first_index;
+    longint      stream_start;
+    longint      stream_end;
+    longint      start;
+    longint      finish;
+    int          writes;
+    longint      length;
+
+    for (int group = 0; group < ORDER_GROUPS; group++) begin
+      bucket = {12'hC4C, kind, 8'(group * 5 + 2)};
+      store_bucket(bucket, stream_bucket(kind, group));
+    end
+    id = issue(OP_FLUSH, '0, '0, '0);
+    wait_done(id, 20000);
+    wait_idle(20000);
+
+    pause_reader();
+    take_on = 1'b1;
+    fork
+      take_reader();
+    join_none
+    u_dram.out_of_order   = order;
+    u_dram.read_latency   = 20;
+    u_dram.latency_spread = spread;
+    first_index = u_sb.command_count + cmd_queue.size();
+    for (int group = 0; group < ORDER_GROUPS; group++) begin
+      bucket = {12'hC4C, kind, 8'(group * 5 + 2)};
+      while (cmd_queue.size() >= 8)
+        @(posedge clk);
+      for (int member = 0; member < GROUP_LIMIT; member++)
+        void'(move_entry(bucket, member));
+    end
+    wait_idle(200000);
+    take_on = 1'b0;
+    while (take_busy)
+      @(posedge pclk);
+    reader_on = 1'b1;
+    u_dram.out_of_order   = 0;
+    u_dram.latency_spread = 0;
+
+    // from cycle 1,500 of the stream to 600 cycles before its end
+    write_window(first_index, first_index + ORDER_GROUPS * GROUP_LIMIT - 1, stream_start, stream_end);
+    start  = stream_start + 1500;
+    finish = stream_end - 600;
+    writes = count_in(u_sb.copy_write_cycles, start, finish);
+    length = finish - start + 1;
+    $display("repairs: out-of-order return, %0s, read latency 20 to %0d: %0d copy writes in %0d cycles (%s), cycles %0d..%0d of a stream of %0d groups of four",
+             (order == 2) ? "newest ready beat first" : "any ready beat", 20 + spread, writes, length,
+             percent_text(writes, length), start - stream_start, finish - stream_start, ORDER_GROUPS);
+    if (length < 2000)
+      fail($sformatf("repairs: out-of-order return: the stream took %0d cycles, too few for the window",
+                     stream_end - stream_start));
+  endtask
+
   task automatic test_repairs();
     set_bucket_base(10'h000);
     set_drain(4);
@@ -2750,6 +2814,8 @@ module sharda_rhe_tb;
     repairs_single();
     repairs_stream();
     repairs_base();
+    repairs_order(1, 10, 4'hD);
+    repairs_order(2, 40, 4'hE);
   endtask
 
   // ==========================================================================
