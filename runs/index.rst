@@ -116,6 +116,13 @@ this file.
    vt-14       Vt swaps      +9.0       0         +10.0 FF  --         0       61,221      route-16.rst
    vt-14b      Vt swaps      +31.0      0         +10.0 FF  --         0       61,221      route-16.rst
    route-t14r  detail route  -64.8      -112.6    -9.2 FF   --         --      60,650      route-16.rst
+   groute-15   global route  +20.9      0         +6.0 FF   0          --      60,537      route-17.rst
+   cts-16      clock tree    +5.1       0         +4.9 FF   not run    --      61,383      route-17.rst
+   groute-16   global route  +20.7      0         +6.0 FF   0          --      61,444      route-17.rst
+   route-16    detail route  -67.6      -135.5    -0.4 FF   --         0       61,444      route-17.rst
+   eco-16      ECO round 1   +8.4       0         +9.4 FF   --         0       62,006      route-17.rst
+   eco2-16     ECO round 2   +22.2      0         +9.6 FF   --         0       62,037      route-17.rst
+   vt-16       Vt swaps      +22.2      0         +9.3 FF   --         0       62,037      route-17.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
 
 Runs cts-9f to vt-9f are rebuild 6 and runs place-9h to vt-9h rebuild 8,

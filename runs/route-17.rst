@@ -1,0 +1,110 @@
+.. ==========================================================================
+.. route-17.rst : rebuilds 15 and 16, the RTL repairs
+.. ==========================================================================
+
+==============================================
+Rebuilds 15 and 16: the RTL repairs
+==============================================
+
+1. What was run
+===============
+
+Each rebuild is ``make signoff THREADS=12`` in a fresh clone of one
+commit, with an empty build folder, an empty ``HOME`` and the lock folder
+beside the clone, with the flow of commit ``7e72a48`` (the release-1.2
+clock tree and grid) unchanged.
+
+.. table:: Rebuilds of the RTL repairs
+
+   =========  =========  ===================================================  ============================
+   Rebuild    Commit     Change against the build before                      Reached
+   =========  =========  ===================================================  ============================
+   15         b084d55    BKT_BASE in the bucket tag; completion registers     ECO round 1, stopped: the
+                         on ``pclk``; read-out bank guessed after a beat      bench's new run showed the
+                         gap; a dropped line keeps its context                read-out still short
+   16         815b4d5    read-out oldest frame first, clear of the next       sign-off (section 3)
+                         beat's bank from the DRAM port
+   =========  =========  ===================================================  ============================
+
+Rebuild 15 ran from 15:07 UTC on 2026-12-26; it reached detailed route
+with 0 violations and setup +20.9 ps at SS and hold +6.0 ps at FF after
+global route. It was stopped at 16:51 in its first ECO round, once bench
+run 12 showed, on its RTL, groups of four at 98.90% (read latency 21) and
+97.42% (latency 20) and the sustained copy with completions read at
+98.88%: the bank guess still lost a cycle at odd latencies, and a line of
+frame N sat behind frame N+2's lower lines of its context
+(commit ``815b4d5``).
+
+2. Rebuild 16
+=============
+
+Rebuild 16 ran from 16:51 UTC on commit ``815b4d5``. Its clone was moved
+to commit ``4e407b4`` at 17:23, during its detailed route: that commit
+changes the bench (run 12 prints the copy rate under out-of-order return)
+and ``doc/verification.rst`` alone, which no layout stage reads, so the
+sign-off run judged the bench of ``4e407b4`` and the layout of
+``815b4d5``. The stages, from their logs (SS for setup, FF for hold,
+placement estimates up to global route, then the route's extraction):
+
+.. table:: Stages of rebuild 16
+
+   ===========  ==========  ==========  ===========  ============================================
+   Stage        Setup, SS   Hold, FF    Cells        Note
+   ===========  ==========  ==========  ===========  ============================================
+   synthesis    --          --          51,871       cells
+   stitch       -7.0 ps     --          58,570       ideal clocks, before repair
+   tree         +5.1 ps     +4.9 ps     61,383       1,557 hold buffers (1,189 at port inputs,
+                                                     270 register to register, 33 at macro
+                                                     inputs, 65 on scan hops); clk mean
+                                                     284.4 ps, spread 65.8 ps at SS
+   global       +20.7 ps    +6.0 ps     61,444       27 hold buffers; no congested gcell
+   route        -67.6 ps    -0.4 ps     61,444       0 violations; clk mean 294.9 ps, spread
+                                                     58.3 ps at SS; worst path
+                                                     ``alloc_old[2]`` to ``cam_search_hit``
+   eco          +8.4 ps     +9.4 ps     62,006       163 hold buffers; 0 violations; clk mean
+                                                     294.6 ps
+   eco2         +22.2 ps    +9.6 ps     62,037       17 hold buffers; 0 violations; clk mean
+                                                     294.4 ps, spread 57.9 ps at SS
+   reroute      --          --          62,037       no marker: database copied through
+   vt           +22.2 ps    +9.3 ps     62,037       no cell swapped (setup target 20 ps,
+                                                     hold 6 ps, slew)
+   ===========  ==========  ==========  ===========  ============================================
+
+3. Sign-off run 16
+==================
+
+``make signoff`` ran the scan-shift simulation on the final netlist (8
+chains, 1,892 shift cycles, ``SCAN PASS``), the own checks, and then the
+whole sign-off run with ``--record``, which ended at 19:53 UTC: ``SIGNOFF
+PASS sharda_rhe: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``, with all 17 goals met (``runs/signoff.csv``).
+
+.. table:: Sign-off run 16, selected figures
+
+   ===========================  =============================================
+   Figure                       Value
+   ===========================  =============================================
+   setup, SS                    +22.2 ps (goal 20 ps)
+   hold, FF                     +9.3 ps in both modes (goal 6 ps)
+   ``clk`` insertion, SS        294.4 ps mean (goal 300 ps); spread 57.9 ps
+   port-path registers          26.0 ps at SS, 17.1 ps at FF from the mean
+                                (``u_dram.beat_tag[7]``; goal 30 ps)
+   clock pin slew, TT           46.6 ps (goal 54 ps)
+   data slew, SS                226.0 ps, 0 pins over 250 ps
+   clock power                  5.79 mW (goal 6.4 mW)
+   power, throughput run        55.97 mW, 36.09 mW of it in the macros
+   static drop                  VDD 1.344%, VSS 1.308% (goal 1.8%)
+   bench                        16 of 16 runs; copy 99, redirect 100 and 5
+   coverage                     lines 99.76%, branches 99.60%
+   mutants                      29 of 30 and 20 of 20 caught
+   gate-level runs              24 of 24
+   crossings                    11 of 11 entries
+   instances                    52,579 synthesised, 62,037 placed
+   ===========================  =============================================
+
+Bench run 12 in this sign-off run printed the same figures as on the
+bench of ``4e407b4`` in Verilator alone: single MOVEs 97.04%, groups of
+four 99.22% and 99.23%, the sustained copy with completions read 99.23%,
+out-of-order return 99.21% (any ready beat, latency 20 to 30) and 81.01%
+(newest first, latency 20 to 60).
+
