@@ -392,3 +392,10 @@ the setup goal alone (+9.0 ps at SS against 20 ps, sign-off run 14,
 whose swap stage aims at 20 ps, built that stage and those after it again,
 and sign-off run 15 reads ``SIGNOFF PASS`` with every goal met (setup
 +31.0 ps); a layout from two commits does not declare the release.
+
+Rebuild 16 (commit ``815b4d5``, moved to ``4e407b4`` for the bench during
+its detailed route) builds the RTL repairs of bucket cache, copy read-out
+and completion registers with the release-1.2 flow, and sign-off run 16
+reads ``SIGNOFF PASS`` with every goal met, setup +22.2 ps at SS and
+``clk`` insertion 294.4 ps (``runs/route-17.rst``). It is not declared as
+a release while no hand-off set has been gathered from it.
