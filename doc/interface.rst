@@ -16,7 +16,9 @@ one and answers host redirect lookups while a frame moves. A line address is
 
 Every port except the APB and test ports is sampled and driven on the rising
 edge of ``clk``. Every data and valid input is registered before it reaches
-logic, and every output comes from a flip-flop. A ready input drives only the
+logic, except ``dram_rd_data_valid`` and bits 7 and 6 of ``dram_rd_data_tag``,
+which also select the copy engine's next buffer read in the same cycle, within
+the port's budget, and every output comes from a flip-flop. A ready input drives only the
 load enable of the output register it answers. A cycle below is one ``clk`` period, and a
 transfer on a valid/ready port takes place in a cycle in which both are 1.
 
@@ -345,7 +347,7 @@ core writes across the clock domains: an access to one of them takes two
 ``pclk`` cycles, with ``apb_pready`` 1 in its first access cycle, also back to
 back. The other registers live in the ``clk`` domain and are reached through a
 handshake across the clock domains: an access takes five ``pclk`` cycles, six
-back to back (section 8). Accesses to an unmapped address, writes to a read-only
+when it follows another handshake access with no idle cycle (section 8). Accesses to an unmapped address, writes to a read-only
 register, and every access made while the core is in reset complete with
 ``apb_pslverr`` 1 and no effect. An address that is not a multiple of 4 is
 unmapped. A read of CPL_POP or MBIST_CTRL returns 0, without ``apb_pslverr``,
@@ -450,16 +452,19 @@ are ignored, and APB accesses end with ``apb_pslverr``. An APB access whose
 ends at an earlier edge may end normally, and its register access then took
 place before the reset. An APB access through the handshake takes five
 ``pclk`` cycles (``apb_pready`` low for three), or six when it follows another
-with no idle cycle; one set up in the first two ``pclk`` cycles after the internal reset
+access through the handshake with no idle cycle, unless the core reset ended
+that access; one set up in the first two ``pclk`` cycles after the internal reset
 of the core ends can take up to two cycles more. An access to a completion
-register takes two ``pclk`` cycles; it ends with ``apb_pslverr`` while the APB
-side sees the core in reset through its synchroniser. A core reset clears the
+register takes two ``pclk`` cycles. One set up in the first two ``pclk`` cycles
+after the internal reset of the core ends may end with ``apb_pslverr``, and
+then has no effect. A core reset clears the
 completion queue on both sides: the core raises a request to the APB side,
 which clears its read pointer and answers, and the queue takes no completion
 until that exchange has ended, a few ``pclk`` cycles after the internal reset
 ends; the completion registers read 0 meanwhile. An access interrupted by
 ``presetn`` may or may not take effect. The first cycle after the internal
-reset ends accepts transfers on every port.
+reset ends accepts transfers on every port, but a completion register access
+may still end with ``apb_pslverr`` as above.
 
 In test mode (``test_mode`` 1) both synchronisers are bypassed: the internal
 resets follow ``rst_n`` and ``presetn`` directly, so the tester controls them

@@ -145,7 +145,9 @@ The port budgets are the specification's, counted from the mean clock
 arrival at all registers of the port's clock. Every port of the ``clk`` domain is registered
 at the port, with no logic on the outside of the register except the load
 enable that a ready input drives, so each port path is one flip-flop and its
-wires. The registers on port paths are not clock gated, so their clock arrival
+wires, except ``dram_rd_data_valid`` and bits 7 and 6 of ``dram_rd_data_tag``,
+which also select the copy engine's next buffer read in the same cycle, within
+the port's budget. The registers on port paths are not clock gated, so their clock arrival
 stays near the mean.
 
 .. table:: Port budgets, mode func
@@ -322,7 +324,32 @@ or a failing test, named in their commit.
    one mismatch bit                                                        same run length, and the same
    per macro back                                                          first-failing-address results (bench
                                                                            runs ``mbist`` and ``mbist_fault``)
+   Bucket tag holds    bench run 12 (``test=repairs``) on the RTL of       a line filled under one BKT_BASE is a
+   ``BKT_BASE``        ``afaf9cb``: after BKT_BASE was changed from 000    miss under another, so a BKT_BASE change
+   (``rhe_bkt``)       to 155 and back, the new table's line was not       needs no FLUSH; the tag word uses 27 of
+                       filled, and the old table's line was written into   the tag macro's 32 bits (17 before); no
+                       the new table                                       macro added
+   Copy read-out       bench run 12 on the RTL of ``afaf9cb``: the read-   the next cycle's copy beat (valid, tag
+   oldest frame        out guessed the bank of the next copy beat and      bits 7 and 6 from the port) selects
+   first and clear     killed the read on a wrong guess; groups of four    among three picks made from registers,
+   of the next beat    at read latency 21 and 20 reached 98.90% and        so a read never meets a beat in its
+   (``rhe_copy``,      97.37% of the write port, single MOVEs 91.83%,      bank (assertion
+   ``rhe_dram``)       against 99% and 64/66                               ``ap_read_clear_of_beat``); lines are
+                                                                           read oldest frame first by each slot's
+                                                                           owner bit; two port inputs reach logic
+                                                                           before a register (section 5)
+   Completion          bench run 12 on the RTL of ``afaf9cb``: a           Gray-coded pointers through two-flop
+   registers on        sustained copy with every completion read through   synchronisers, entries read under the
+   ``pclk``            the handshake reached 34.00% of the write port;     synchronised write pointer, a
+   (``rhe_cmd``,       two handshake accesses per completion took 110 to   request/acknowledge clear after a core
+   ``rhe_apb``)        120 ns against 64.5 ns per MOVE                     reset; completion registers take two
+                                                                           ``pclk`` cycles, and CPL_TAKE (0x040)
+                                                                           pops as it reads; three crossing
+                                                                           entries in ``signoff/sharda_rhe.toml``
    ==================  ==================================================  ========================================
+
+The three repairs together took the synthesised netlist from 52,120 cells
+(sign-off run 13) to 52,579 (sign-off run 16), in the same outline.
 
 The outline is fixed at freeze from the synthesised netlist (``make
 floorplan`` on that RTL, ``build/flow/logs/floorplan.log``); from then on
