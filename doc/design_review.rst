@@ -100,21 +100,21 @@ cover names the run that shows the fix, or the item that is still open.
                     delay and slew follow the density of its    gets one node per 8; every level balanced   t9 (``doc/clock.rst``
                     box                                         by size, measured by the timer; the 16-tap  section 4): level-2
                                                                 node had read 65 ps of slew at SS           spread 11.4 ps in t9
-   CR-2   medium    box centres of the trunk fall on macros     the legaliser moves a node or tap to the    sign-off run 14
-                    and the legaliser moves the buffer          nearest free site; the moved branch is      (rebuild 14): spread
-                                                                balanced by size                            54.2 ps at SS
-   CR-3   high      no mechanism holds the port-path registers  one mean, that of all registers, in the     sign-off run 14: 20.9
-                    within 30 ps; the plan and the clock plan   plan and the SDC (``doc/plan.rst`` section  ps at SS, 14.7 ps at
+   CR-2   medium    box centres of the trunk fall on macros     the legaliser moves a node or tap to the    sign-off run 16
+                    and the legaliser moves the buffer          nearest free site; the moved branch is      (rebuild 16): spread
+                                                                balanced by size                            57.9 ps at SS
+   CR-3   high      no mechanism holds the port-path registers  one mean, that of all registers, in the     sign-off run 16: 26.0
+                    within 30 ps; the plan and the clock plan   plan and the SDC (``doc/plan.rst`` section  ps at SS, 17.1 ps at
                     named two different means                   5); the equal depth holds them: +16.9 ps    FF; own clock check
                                                                 at SS in probe t6                           passed
-   CR-4   medium    the root divides the CAM and redirect       repeaters on the root's arms (CR-12);       sign-off run 15: +31.0
-                    logic, so 5% OCV takes about 23 ps on       setup repaired to a 20 ps margin at         ps at SS (run 14, swap
-                    paths between the halves                    global route, in the ECO rounds and in the  stage at 5 ps: +9.0 ps
-                                                                swap stage                                  on ``cam_search_hit``)
-   CR-5   medium    580 gate copies add always-toggling clock   clusters of 16 registers; clock power       sign-off run 14: 5.93
+   CR-4   medium    the root divides the CAM and redirect       repeaters on the root's arms (CR-12);       sign-off run 16: +22.2
+                    logic, so 5% OCV takes about 23 ps on       setup repaired to a 20 ps margin at         ps at SS, +24.8 ps into
+                    paths between the halves                    global route, in the ECO rounds and in the  ``cam_search_hit``
+                                                                swap stage
+   CR-5   medium    580 gate copies add always-toggling clock   clusters of 16 registers; clock power       sign-off run 16: 5.79
                     load, which may cancel the saving           estimated at each probe, measured by        mW against 7.96 mW in
                                                                 sign-off on the routed probe                release 1.1
-   CR-6   medium    scan hops across leaf boundaries race at    hold repair of the tree stage buffers       rebuild 14: 74 scan-hop
+   CR-6   medium    scan hops across leaf boundaries race at    hold repair of the tree stage buffers       rebuild 16: 65 scan-hop
                     FF; the plan claimed no buffers             them; the plan says so                      buffers; scan-shift
                                                                                                             simulation SCAN PASS
    CR-7   medium    leaf drivers sized by register count only;  sizes chosen by measured delay; clusters    probe t6: FF spread 40.0
