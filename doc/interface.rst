@@ -16,11 +16,21 @@ one and answers host redirect lookups while a frame moves. A line address is
 
 Every port except the APB and test ports is sampled and driven on the rising
 edge of ``clk``. Every data and valid input is registered before it reaches
-logic, except ``dram_rd_data_valid`` and bits 7 and 6 of ``dram_rd_data_tag``,
-which also select the copy engine's next buffer read in the same cycle, within
-the port's budget, and every output comes from a flip-flop. A ready input drives only the
-load enable of the output register it answers. A cycle below is one ``clk`` period, and a
-transfer on a valid/ready port takes place in a cycle in which both are 1.
+logic, except the following, each within its port's budget:
+
+* ``dram_rd_data_valid`` and bits 7 and 6 of ``dram_rd_data_tag``, which also
+  select the copy engine's next buffer read in the same cycle;
+* ``cmd_valid``, which also steps the command queue's pointers and count,
+  and so ``cmd_ready``;
+* ``lock_claim_valid`` and ``redir_req_valid``, which meet their first
+  registers through an AND with the registered ready (for
+  ``redir_req_valid``, also the load enable of the address register).
+
+A ready input drives the load enables of the output register it answers
+and of the skid entry behind it; ``dram_wr_ready`` also sets the write-done
+flags. Every output comes from a flip-flop. A cycle below is one ``clk``
+period, and a transfer on a valid/ready port takes place in a cycle in which
+both are 1.
 
 2. Ports
 ========

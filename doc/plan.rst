@@ -144,10 +144,13 @@ is doing.
 The port budgets are the specification's, counted from the mean clock
 arrival at all registers of the port's clock. Every port of the ``clk`` domain is registered
 at the port, with no logic on the outside of the register except the load
-enable that a ready input drives, so each port path is one flip-flop and its
-wires, except ``dram_rd_data_valid`` and bits 7 and 6 of ``dram_rd_data_tag``,
-which also select the copy engine's next buffer read in the same cycle, within
-the port's budget. The registers on port paths are not clock gated, so their clock arrival
+enables that a ready input drives, so each port path is one flip-flop and its
+wires, except the inputs that ``doc/interface.rst`` section 1 lists:
+``dram_rd_data_valid`` and bits 7 and 6 of ``dram_rd_data_tag``, which also
+select the copy engine's next buffer read in the same cycle, ``cmd_valid``,
+which also steps the command queue's pointers and count, and
+``lock_claim_valid`` and ``redir_req_valid``, which pass an AND with the
+registered ready; each is within its port's budget. The registers on port paths are not clock gated, so their clock arrival
 stays near the mean.
 
 .. table:: Port budgets, mode func
