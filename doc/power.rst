@@ -83,11 +83,11 @@ nominal value stops the script, since it shows a wrong supply.
 ``make ir-map`` draws the map from ``build/signoff/sharda_rhe/ir`` (another
 folder with ``IR_DIR=...``) into ``build/power/ir_map.png``, or into
 ``runs/ir-map.png`` with ``OUT=runs/ir-map.png``. ``runs/ir-map.png`` is
-the map of sign-off run 13, which analysed release 1.1 (rebuild 10) with
-each macro counted once. Its worst drops are 11.41 mV (1.630%) on VDD, at
-the clock feed buffer ``clkbuf_trunk_feed_139`` (137.3, 96.4 um) between
-the two halves, and 9.48 mV (1.354%) on VSS, at the hold buffer
-``hold20660`` (201.0, 2.7 um) in the channel of bits 511:256. The script
+the map of sign-off run 16, which analysed rebuild 16 (release 1.2) with
+each macro counted once. Its worst drops are 9.41 mV (1.344%) on VDD, at
+the buffer ``wire16620`` (``BUFx12f``, 157.8, 129.9 um) between the
+bitmap and frame macros, and 9.15 mV (1.308%) on VSS, at the buffer ``place14176``
+(``BUFx5``, 185.3, 13.5 um) in the channel of bits 511:256. The script
 prints the worst drop of each rail in mV and in percent of the supply,
 with its position, layer and instance.
 
@@ -441,6 +441,13 @@ violation, and sign-off runs 14 and 15 read 1.355% (9.49 mV, at
 clock tree 5.93 mW against 7.96 mW, and 1,789 hold buffers against
 7,601), and the highest drop moved from the clock feed buffer between the
 halves to the south band.
+
+Rebuild 16 (``runs/route-17.rst``), the same grid under the RTL repairs,
+routed it with no router violation, and sign-off run 16 read 1.344%
+(9.41 mV, at ``wire16620``, 157.8, 129.9 um) on VDD and 1.308% (9.15 mV,
+at ``place14176``, 185.3, 13.5 um) on VSS, at 55.97 mW of peak power, of
+which 36.09 mW is the macros' and 5.79 mW the clock tree's, with 1,764
+hold buffers.
 
 6.4 Track shares
 ----------------
