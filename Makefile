@@ -125,7 +125,7 @@ early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.odb
 
 # what CI runs on every landing
-ci: model-test lint xcheck xcheck-selftest power-selftest own-checks-selftest congestion-selftest vt-selftest handoff-selftest bench early
+ci: model-test lint xcheck xcheck-selftest power-selftest own-checks-selftest port-logic port-logic-selftest congestion-selftest vt-selftest handoff-selftest bench early
 
 # flush of every scan chain on the gate-level netlist (ODB=... for another database)
 .PHONY: scan-shift

@@ -12,7 +12,9 @@ Sharda-RHE own physical checks
 Sign-off judges timing, port budgets, placement, routing, the power grid and
 IR drop. The Vt mix, the outline, the clock insertion delay and the layer
 rules of the specification are held by four OpenROAD scripts of the
-project, which read any database of the flow by query. Each script prints
+project, which read any database of the flow by query, and the
+registration of the input ports by a Yosys and Python script on the RTL
+(section 8). Each script prints
 what it measured and one ``ok`` or ``FAIL`` line for each limit, and exits
 with a non-zero status on a miss or on any input it cannot read.
 
@@ -31,6 +33,9 @@ The checks and their limits are listed in the following table.
                                                       30 ps from the mean arrival               section 2
    check_tracks.tcl      grid's share of tracks,      M8 and M9 carry only the supply; one      specification,
                          supply layers, M7            third of the M7 tracks left free          ``doc/plan.rst`` 7
+   port_logic.py         logic between the input      only the inputs that the interface lists  ``doc/interface.rst``
+                         ports and their first        reach logic before a register, each       section 1
+                         registers (RTL)              within its cone (section 8)
    ====================  ===========================  ========================================  ======================
 
 2. Running the checks
@@ -297,6 +302,10 @@ printed are listed in the following table.
    pin clearance         ``floorplan_pin_on_strap``:     ``FAIL pin-straps``, 2 pins closer than 0.1 um to an
                          one M5 pin 0.050 um from a      M5 strap (``make own-checks-selftest``); the clear case
                          VDD strap, one over VSS         ``floorplan_pin_clear.def`` passes, nearest 0.112 um
+   port logic            ``port_logic_case.sv``: an      ``FAIL port-logic b_data: bit 0 reaches 1 cells before
+                         input ``b_data`` that passes    a register and is not allowed to``
+                         an adder before its register    (``make port-logic-selftest``); with ``b_data`` allowed
+                                                         one cell the same design passes
    ====================  ==============================  ===========================================================
 
 The pin clearance check is part of ``scripts/check_floorplan.tcl`` (the
@@ -323,3 +332,47 @@ port register is 71.6 ps from the mean and also fails. On
 ``util_freeze.def`` itself the outline check passes (49.30% within 1.34
 points), and ``bad_tracks.def`` without its signal net passes the layer
 check, so each bad input fails for its one fault.
+
+8. Logic at the input ports
+===========================
+
+``doc/interface.rst`` section 1 says which inputs of the ``clk`` domain
+reach logic before a register. ``make port-logic`` holds the RTL to it:
+``scripts/port_logic.tcl`` elaborates and flattens the RTL in Yosys, with
+registers and their load enables and synchronous resets merged into one
+cell and no mapping to the kit, and ``scripts/port_logic.py`` follows each
+input bit through the combinational cells to the first registers, memory
+write ports, kit cells and macros. It prints, for each input, the bits that
+reach logic, the number of word-level cells in the largest cone, the longest
+chain of them, and the register pins where the cones end. It fails when an
+input that the interface does not list reaches logic, when a listed input
+has a larger cone than its allowance or none at all, and when it meets a
+cell type it does not know. The clocks, the resets, the test controls and
+the APB ports are left out, since they are not covered by the rule.
+
+The allowances in ``flow/checks.mk`` are the cones of the RTL of commit
+``815b4d5``, the last that changed ``rtl/``, so a change that lengthens
+one is reported and its port path is looked at again. On that RTL the check printed the following cones
+(``build/checks/port_logic/port_logic.log``); every other covered input
+meets only register D pins or memory write data.
+
+.. table:: Inputs that reach logic before a register (RTL of 815b4d5)
+
+   ======================  =====  =====  ==================================================
+   Input                   Cone   Depth  Ends at
+   ======================  =====  =====  ==================================================
+   ``cmd_valid``           13     8      18 register D pins, 2 synchronous resets (command
+                                         queue pointers, count and ``cmd_ready``)
+   ``lock_claim_valid``    1      1      1 register D pin (AND with the registered ready)
+   ``redir_req_valid``     1      1      1 register D pin and 1 load enable (AND with the
+                                         registered ready)
+   ``dram_rd_data_valid``  6      4      11 register D pins (the next buffer read)
+   ``dram_rd_data_tag``    7      5      28 register D pins; bits 7 and 6 only
+   ``dram_rd_req_ready``   4      3      3 load enables, 1 clock-gate enable, 1
+                                         synchronous reset
+   ``dram_wr_ready``       7      3      5 load enables, 1 clock-gate enable, 2 register
+                                         D pins (write-done flags), 1 synchronous reset
+   ======================  =====  =====  ==================================================
+
+The check counts cells, not delay: each of these paths is timed by
+sign-off against its port's budget.

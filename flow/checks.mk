@@ -64,6 +64,47 @@ own-checks: $(LIB_LVT) $(LIB_SLVT) $(LIB_LVT_FF) $(LIB_SLVT_FF) $(LIB_RVT) $(LIB
 	exit $$failed
 
 # ============================================================================
+# Logic between the input ports and their first registers (RTL)
+# ============================================================================
+
+# doc/interface.rst section 1: every data and valid input of the clk domain
+# is registered before it reaches logic, except the inputs listed there; a
+# ready input drives load enables. The clocks, resets, test controls and the
+# APB ports (pclk, decoded in the setup cycle) are not covered. Each allowed
+# input carries the size of its cone on the RTL of commit 815b4d5, in Yosys
+# word-level cells, so that a larger cone is seen and its timing looked at.
+PORT_LOGIC_DIR   := $(CHECK_DIR)/port_logic
+PORT_LOGIC_SKIP  := clk pclk rst_n presetn test_mode scan_en scan_in \
+                    apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata
+PORT_LOGIC_ALLOW := cmd_valid=13 lock_claim_valid=1 redir_req_valid=1 \
+                    dram_rd_data_valid=6 'dram_rd_data_tag[7:6]=7' \
+                    dram_rd_req_ready=4 dram_wr_ready=7
+PORT_LOGIC_YOSYS  = timeout 600 yosys -q -c scripts/port_logic.tcl
+
+.PHONY: port-logic port-logic-selftest
+
+port-logic: $(LIB_LVT) scripts/port_logic.tcl scripts/port_logic.py
+	@mkdir -p $(PORT_LOGIC_DIR)
+	PORT_LOGIC_TOP=$(TOP) PORT_LOGIC_FILES="$(RTL_FILES)" PORT_LOGIC_LIBS="$(LIB_LVT) $(LIB_MACROS)" \
+	  PORT_LOGIC_JSON=$(PORT_LOGIC_DIR)/$(TOP).json $(PORT_LOGIC_YOSYS) > $(PORT_LOGIC_DIR)/yosys.log 2>&1 \
+	  || { tail -20 $(PORT_LOGIC_DIR)/yosys.log; exit 1; }
+	python3 scripts/port_logic.py $(PORT_LOGIC_DIR)/$(TOP).json --skip $(PORT_LOGIC_SKIP) --allow $(PORT_LOGIC_ALLOW) \
+	  2>&1 | tee $(PORT_LOGIC_DIR)/port_logic.log; exit $${PIPESTATUS[0]}
+
+# The test design: b_data passes an adder and is not allowed to, so the
+# check must fail on it; with b_data allowed one cell it must pass.
+port-logic-selftest: scripts/port_logic.tcl scripts/port_logic.py tests/cases/port_logic_case.sv
+	@mkdir -p $(CHECKS_SELFTEST_DIR)
+	@PORT_LOGIC_TOP=port_logic_case PORT_LOGIC_FILES=tests/cases/port_logic_case.sv PORT_LOGIC_LIBS= \
+	  PORT_LOGIC_JSON=$(CHECKS_SELFTEST_DIR)/port_logic_case.json $(PORT_LOGIC_YOSYS) > $(CHECKS_SELFTEST_DIR)/port_logic_yosys.log 2>&1 \
+	  || { tail -20 $(CHECKS_SELFTEST_DIR)/port_logic_yosys.log; exit 1; }
+	$(call expect_failure,port_logic,python3 scripts/port_logic.py $(CHECKS_SELFTEST_DIR)/port_logic_case.json --skip clk --allow a_valid=1,port-logic)
+	@python3 scripts/port_logic.py $(CHECKS_SELFTEST_DIR)/port_logic_case.json --skip clk --allow a_valid=1 b_data=1 \
+	  > $(CHECKS_SELFTEST_DIR)/port_logic_pass.log 2>&1 \
+	  && echo "port_logic: passes with b_data allowed: $$(grep -m1 '^ok   port-logic' $(CHECKS_SELFTEST_DIR)/port_logic_pass.log)" \
+	  || { echo "port_logic: failed with b_data allowed; log $(CHECKS_SELFTEST_DIR)/port_logic_pass.log:"; tail -5 $(CHECKS_SELFTEST_DIR)/port_logic_pass.log; exit 1; }
+
+# ============================================================================
 # Each check seen to fail on a bad input
 # ============================================================================
 
