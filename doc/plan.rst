@@ -411,21 +411,22 @@ supply drop at the peak, section 7) with ``--record``. It reads ``SIGNOFF
 PASS`` with 28 checks, lock included: 59.3 mW at the peak and a static
 drop of 1.630% on VDD and 1.354% on VSS (``runs/signoff-13.rst``).
 
-Release 1.2 changes the clock tree of ``clk`` (``doc/clock.rst`` section 1)
-and sizes the grid from the corrected peak (``doc/power.rst`` section 6).
-It is built by the flow on ``main``; until one clean rebuild of it reads
-``SIGNOFF PASS`` with its targets met, release 1.1 stays the current
-release, and its layout is built from commit ``a886d53``. The first
-build of it to reach sign-off, rebuild 14 (commit ``4059075``), missed
-the setup goal alone (+9.0 ps at SS against 20 ps, sign-off run 14,
-``runs/route-16.rst``). The same clone, moved to commit ``7e72a48``,
+Release 1.2 changes the clock tree of ``clk`` (``doc/clock.rst`` section 1),
+sizes the grid from the corrected peak (``doc/power.rst`` section 6) and
+carries the three RTL repairs of section 11. The first build of its flow
+to reach sign-off, rebuild 14 (commit ``4059075``), missed the setup goal
+alone (+9.0 ps at SS against 20 ps, sign-off run 14,
+``runs/route-16.rst``); the same clone, moved to commit ``7e72a48``,
 whose swap stage aims at 20 ps, built that stage and those after it again,
-and sign-off run 15 reads ``SIGNOFF PASS`` with every goal met (setup
-+31.0 ps); a layout from two commits does not declare the release.
+and sign-off run 15 read ``SIGNOFF PASS``, but a layout whose stages ran
+two flows did not declare the release.
 
-Rebuild 16 (commit ``815b4d5``, moved to ``4e407b4`` for the bench during
-its detailed route) builds the RTL repairs of bucket cache, copy read-out
-and completion registers with the release-1.2 flow, and sign-off run 16
-reads ``SIGNOFF PASS`` with every goal met, setup +22.2 ps at SS and
-``clk`` insertion 294.4 ps (``runs/route-17.rst``). It is not declared as
-a release while no hand-off set has been gathered from it.
+Release 1.2 is the layout of rebuild 16: ``make signoff THREADS=12`` in a
+fresh clone of commit ``815b4d5``, moved to ``4e407b4`` during its
+detailed route, a commit that changes the bench and one document, which
+no layout stage reads, so every stage ran the flow and RTL of
+``815b4d5`` (``runs/route-17.rst``). Sign-off run 16 reads ``SIGNOFF
+PASS`` with every goal met: setup +22.2 ps at SS, hold +9.3 ps at FF,
+``clk`` insertion 294.4 ps. ``make handoff THREADS=4`` in the same clone
+built no stage again, and every hand-off check passed
+(``runs/handoff-checks-release.txt``, ``doc/integration.rst``).

@@ -108,3 +108,23 @@ four 99.22% and 99.23%, the sustained copy with completions read 99.23%,
 out-of-order return 99.21% (any ready beat, latency 20 to 30) and 81.01%
 (newest first, latency 20 to 60).
 
+
+4. Hand-off set (release 1.2)
+=============================
+
+``make handoff THREADS=4`` ran in the rebuild-16 clone after sign-off run
+16, from 20:50 to 20:57 UTC, with the clone moved to commit ``cc71bc4``,
+which changes documents alone, and an empty ``HOME``. It built no flow
+stage. It wrote the two SDCs, drew the IR map from sign-off run 16's ir
+folder (VDD 9.41 mV, 1.344%, at ``wire16620``; VSS 9.15 mV, 1.308%, at
+``place14176``), wrote the track shares and a manifest of 13 files
+(509,109,011 bytes), and every hand-off check printed PASS: the abstract
+matches the layout at 1,442 pins on their edges, the M7 strips are open,
+the slow and fast timing views match flat timing within 0.48 ps and
+0.22 ps (the largest differences at ``redir_rsp_addr[15]``'s early
+clock-to-output), and both SPEFs annotate all 64,474 nets but the 26
+inputs without a load. Lines selected from its output are in
+``runs/handoff-checks-release.txt``. The worst path of each mode, corner
+and check of sign-off run 16 is in ``runs/paths/``, the IR map in
+``runs/ir-map.png``, and the scan-shift and MBIST gate-level excerpts in
+``runs/release-sims.txt``.
