@@ -222,19 +222,24 @@ it is also a goal in ``signoff/sharda_rhe.toml``.
 
 .. table:: Clock targets of release 1.2
 
-   ==========================================  ====================  ==================
-   Figure                                      Release 1.1 (run 13)  Release 1.2
-   ==========================================  ====================  ==================
-   ``clk`` mean insertion at SS                394.6 ps              at most 300 ps
-   ``clk`` register spread, SS / FF            156.4 / 86.3 ps       at most 90 / 50 ps
-   clock network power (``clock_power_mw``)    7.96 mW               at most 6.4 mW
-   setup at SS                                 +5.1 ps               at least +20 ps
-   hold at FF, every endpoint, both modes      +6.6 ps               at least +6 ps
-   hold buffers                                7,601                 at most 5,000
-   worst data slew, any corner                 248.3 ps              at most 240 ps
-   clock-pin slew at TT                        56.3 ps               at most 54 ps
-   port-path registers from the mean, SS, FF   32.1 / 15.5 ps        at most 30 ps
-   ==========================================  ====================  ==================
+   ==========================================  ====================  ==================  ====================
+   Figure                                      Release 1.1 (run 13)  Release 1.2         Release 1.2 (run 16)
+   ==========================================  ====================  ==================  ====================
+   ``clk`` mean insertion at SS                394.6 ps              at most 300 ps      294.4 ps
+   ``clk`` register spread, SS / FF            156.4 / 86.3 ps       at most 90 / 50 ps  57.9 / 36.6 ps
+   clock network power (``clock_power_mw``)    7.96 mW               at most 6.4 mW      5.79 mW
+   setup at SS                                 +5.1 ps               at least +20 ps     +22.2 ps
+   hold at FF, every endpoint, both modes      +6.6 ps               at least +6 ps      +9.3 ps
+   hold buffers                                7,601                 at most 5,000       1,764
+   worst data slew, any corner                 248.3 ps              at most 240 ps      226.0 ps
+   clock-pin slew at TT                        56.3 ps               at most 54 ps       46.6 ps
+   port-path registers from the mean, SS, FF   32.1 / 15.5 ps        at most 30 ps       26.0 / 17.1 ps
+   ==========================================  ====================  ==================  ====================
+
+The last column is sign-off run 16 on rebuild 16, the layout of release
+1.2 (``runs/route-17.rst``); the FF spread is the own clock check's
+(``build/checks/clock_fast.log`` of that build) and the hold buffers are
+counted from the stage logs.
 
 Routing and extraction added 27 ps to the mean at SS between the tree
 stage and sign-off in release 1.1 (367.8 ps against 394.6 ps), and the
