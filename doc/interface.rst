@@ -332,7 +332,12 @@ tag names the landing slot: 0 to 127 a line of the copy buffer, 128 the bucket
 fill register. The engine requests a line only into a free landing slot.
 
 Read data returns on ``dram_rd_data_valid`` with the request's tag, in any
-order, with no back-pressure. The controller sends a beat only while it holds
+order, with no back-pressure. The copy requests a frame's lines in order,
+and line ``i`` lands in the slot that line ``i`` of the frame two queue
+entries earlier used, 128 requests before. A copy beat that returns later
+than that, counted from its request, therefore holds the copy's read
+requests until it has landed and been read out, and the copy falls below
+the line rate. The controller sends a beat only while it holds
 a read credit. ``dram_rd_credit`` returns one credit in each cycle in which it
 is 1. The controller and the engine reset together, with no credit held and no
 read in flight. After reset the engine returns one credit for each of its 129
