@@ -647,7 +647,11 @@ named in the last column.
    =============  ================================================  ==========
 
 Read data returns with no back-pressure and in any order, with the tag of
-its request. While the core is in reset every ready and valid output of the
+its request. A copy beat that returns more than about 120 cycles after its
+request holds the copy's later requests, since its landing slot is used
+again 128 requests later, so a controller that keeps the copy at the line
+rate returns each beat within that time (``doc/interface.rst`` section 6;
+README, weaknesses). While the core is in reset every ready and valid output of the
 ``clk`` domain is 0 and releases are ignored, and the first cycle after the
 internal reset accepts transfers on every port, although a completion
 register access set up in the first two ``pclk`` cycles after the internal
