@@ -117,15 +117,18 @@ if {[llength $slow_outputs]} { lappend misses "outputs over the slew limit" }
 lappend port_nets {*}$slow_outputs
 
 # A round that reads an earlier round's extraction (eco2 reads eco) splits
-# the nets of 8 or more loads that it reads over the repair's target (the
+# the nets of two or more loads that it reads over the repair's target (the
 # limit less the margin), since the earlier round's repair_design buffered
 # such nets on their estimate and left them over the limit
 # (flow/slow_nets.tcl); the first round, on the route's extraction, leaves
 # them to repair_design. The group buffers are BUFx8, a third of the
-# BUFx24 that drove all 53 loads of wire21782.
+# BUFx24 that drove all 53 loads of wire21782. Nets of fewer than 8 loads
+# were once left to repair_design as well; on rebuild 17 it judged net16746
+# (7 loads, driven by a BUFx16f over about 100 um) on its estimate and left
+# it, and the extraction read 327 ps at three of its loads at sign-off.
 if {$from ne "route"} {
   lappend port_nets {*}[split_slow_nets BUFx8_ASAP7_75t_L \
-    [expr {$data_slew_limit * (100 - $slew_margin) / 100.0}] 8]
+    [expr {$data_slew_limit * (100 - $slew_margin) / 100.0}] 2]
 }
 
 # ============================================================================

@@ -33,7 +33,8 @@
 #   k = ceil(((s - d) / (t - d)) ^ (2/3)),  at least 2,
 #
 # Nets of fewer than min_loads loads are left to repair_design, which resizes the
-# driver or buffers the few loads. Clock nets are left out (the tree is
+# driver or buffers the load; a net of one load gains nothing from a split,
+# since its one group's buffer would stand at the load. Clock nets are left out (the tree is
 # built and edited in the tree stage only). The procedure returns the nets
 # whose pins changed.
 proc split_slow_nets {buffer_cell target_ps min_loads} {
