@@ -88,10 +88,14 @@ its estimate gave 133 ps at the farthest pin, the routed net was 249.5 um
 long (205 um of it on M2 and M3) with 14.2 kOhm and 44.6 fF extracted,
 and the pin read 366 ps against the SDC's 250 ps. The second round reads
 the first round's extraction, counts the pins over the slew and
-capacitance limits as a miss, and splits each net of 8 or more loads over
-the limit into groups of nearly equal count by position, each with a
-BUFx8 at its centre (``flow/slow_nets.tcl`` derives the number of groups
-from the extracted slews); ``repair_design`` then handles the rest. A
+capacitance limits as a miss, and splits each net of two or more loads
+over the repair's target into groups of nearly equal count by position,
+each with a BUFx8 at its centre (``flow/slow_nets.tcl`` derives the number
+of groups from the extracted slews); ``repair_design`` then handles the
+rest. Until commit ``4418abc`` only nets of 8 or more loads were split:
+on rebuild 17 ``repair_design`` left ``net16746`` (7 loads over about
+100 um, 336 ps on the first round's extraction) on its estimate, and three
+of its loads read 325 to 327 ps at sign-off. A
 round that finds no miss copies its input through. ``ECO_LAST=eco`` takes
 the first round alone. In pass 4 and pass 6 a second round, which then
 repeated the first round's repairs on a larger set of misses, did not

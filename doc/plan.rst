@@ -430,3 +430,13 @@ PASS`` with every goal met: setup +22.2 ps at SS, hold +9.3 ps at FF,
 ``clk`` insertion 294.4 ps. ``make handoff THREADS=4`` in the same clone
 built no stage again, and every hand-off check passed
 (``runs/handoff-checks-release.txt``, ``doc/integration.rst``).
+
+Rebuild 17, the same command in a fresh clone of commit ``649d7db``
+(layout inputs those of ``815b4d5``), did not repeat rebuild 16's layout:
+its global route differed by 0.1 to 0.2 ps on the reported paths, and its
+sign-off run 17 read ``SIGNOFF FAIL`` on three pins over the 250 ps slew
+limit (325 to 327 ps at SS on ``net16746``), every goal met. Commit
+``4418abc`` changes the second ECO round for that net (``doc/flow.rst``
+section 1); release 1.2 stays the layout of rebuild 16, built by the flow
+of ``815b4d5`` to ``5f34837``.
+

@@ -128,3 +128,37 @@ inputs without a load. Lines selected from its output are in
 and check of sign-off run 16 is in ``runs/paths/``, the IR map in
 ``runs/ir-map.png``, and the scan-shift and MBIST gate-level excerpts in
 ``runs/release-sims.txt``.
+
+5. Rebuild 17
+=============
+
+Rebuild 17 is ``make signoff THREADS=12`` in a fresh clone of commit
+``649d7db``, whose layout inputs (``rtl/``, ``flow/``, ``constraints/``,
+``scripts/``, ``signoff/``, ``design.json``) are those of ``815b4d5``,
+with an empty build folder and an empty ``HOME``, from 20:59 to 23:47 UTC
+on 2026-12-26, to show that one command repeats the release layout.
+
+It did not. Synthesis and the tree stage's reports are byte for byte
+rebuild 16's, and the tree stage's log differs in one count of mirrored
+instances (24,380 against 24,381). The global route stage's path reports
+differ by 0.1 to 0.2 ps, the detailed route read 68,906 components
+against 68,898 and -89.9 ps of setup at SS against -67.6 ps, and the two
+ECO rounds ended at +6.0 ps and +21.3 ps (rebuild 16: +8.4 and +22.2 ps).
+Sign-off run 17 read ``SIGNOFF FAIL sharda_rhe (not signed off): 27
+passed; failed: electrical``, with all 17 goals met (setup +21.3 ps at SS,
+hold +9.6 ps at FF, 55.98 mW, drop 1.348%): three pins over the 250 ps
+slew limit in every corner and mode, ``_82489_/A2`` and ``_82488_/A2`` at
+326.7 ps and ``place10869/A`` at 325.4 ps at SS, all loads of
+``net16746``, which ``wire16746`` (``BUFx16f``, at 125.5, 94.0 um) drives
+to loads up to 208.6, 112.1 um. The net was made by placement's repair,
+had 7 loads, and read 336 ps at those pins on the first ECO round's
+extraction; the second round split only nets of 8 or more loads and left
+the rest to ``repair_design``, which judged it on its estimate, and the
+swap stage could not swap its driver further.
+
+Commit ``4418abc`` has the second round split every net of two or more
+loads that it reads over the target. The rebuild-17 clone was moved to
+that commit and ran ``make -o build/flow/eco.odb signoff THREADS=12``:
+the first round does not run the changed code (it calls the split only
+when it reads an earlier round), so its database was kept, and the second
+round and every stage after it ran again.
