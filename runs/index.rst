@@ -123,6 +123,11 @@ this file.
    eco-16      ECO round 1   +8.4       0         +9.4 FF   --         0       62,006      route-17.rst
    eco2-16     ECO round 2   +22.2      0         +9.6 FF   --         0       62,037      route-17.rst
    vt-16       Vt swaps      +22.2      0         +9.3 FF   --         0       62,037      route-17.rst
+   groute-17   global route  +20.8      0         +6.0 FF   0          --      61,452      route-17.rst
+   route-17    detail route  -89.9      -158.9    -3.8 FF   --         0       61,452      route-17.rst
+   eco-17      ECO round 1   +6.0       0         +9.0 FF   --         0       62,012      route-17.rst
+   eco2-17     ECO round 2   +21.3      0         +9.6 FF   --         0       62,047      route-17.rst
+   vt-17       Vt swaps      +21.3      0         +9.6 FF   --         0       62,047      route-17.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
 
 Runs cts-9f to vt-9f are rebuild 6 and runs place-9h to vt-9h rebuild 8,
