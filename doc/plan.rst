@@ -437,6 +437,8 @@ its global route differed by 0.1 to 0.2 ps on the reported paths, and its
 sign-off run 17 read ``SIGNOFF FAIL`` on three pins over the 250 ps slew
 limit (325 to 327 ps at SS on ``net16746``), every goal met. Commit
 ``4418abc`` changes the second ECO round for that net (``doc/flow.rst``
-section 1); release 1.2 stays the layout of rebuild 16, built by the flow
-of ``815b4d5`` to ``5f34837``.
+section 1); with it the rebuild-17 clone ran the second round and the
+stages after it again, and sign-off run 18 reads ``SIGNOFF PASS`` with
+every goal met (``runs/route-17.rst`` section 5). Release 1.2 stays the
+layout of rebuild 16, built by the flow of ``815b4d5`` to ``5f34837``.
 

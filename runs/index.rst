@@ -128,6 +128,8 @@ this file.
    eco-17      ECO round 1   +6.0       0         +9.0 FF   --         0       62,012      route-17.rst
    eco2-17     ECO round 2   +21.3      0         +9.6 FF   --         0       62,047      route-17.rst
    vt-17       Vt swaps      +21.3      0         +9.6 FF   --         0       62,047      route-17.rst
+   eco2-17b    ECO round 2   +22.0      0         +9.7 FF   --         0       62,050      route-17.rst
+   vt-17b      Vt swaps      +22.0      0         +9.7 FF   --         0       62,050      route-17.rst
    ==========  ============  =========  ========  ========  =========  ======  ==========  =============
 
 Runs cts-9f to vt-9f are rebuild 6 and runs place-9h to vt-9h rebuild 8,

@@ -162,3 +162,17 @@ that commit and ran ``make -o build/flow/eco.odb signoff THREADS=12``:
 the first round does not run the changed code (it calls the split only
 when it reads an earlier round), so its database was kept, and the second
 round and every stage after it ran again.
+
+The second round split ``net16746`` into two groups of 4 and 3 loads, each
+with a BUFx8 (``slow nets: 10 nets of 2 or more loads over 225.0 ps``; two
+of them under 8 loads) and ended at +22.0 ps at SS and +9.7 ps at FF; the
+swap stage found no pin over the slew limit. Sign-off run 18, from
+00:45 to 02:11 UTC on 2026-12-27, reads ``SIGNOFF PASS sharda_rhe: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record``, with all 17 goals met: setup +22.0 ps at SS, hold +9.7 ps at FF,
+worst data slew 223.7 ps at SS (``place13575/A``), 55.98 mW, drop 1.348%
+on VDD and 1.306% on VSS, ``clk`` mean insertion 297.9 ps with a spread
+of 57.6 ps, clock power 5.79 mW, port-path registers within 27.9 ps at SS,
+62,050 cells. This layout ran two commits and no hand-off set was gathered
+from it, so it is not a release.
+
